@@ -1,0 +1,320 @@
+GIENAH-BRX specification
+========================
+
+GIENAH-BRX is the return-link TDMA burst equalizer of a gateway channel unit. Samples of 2,048
+carriers arrive from the channelizer at up to one per clk_chn cycle, two samples a symbol. A
+dispatcher reads each user's delay and Doppler record, derotates and resamples every burst to one
+sample a symbol, and loads it into one of four equalizer channels. Each channel estimates three
+channel taps from the training sequence, runs a 16-state maximum-likelihood sequence estimator
+(MLSE) and returns 4-bit soft values with the burst's tag. Each burst also returns a timing,
+frequency and power measurement, from which the tracking unit updates the user's record.
+
+The block is built in IHP SG13G2 as the top ``brx``, which contains four copies of the hardened
+partition ``eq_channel`` (``u_channel0`` to ``u_channel3``). This document is the reference for
+the function. Ports and registers are listed in the interface specification, and the physical
+plan is given at the end.
+
+Numbers and notation
+--------------------
+
+All samples are complex, with 16-bit two's complement real (I) and imaginary (Q) parts. A 32-bit
+word that carries a sample holds I in bits 15 to 0 and Q in bits 31 to 16. ``x >> n`` is an
+arithmetic shift to the right (rounding towards minus infinity). ``sat16(x)`` limits x to the
+range -32768 to 32767. ``clamp(x, lo, hi)`` limits x to the range lo to hi. Products are exact
+before any shift.
+
+Tags, formats and training sequences
+------------------------------------
+
+Every sample carries a 16-bit tag. Bits 15 to 5 are the carrier number, which is also the user
+number (0 to 2047). Bits 4 to 0 are the slot number, which selects one of 32 burst formats.
+
+A burst format holds the following fields.
+
+========== ====== ==================================================================
+field      bits   meaning
+========== ====== ==================================================================
+length_m1  8      burst length L in symbols, less one (L is 1 to 256)
+train_pos  8      position P of the first training symbol in the burst
+train_sel  3      training sequence used (one of 8)
+modulation 1      0 for pi/4-QPSK, 1 for GMSK
+========== ====== ==================================================================
+
+A burst has 2L samples. A format is valid when P + 26 is at most L. The block does not check the
+rule, and the soft values and measurements of a burst with an invalid format are undefined,
+although the burst is framed, passed and counted normally.
+
+A training sequence is given by its 16-symbol core c[0] to c[15], held in one 32-bit register,
+symbol i in bits 2i+1 and 2i. The 26 training symbols are the core with a cyclic extension of 5
+symbols at each end: symbol P+i of the burst is c[(i + 11) mod 16] for i = 0 to 25.
+
+Symbol values use these codes. A pi/4-QPSK symbol code has bit 0 for I and bit 1 for Q, and a set
+bit stands for -1, so that code 0 is 1+j and code 3 is -1-j (values after the modulation's
+rotation is removed, see below). A GMSK symbol is one bit, taken from bit 2i of the core, with 0
+for +1 and 1 for -1.
+
+The cores must have zero periodic autocorrelation at lags 1 to 4, so that the correlation in the
+estimator is the least-squares estimate. The block does not check this rule. For pi/4-QPSK the
+16-symbol Frank sequence (times 1+j) satisfies it at every lag.
+
+Framing
+-------
+
+Framing is by length. A burst starts with the first sample after the previous burst ended, takes
+that sample's tag, and ends after 2L samples of its format. A sample whose tag differs from the
+open burst's tag before that count ends aborts the open burst and starts a new burst. An aborted
+burst gives no soft values and no measurement, and increments the abort counter.
+
+An open burst is also aborted when no sample has arrived for 8,192 clk_core cycles (68 us) while
+the ingress FIFO is empty. This restores framing after a reset in mid-burst when only one carrier
+is active, because bursts of one carrier are milliseconds apart. Gaps inside a burst must stay
+shorter than that.
+
+When the enable bit is cleared, samples already in the ingress FIFO are processed normally, and an
+open burst is aborted once the FIFO is empty. No new sample is accepted while the enable bit is 0.
+
+Dispatcher signal path
+----------------------
+
+The dispatcher reads the user's record at the start of each burst and holds its delay d, Doppler
+f and Doppler rate r for the whole burst. Samples of the burst are numbered n = 0 to 2L-1.
+
+Derotation. A 24-bit phase and a 24-bit frequency are kept in units of 2^-24 cycle::
+
+    phase[0] = 0
+    freq[0]  = sign_extend(f) << 8                      (mod 2^24)
+    phase[n+1] = phase[n] + freq[n] + step               (mod 2^24)
+    freq[n+1]  = freq[n] + sign_extend(r)                (mod 2^24)
+
+where step is 0x100000 for pi/4-QPSK (an eighth of a cycle a sample) and 0x200000 for GMSK. The
+sine and cosine tables have 1,024 entries, indexed by phase bits 23 to 14::
+
+    COS[k] = round(32767 * cos(2 pi k / 1024))
+    SIN[k] = round(32767 * sin(2 pi k / 1024))
+
+with round-half-away-from-zero. The derotated sample is::
+
+    u_I[n] = sat16((x_I[n] * COS + x_Q[n] * SIN) >> 15)
+    u_Q[n] = sat16((x_Q[n] * COS - x_I[n] * SIN) >> 15)
+
+Interpolation. The delay d is a 16-bit unsigned number of samples in units of 2^-15, from 0 to
+just under 2. Its bit 15 is the whole sample offset n0 and bits 14 to 0 are the fraction mu. Symbol
+k (0 to L-1) is interpolated from the four samples v_m = u[2k + n0 + m] for m = -1, 0, 1, 2, with u
+taken as 0 outside 0 to 2L-1. The interpolator is the cubic convolution (Catmull-Rom) kernel in
+Farrow form, computed separately on I and Q::
+
+    a3 = v_2 - v_-1 + 3 v_0 - 3 v_1
+    a2 = 2 v_-1 - 5 v_0 + 4 v_1 - v_2
+    a1 = v_1 - v_-1
+    t2 = ((a3 * mu) >> 15) + a2
+    t1 = ((t2 * mu) >> 15) + a1
+    t0 = ((t1 * mu) >> 15) + 2 v_0
+    y[k] = sat16(t0 >> 1)
+
+The symbols y[0] to y[L-1] are the received symbols of the channel.
+
+Channel estimation
+------------------
+
+The estimator correlates the received symbols with the training symbols a[n] over the 16
+positions n = P+5 to P+20, at lags l = 0 to 2 for pi/4-QPSK and 0 to 4 for GMSK::
+
+    r_l = sum over n of y[n] * conj(a[n - l])
+
+For pi/4-QPSK the channel taps are h_l = sat16(r_l >> 5) on each part (the sum of 16 products with
+symbols of energy 2). For GMSK the five lags give g_l = sat16(r_l >> 4), and the three channel taps
+are the least-squares solution for the pulse below::
+
+    h_m = sat16((sum over l of M[m][l] * g_l) >> 12)        (complex products, exact)
+
+with M in units of 2^-12:
+
+=== ============================ ============================
+m   real part of M[m][0..4]      imaginary part of M[m][0..4]
+=== ============================ ============================
+0   0, 4071, 0, -216, 0          -1171, 0, -1072, 0, -207
+1   612, 0, 4594, 0, 612         0, 995, 0, -995, 0
+2   0, -216, 0, 4071, 0          207, 0, 1072, 0, 1171
+=== ============================ ============================
+
+The matrix is (P^H P)^-1 P^H for the 5 by 3 convolution matrix P of the linearized GMSK pulse
+p = (j/4, 1, -j/4) at one sample a symbol, rounded to the nearest unit.
+
+Tap h0 is the early tap and h2 the late tap: a received symbol is modelled as::
+
+    pi/4-QPSK:  y[k] = h0 a[k] + h1 a[k-1] + h2 a[k-2]
+    GMSK:       y[k] = sum over i = 0 to 4 of g'_i b[k-i],  g' = h convolved once with p
+
+Expected values and branch metrics
+----------------------------------
+
+The expected value of a pi/4-QPSK hypothesis (a[k], a[k-1], a[k-2]) is the sum of h_i a[k-i],
+formed with sign changes and adds only and limited by sat16 on each part. For GMSK the five
+coefficients are::
+
+    g'_0 = q(j h0),  g'_1 = h0 + q(j h1),  g'_2 = h1 + q(j h2) + q(-j h0),
+    g'_3 = h2 + q(-j h1),  g'_4 = q(-j h2)
+
+where q() shifts each part right by 2 and each sum is limited by sat16, and the expected value of
+(b[k], ..., b[k-4]) is the sum of g'_i b[k-i], limited by sat16 on each part.
+
+The branch metric of received symbol y against expected value e is::
+
+    d_I = clamp((y_I - e_I) >> 6, -255, 255),   d_Q likewise
+    BM  = min((d_I^2 + d_Q^2) >> 7, 1023)
+
+Trellis
+-------
+
+The trellis has 16 states. For pi/4-QPSK (memory 2) the state after step k is
+s = 4 a[k] + a[k-1]. For GMSK (memory 4) it is s = 8 b[k] + 4 b[k-1] + 2 b[k-2] + b[k-3]. The
+predecessors of state s' at step k are, for x = 0 to 3 (pi/4-QPSK) or x = 0 to 1 (GMSK)::
+
+    pi/4-QPSK:  s = 4 (s' mod 4) + x,   hypothesis (a[k], a[k-1], a[k-2]) = (s' div 4, s' mod 4, x)
+    GMSK:       s = 2 (s' mod 8) + x,   hypothesis bits (b[k], ..., b[k-4]) = (bits of s', x)
+
+Path metrics are 14-bit numbers taken modulo 2^14. All 16 are 0 before step 0, because the
+symbols before the burst are unknown. At step k = 0 to L-1, each state takes::
+
+    c_x = PM[s_x] + BM(y[k], e(hypothesis x))       (mod 2^14)
+    PM'[s'] = c_w,   survivor[k][s'] = w
+
+where w is the first minimum: the smallest x such that c_x is less than every c_y with y < x and
+not greater than any c_y with y > x. Metric a is less than b when bit 13 of (a - b) mod 2^14 is
+set. The spread of the path metrics stays below 2^13 (at most 4 x 1023), so the order is exact.
+
+After step L-1 the best state is found by a scan: best = 0, then for s = 1 to 15 best becomes s if
+PM[s] is less than PM[best].
+
+The survivor RAM holds one 32-bit word a step, with survivor[k][s] in bits 2s+1 and 2s (bit 2s+1
+is 0 for GMSK). A channel writes step k at address k for its even-numbered bursts and at address
+255-k for its odd-numbered bursts, so that the traceback of one burst reads ahead of the next
+burst's writes.
+
+Traceback and soft values
+-------------------------
+
+The traceback starts from the best state after step L-1 and walks back to step 0. At step k the
+state s' and its survivor x give the symbols of the step's hypothesis and the state before it. The
+decided symbols are a[-2] to a[L-1] for pi/4-QPSK and b[-4] to b[L-1] for GMSK.
+
+The soft value of a bit of symbol k is the increase in metric when only that bit is inverted and
+every other symbol stays as decided. It is summed over every step that contains the symbol, which
+is steps k to k+2 for pi/4-QPSK and k to k+4 for GMSK, and only steps up to L-1 are counted::
+
+    D = sum over steps j of [ BM(y[j], e(decided with the bit inverted)) - BM(y[j], e(decided)) ]
+
+Summing over the steps matters because a channel with taps near (0, 1, 0) puts each symbol's
+energy in the step after it, so that the difference at the symbol's own step alone is near 0 for
+correct decisions. D is never negative, because the decided sequence has the least total metric.
+
+The 4-bit soft value is two's complement, positive for a decided 0 bit (symbol value +1)::
+
+    m = min(D >> 6, 7),   soft = +m for a decided 0 and -m for a decided 1
+
+A pi/4-QPSK symbol gives two soft values, the I bit first. A GMSK symbol gives one.
+
+Measurement
+-----------
+
+Each burst that is not aborted gives one measurement, computed from the channel taps h0 to h2 (for
+GMSK the three taps mapped by M) and the decided symbols::
+
+    E_i    = h_i,I^2 + h_i,Q^2
+    timing = sat16((E_2 - E_0) >> 12)
+    power  = min((E_0 + E_1 + E_2) >> 12, 65535)
+
+For the frequency error the received symbols are correlated with the decided symbol of the centre
+tap, a[k-1] (b[k-1] for GMSK), over the first half (k = 0 to floor(L/2)-1) and the second half
+(k = floor(L/2) to L-1)::
+
+    C1 = sat16((sum over the first half of y[k] * conj(a[k-1])) >> 8)     on each part
+    C2 = sat16((sum over the second half of y[k] * conj(a[k-1])) >> 8)    on each part
+    freq = sat16((C2_Q C1_I - C2_I C1_Q) >> 16)
+
+Timing and freq are signed, power is unsigned.
+
+Output format
+-------------
+
+Soft values leave in 64-bit words, 16 values a word, value n in bits 4n+3 to 4n, in symbol order.
+A burst of L symbols gives 2L values for pi/4-QPSK and L for GMSK, in ceil(values / 16) words, and
+the unused values of the last word are 0. Every word carries the burst's tag. The words of one
+burst leave together, marked by ``soft_last`` on the last word inside the partition. Bursts from
+different channels may leave in any order.
+
+User records and tracking
+-------------------------
+
+A user record is 64 bits: delay in bits 15 to 0 (unsigned), Doppler in bits 31 to 16, Doppler rate
+in bits 47 to 32 and power in bits 63 to 48 (unsigned), the others signed. User u is held at
+address u mod 512 of SRAM u div 512. Every record is 0 after the clear that follows a core reset.
+
+For each measurement of user u the tracking unit reads the record, computes::
+
+    delay'   = clamp(delay + ((K_d * timing) >> 12), 0, 65535)
+    doppler' = sat16(doppler + ((K_f * freq) >> 12))
+    rate'    = sat16(rate + ((K_r * freq) >> 12))
+    power'   = clamp(power + ((K_p * (power_meas - power)) >> 12), 0, 65535)
+
+with the signed 16-bit loop gains of the configuration, and writes the record back. The four
+products share one multiplier whose results are registered on a one-in-four enable.
+
+The user-state SRAMs have one port each. Requests are served in the order tracking write,
+dispatcher read, register-port access. From tracking's read of user u until its write-back, every
+other access to user u waits (the dispatcher's read and the register port's read or write), so
+that no acknowledged host write is lost and no read returns a record that is about to change. A
+dispatcher read of a record therefore returns the record after every update whose read came first.
+
+Channel assignment and output merge
+-----------------------------------
+
+The dispatcher sends each burst to the lowest-numbered channel that reports a free buffer, and
+waits when none does. A channel holds two bursts at most: one loading or in the trellis, and one
+in traceback or output. The output merge takes whole bursts from the channels in round-robin
+order, starting after the channel it served last.
+
+Configuration
+-------------
+
+The configuration (enable, formats, training cores and loop gains) lives in the clk_cfg domain. It
+is static while the enable bit is 1, and the clk_core logic reads it as quasi-static data behind
+the synchronized enable. A configuration write while enable is 1 is acknowledged with no effect
+and sets the sticky status bit ``write_ignored``. A configuration write while enable is 0 waits
+until the core reports that it is drained (enable seen low, no open burst, ingress FIFO empty,
+every channel, the tracking queue and the output merge idle), so that no burst in flight sees its
+format or gains change.
+
+Clocks, resets and modes
+------------------------
+
+clk_core (120 MHz), clk_chn (96 MHz) and clk_cfg (50 MHz) are asynchronous to each other. Each
+passes a clock mux that selects scan_clk when scan_mode is 1. Each domain has its own active-low
+reset, asserted asynchronously and released through a two-stage synchronizer. A reset that a
+domain takes from another domain is synchronized on both edges and applied as a synchronous clear,
+because the domain keeps running and an asynchronous clear in mid-cycle would leave its logic
+inconsistent. A request that crosses domains is held until the other side confirms it.
+
+The core domain's reset is rst_core_n or rst_cfg_n: a configuration reset returns the formats and
+gains to their reset values, which bursts in flight must not see.
+
+=============== ============================================================================
+reset alone     effect
+=============== ============================================================================
+rst_chn_n       The ingress FIFO is emptied on both sides. The dispatcher aborts a burst that
+                is partly read, and the channel that was loading it frees the buffer.
+                ``in_ready`` is low from the reset until both FIFO sides are out of reset.
+rst_core_n      Every clk_core register is reset, the four channels included. The FIFO write
+                side is held empty with ``in_ready`` low. After release the user-state SRAMs are
+                cleared (512 cycles), and ``in_ready`` then rises if the enable bit is 1. The
+                configuration survives. A register access that needs the core waits until the
+                clear has ended.
+rst_cfg_n       The configuration returns to its reset values (enable 0) and an access in
+                flight is abandoned. The core domain is reset as for rst_core_n.
+=============== ============================================================================
+
+The register port uses a four-phase level handshake to the core, which returns to idle from a
+reset of either side without inventing or repeating an access.
+
+In ``shift`` mode scan_mode and scan_en are 1, every clock is scan_clk, every regional clock gate
+is open and every reset synchronizer passes its pin, so that no shifted pattern resets a register.
