@@ -42,7 +42,9 @@ modulation 1      0 for pi/4-QPSK, 1 for GMSK
 
 A burst has 2L samples. A format is valid when P + 26 is at most L. The block does not check the
 rule, and the soft values and measurements of a burst with an invalid format are undefined,
-although the burst is framed, passed and counted normally.
+although the burst is framed, passed and counted normally. Because the centre tap puts each symbol
+into a later received symbol, the decisions on the last one (pi/4-QPSK) or two (GMSK) symbols of a
+burst are unreliable, so a format should end with tail symbols.
 
 A training sequence is given by its 16-symbol core c[0] to c[15], held in one 32-bit register,
 symbol i in bits 2i+1 and 2i. The 26 training symbols are the core with a cyclic extension of 5
@@ -65,8 +67,9 @@ that sample's tag, and ends after 2L samples of its format. A sample whose tag d
 open burst's tag before that count ends aborts the open burst and starts a new burst. An aborted
 burst gives no soft values and no measurement, and increments the abort counter.
 
-An open burst is also aborted when no sample has arrived for 8,192 clk_core cycles (68 us) while
-the ingress FIFO is empty. This restores framing after a reset in mid-burst when only one carrier
+An open burst is also aborted when it has been open for 8,192 consecutive clk_core cycles (68 us)
+in which the read side of the ingress FIFO was empty. The count restarts whenever the FIFO holds a
+sample. This restores framing after a reset in mid-burst when only one carrier
 is active, because bursts of one carrier are milliseconds apart. Gaps inside a burst must stay
 shorter than that.
 
@@ -86,7 +89,8 @@ Derotation. A 24-bit phase and a 24-bit frequency are kept in units of 2^-24 cyc
     phase[n+1] = phase[n] + freq[n] + step               (mod 2^24)
     freq[n+1]  = freq[n] + sign_extend(r)                (mod 2^24)
 
-where step is 0x100000 for pi/4-QPSK (an eighth of a cycle a sample) and 0x200000 for GMSK. The
+where step is 0x100000 for pi/4-QPSK (a sixteenth of a cycle a sample, pi/4 a symbol) and 0x200000
+for GMSK (pi/2 a symbol). The
 sine and cosine tables have 1,024 entries, indexed by phase bits 23 to 14::
 
     COS[k] = round(32767 * cos(2 pi k / 1024))
@@ -161,7 +165,9 @@ where q() shifts each part right by 2 and each sum is limited by sat16, and the 
 The branch metric of received symbol y against expected value e is::
 
     d_I = clamp((y_I - e_I) >> 6, -255, 255),   d_Q likewise
-    BM  = min((d_I^2 + d_Q^2) >> 7, 1023)
+    BM  = (d_I^2 + d_Q^2) >> 7
+
+BM is at most 1016 and fits 10 bits.
 
 Trellis
 -------
@@ -181,7 +187,7 @@ symbols before the burst are unknown. At step k = 0 to L-1, each state takes::
 
 where w is the first minimum: the smallest x such that c_x is less than every c_y with y < x and
 not greater than any c_y with y > x. Metric a is less than b when bit 13 of (a - b) mod 2^14 is
-set. The spread of the path metrics stays below 2^13 (at most 4 x 1023), so the order is exact.
+set. The spread of the path metrics stays below 2^13 (at most 4 x 1016), so the order is exact.
 
 After step L-1 the best state is found by a scan: best = 0, then for s = 1 to 15 best becomes s if
 PM[s] is less than PM[best].
@@ -210,7 +216,10 @@ correct decisions. D is never negative, because the decided sequence has the lea
 
 The 4-bit soft value is two's complement, positive for a decided 0 bit (symbol value +1)::
 
-    m = min(D >> 6, 7),   soft = +m for a decided 0 and -m for a decided 1
+    m = min(D >> 8, 7),   soft = +m for a decided 0 and -m for a decided 1
+
+The shift puts a clean decision on a tap of the nominal size (components of about 8,192) near the
+top of the range, so that noisier decisions keep lower magnitudes.
 
 A pi/4-QPSK symbol gives two soft values, the I bit first. A GMSK symbol gives one.
 
@@ -225,11 +234,11 @@ GMSK the three taps mapped by M) and the decided symbols::
     power  = min((E_0 + E_1 + E_2) >> 12, 65535)
 
 For the frequency error the received symbols are correlated with the decided symbol of the centre
-tap, a[k-1] (b[k-1] for GMSK), over the first half (k = 0 to floor(L/2)-1) and the second half
-(k = floor(L/2) to L-1)::
+tap, a[k-1] for pi/4-QPSK and b[k-2] for GMSK (whose centre coefficient is g'_2), over the first
+half (k = 0 to floor(L/2)-1) and the second half (k = floor(L/2) to L-1)::
 
-    C1 = sat16((sum over the first half of y[k] * conj(a[k-1])) >> 8)     on each part
-    C2 = sat16((sum over the second half of y[k] * conj(a[k-1])) >> 8)    on each part
+    C1 = sat16((sum over the first half of y[k] * conj(centre symbol)) >> 8)     on each part
+    C2 = sat16((sum over the second half of y[k] * conj(centre symbol)) >> 8)    on each part
     freq = sat16((C2_Q C1_I - C2_I C1_Q) >> 16)
 
 Timing and freq are signed, power is unsigned.
@@ -302,9 +311,11 @@ gains to their reset values, which bursts in flight must not see.
 reset alone     effect
 =============== ============================================================================
 rst_chn_n       The ingress FIFO is emptied on both sides. The dispatcher aborts a burst that
-                is partly read, and the channel that was loading it frees the buffer.
+                is partly read and counts it in ABORT_COUNT, and the channel that was loading
+                it frees the buffer.
                 ``in_ready`` is low from the reset until both FIFO sides are out of reset.
-rst_core_n      Every clk_core register is reset, the four channels included. The FIFO write
+rst_core_n      Every clk_core register is reset, the four channels and the counters included,
+                and an open burst is dropped without being counted. The FIFO write
                 side is held empty with ``in_ready`` low. After release the user-state SRAMs are
                 cleared (512 cycles), and ``in_ready`` then rises if the enable bit is 1. The
                 configuration survives. A register access that needs the core waits until the

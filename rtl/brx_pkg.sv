@@ -19,8 +19,8 @@ package brx_pkg;
   localparam int BM_SHIFT = 6;
   localparam int BM_DIFF_MAX = 255;
   localparam int BM_OUT_SHIFT = 7;
-  localparam int BM_MAX = 1023;
-  localparam int SOFT_SHIFT = 6;
+  localparam int BM_MAX = 1016;
+  localparam int SOFT_SHIFT = 8;
 
   // least-squares map from five GMSK correlation lags to three channel taps, Q12
   localparam logic signed [13:0] GMSK_MAP_RE [3][5] = '{
@@ -132,21 +132,19 @@ package brx_pkg;
       return scaled[8:0];
   endfunction
 
-  // squared distance, scaled and saturated to ten bits
+  // squared distance, scaled to ten bits (at most 1016)
   function automatic logic [9:0] branch_metric(input cplx16_t received, input cplx16_t expected);
     logic signed [8:0] diff_i;
     logic signed [8:0] diff_q;
     logic signed [17:0] wide_i;
     logic signed [17:0] wide_q;
     logic [16:0] energy;
-    logic [16:0] scaled;
     diff_i = bm_difference(received.i, expected.i);
     diff_q = bm_difference(received.q, expected.q);
     wide_i = 18'(diff_i);
     wide_q = 18'(diff_q);
     energy = 17'(wide_i * wide_i) + 17'(wide_q * wide_q);
-    scaled = energy >> BM_OUT_SHIFT;
-    return (scaled > 17'(BM_MAX)) ? 10'(BM_MAX) : scaled[9:0];
+    return 10'(energy >> BM_OUT_SHIFT);
   endfunction
 
   // modular order of 14-bit path metrics: a is smaller than b

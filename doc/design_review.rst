@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below
+gives the failing case, its severity, the fix taken into the plan and the specification, and the
+test or run that covers it. Findings DR-14 to DR-18 come from a second reading of the plan against
+the requirements. The status column says whether the covering test or run exists and what it
+showed in the run that the README names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two 256-symbol bursts back to back on one channel: the traceback of the first overlaps the
+       trellis of the second, which has already rebuilt the tap table, so soft values and the
+       frequency error of the first burst use the wrong channel.
+     - serious
+     - The traceback keeps its own copy of the burst's taps and its own branch-metric path.
+     - Bench run ``mixed``: back-to-back bursts of different users on every channel, soft values
+       and the resulting records checked against the model.
+   * - DR-2
+     - GMSK on a flat channel: the correlation with the training already returns pulse-shaped
+       taps, and convolving them with the pulse again gives 32 wrong expected values.
+     - serious
+     - GMSK correlates at five lags and maps them to three channel taps with one constant matrix,
+       and the table convolves the pulse once.
+     - Bench run ``gmsk`` (flat and three-tap channels) against the model, and the model test
+       that a known channel is recovered.
+   * - DR-3
+     - 256-symbol burst: soft values packed from word 0 during a traceback that runs from the
+       last step overwrite symbols that are still to be read.
+     - serious
+     - The soft values of step k go into word k after symbol k has been read.
+     - Bench runs ``workload`` and ``gmsk`` (longest burst in each modulation) and ``mixed``
+       (lengths that are not a multiple of 8).
+   * - DR-4
+     - A random 26-symbol training sequence has a lag-1 autocorrelation near 0.2, so the estimate
+       leaks about 20% of each neighbouring tap.
+     - minor
+     - Training cores must have zero periodic autocorrelation at lags 1 to 4, as the
+       specification states.
+     - Model test of every training core that the bench uses.
+   * - DR-5
+     - A clk_chn reset or an early tag change after 60 of 148 symbols: the channel is never told,
+       so the next burst completes the old one or the buffer is never freed.
+     - serious
+     - Framing by length. An early tag change, a clk_chn reset or the idle gap sends an abort on
+       ``burst_``, which frees the buffer, gives no output and is counted.
+     - Bench runs ``reset_chn`` and ``abort``, each followed by bursts that must come out right.
+   * - DR-6
+     - A gated region's registered ready stays 1 while its clock is stopped, so a sender sees a
+       transfer accepted on an edge that the receiver never sees.
+     - serious
+     - Every ready or strobe leaving a gated region is ANDed with the region's registered enable,
+       and the enable rises on the offered transfer.
+     - RTL assertions that every accepted transfer is taken by its receiver, exercised by the
+       bench run ``idle`` (first burst after idle, measurement into idle tracking, record read
+       while idle).
+   * - DR-7
+     - rst_core_n alone in mid-traffic: core-held formats return to reset values and a reload is
+       acknowledged and lost during the clear. Toggle handshakes invent a request at release.
+     - serious
+     - Configuration in the clk_cfg domain, core-side accesses wait for the core, four-phase level
+       handshake.
+     - Bench runs ``reset_core`` and ``reset_cfg`` with a register access in the first cycle after
+       release, and bursts after the reset checked against the model.
+   * - DR-8
+     - Shift mode: a reset copied into another domain by a plain flop pair is shifted like data,
+       so shifted zeros clear registers and the unload differs from the load.
+     - serious
+     - Every reset taken across domains is a ``reset_sync`` with the scan-mode bypass.
+     - Scan shift simulation through every chain, and the sign-off crossing check.
+   * - DR-9
+     - A dispatcher register at 4.4 ns launching into a channel register at 3.9 ns with 1.2 ns of
+       shared trunk gives 0.80 ns of skew with the 5% derate.
+     - serious
+     - Nominal leaf spread at most 0.3 ns, top taps from the H nodes, skew judged with the derate.
+     - The project's clock script on the routed top, flat, at the slow corner.
+   * - DR-10
+     - The 512x64 SRAM's slow-corner clock-to-output leaves under 1 ns for 2 to 3 mm of wire to
+       the dispatcher.
+     - serious
+     - Every SRAM wrapper registers its read data at the macro's pins.
+     - Placed timing at the slow corner at both levels, then sign-off timing.
+   * - DR-11
+     - Four 0.97 mm partitions and three 60 um channels fill a 4.1 mm die with no margin.
+     - minor
+     - Top about 4.2 x 2.1 mm, partition outline adds only its core margins.
+     - The floorplan check in CI.
+   * - DR-12
+     - Partition SRAMs stacked with all pins facing south open their pins into closed channels.
+     - minor
+     - The burst buffers face one shared pin channel and the survivor RAM faces the logic.
+     - Partition global route with no overflow, and the layout picture.
+   * - DR-13
+     - One leaf range of 1.2 to 2.0 ns for both clk_chn and clk_cfg gives 0.8 ns of skew.
+     - minor
+     - Each clock within its own 0.3 ns range.
+     - The project's clock script.
+   * - DR-14
+     - A clean pi/4-QPSK burst with taps near (0, 1, 0): the soft value of a bit taken at its own
+       step compares two branches with the same expected value, so every soft value is 0 although
+       the decisions are right.
+     - serious
+     - The soft value sums the metric differences over every step that contains the symbol, the
+       other symbols kept as decided.
+     - Model test of soft values on a (0, 1, 0) channel, and every bench run that checks soft
+       values.
+   * - DR-15
+     - The host clears enable and rewrites loop gains while a burst in a channel still needs
+       17 us of trellis, so its record update uses gains that change during a multiplication.
+       rst_cfg_n alone does the same at once.
+     - serious
+     - Configuration writes while enabled have no effect, and while disabled wait until the core
+       is drained. rst_cfg_n also resets the core domain.
+     - Bench runs ``registers`` (write while enabled) and ``reset_cfg``.
+   * - DR-16
+     - A reset taken from another domain cleared flops asynchronously in mid-cycle inside logic
+       that keeps running, leaving the dispatcher or the register handshake inconsistent.
+     - serious
+     - Such resets are synchronized on both edges and applied as synchronous clears, and a
+       crossing request is held until the other side confirms it.
+     - Bench runs ``reset_chn``, ``reset_core`` and ``reset_cfg``, and the sign-off crossing check.
+   * - DR-17
+     - A host write of user 5's record is acknowledged between tracking's read and write-back of
+       the same record, and the write-back, computed from the old record, discards it.
+     - serious
+     - Every access to a user whose update is pending waits until tracking's write-back.
+     - Bench run ``registers`` (record write during traffic).
+   * - DR-18
+     - A lone active carrier after rst_core_n in mid-burst: the rest of the burst and the start of
+       the next one are framed as one burst, and framing stays wrong while no other tag arrives.
+     - serious
+     - An open burst is aborted after 8,192 clk_core cycles with no sample while the ingress FIFO
+       is empty.
+     - Bench run ``abort`` (idle-gap abort followed by correctly framed bursts).
