@@ -1,0 +1,96 @@
+include flow/$(LEVEL)/config.mk
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export BUILD_DIR = build/$(LEVEL)
+export NUM_CORES ?= 4
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+B = $(BUILD_DIR)
+ORFS_RESULTS = $(B)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS = $(B)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+LOAD = flow/scripts/load.tcl flow/$(LEVEL)/config.mk $(SDC_FILE)
+
+.PHONY: FORCE
+FORCE:
+
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so
+# a stage runs again when the content of an input changes and not when only its date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# synthesis, which sees only the settings that ORFS reads and not the rest of config.mk
+SYNTH_SETTINGS = DESIGN_NAME PLATFORM VERILOG_FILES SYNTH_HDL_FRONTEND SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS \
+  LIB_FILES ABC_CLOCK_PERIOD_IN_PS ABC_AREA SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_BLACKBOXES \
+  SYNTH_MEMORY_MAX_BITS
+$(B)/synth.hash: STAMP_SETTINGS = $(foreach name,$(SYNTH_SETTINGS),$(name)=$($(name)))
+$(B)/synth.hash: $(VERILOG_FILES) $(SDC_FILE) $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) FORCE
+	$(stamp)
+
+$(B)/synth.odb: $(B)/synth.hash
+	rm -rf $(B)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(LEVEL)/config.mk) \
+	  WORK_HOME=$(abspath $(B)/orfs) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(B)/synth.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(B)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# floorplan, with the scan swap ahead of the grid
+$(B)/floorplan.hash: $(B)/synth.odb flow/scripts/floorplan_$(LEVEL).tcl flow/scripts/tracks.tcl \
+  flow/scripts/scan_swap.tcl $(LOAD) FORCE
+	$(stamp)
+
+$(B)/floorplan.odb: $(B)/floorplan.hash
+	$(OPENROAD) flow/scripts/floorplan_$(LEVEL).tcl 2>&1 | tee $(B)/floorplan.log
+
+# power grid
+$(B)/grid.hash: $(B)/floorplan.odb flow/scripts/grid_$(LEVEL).tcl flow/$(LEVEL)/config.mk FORCE
+	$(stamp)
+
+$(B)/grid.odb: $(B)/grid.hash
+	$(OPENROAD) flow/scripts/grid_$(LEVEL).tcl 2>&1 | tee $(B)/grid.log
+
+# global placement and scan stitching
+$(B)/global_place.hash: $(B)/grid.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(LOAD) FORCE
+	$(stamp)
+
+$(B)/global_place.odb: $(B)/global_place.hash
+	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(B)/global_place.log
+
+# repair and detailed placement
+$(B)/place.hash: $(B)/global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl $(LOAD) FORCE
+	$(stamp)
+
+$(B)/place.odb: $(B)/place.hash
+	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(B)/place.log
+
+# abstract of the partition, one session for each corner
+$(B)/abstract.hash: $(B)/place.odb flow/scripts/abstract.tcl $(LOAD) FORCE
+	$(stamp)
+
+$(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
+	ABSTRACT_CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_slow.log
+	ABSTRACT_CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_typ.log
+	ABSTRACT_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_fast.log
+
+# floorplan and scan targets
+check-floorplan: $(B)/place.odb flow/check_floorplan.py
+	openroad -no_init -exit -python flow/check_floorplan.py $(B)/place.odb
+
+# The same check on a copy with one macro turned must fail, and on that item.
+check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_macro.tcl
+	mkdir -p $(B)/bad
+	STAGE_INPUT=$(B)/place.odb STAGE_OUTPUT=$(B)/bad/place.odb MACRO_PATTERN='$(TURNED_MACRO)' MACRO_ORIENT=$(TURNED_ORIENT) \
+	  $(OPENROAD) flow/scripts/turn_macro.tcl > $(B)/bad/turn.log 2>&1
+	if openroad -no_init -exit -python flow/check_floorplan.py $(B)/bad/place.odb > $(B)/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep -q '^FAIL .*orientation' $(B)/bad/check.log
+	grep '^FAIL' $(B)/bad/check.log

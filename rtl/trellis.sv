@@ -1,0 +1,258 @@
+module trellis
+  import brx_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        modulation,
+  input  logic [7:0]  length_m1,
+  input  logic        odd_burst,
+  input  cplx16_t     tap0,
+  input  cplx16_t     tap1,
+  input  cplx16_t     tap2,
+  output logic        busy,
+  output logic        done,
+  output logic [3:0]  best_state,
+  output logic        symbol_read,
+  output logic [7:0]  symbol_address,
+  input  cplx16_t     symbol_data,
+  output logic        survivor_write,
+  output logic [7:0]  survivor_address,
+  output logic [31:0] survivor_data
+);
+
+  localparam int CYCLES = (16 + ACS_UNITS - 1) / ACS_UNITS;
+
+  // A slot's tag runs from its symbol request to its operand fetch: symbol read 2, difference 1,
+  // squared distance 1, branch metric differences 1. Its add-compare-select follows a cycle later.
+  localparam int DEPTH = 5;
+
+  // predecessor of candidate x of a state
+  function automatic int predecessor(input logic gmsk, input int state, input int x);
+    if (gmsk && x < 2)
+      return 2 * (state % 8) + x;
+    return 4 * (state % 4) + x;
+  endfunction
+
+  // states that candidate x of unit a reads in a cycle, none in the first step
+  function automatic logic [15:0] pick_mask(input logic [2:0] cycle, input logic gmsk, input logic first,
+                                            input int a, input int x);
+    logic [15:0] mask;
+    mask = '0;
+    for (int c = 0; c < CYCLES; c++)
+      if (cycle == 3'(c) && !first) begin
+        if (gmsk)
+          mask[predecessor(1'b1, ACS_UNITS * c + a, x)] = 1'b1;
+        else
+          mask[predecessor(1'b0, ACS_UNITS * c + a, x)] = 1'b1;
+      end
+    return mask;
+  endfunction
+
+  logic                             gmsk_mode;
+  logic                             fetch_valid;
+  logic [7:0]                       fetch_step;
+  logic [2:0]                       fetch_cycle;
+  logic [DEPTH:1]                   tag_valid;
+  logic [DEPTH:1][2:0]              tag_cycle;
+  logic [DEPTH:1]                   tag_first;
+  cplx16_t                          received;
+  cplx16_t [BRANCH_UNITS-1:0]       expected;
+  logic [BRANCH_UNITS-1:0][9:0]     unit_metric;
+
+  logic [ACS_UNITS-1:0][3:0][15:0]  pick_old;
+  logic [ACS_UNITS-1:0][3:0][15:0]  pick_new;
+  logic [CYCLES-1:0]                slot;
+  logic                             step_end;
+  logic [7:0]                       acs_step;
+  logic [15:0][13:0]                new_metric;
+  logic [15:0][13:0]                old_metric;
+  logic [ACS_UNITS-1:0][3:0][13:0]  path_metric;
+  logic [ACS_UNITS-1:0][1:0]        winner;
+  logic [ACS_UNITS-1:0][13:0]       metric;
+
+  logic                             scanning;
+  logic [3:0]                       scan_state;
+  logic [13:0]                      scan_metric;
+  logic                             scan_better;
+  logic [13:0]                      best_metric;
+
+  // fetch: one slot a cycle, CYCLES slots a step, symbol read on the first slot
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      gmsk_mode <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_step <= '0;
+      fetch_cycle <= '0;
+      symbol_read <= 1'b0;
+    end else if (start) begin
+      gmsk_mode <= modulation == MOD_GMSK;
+      fetch_valid <= 1'b1;
+      fetch_step <= '0;
+      fetch_cycle <= '0;
+      symbol_read <= 1'b1;
+    end else if (fetch_valid) begin
+      if (fetch_cycle == 3'(CYCLES - 1)) begin
+        fetch_valid <= fetch_step != length_m1;
+        fetch_step <= fetch_step + 8'd1;
+        fetch_cycle <= '0;
+        symbol_read <= fetch_step != length_m1;
+      end else begin
+        fetch_cycle <= fetch_cycle + 3'd1;
+        symbol_read <= 1'b0;
+      end
+    end
+
+  assign symbol_address = fetch_step;
+
+  // slot tags down to the add-compare-select, cleared by a restart
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_cycle <= '0;
+      tag_first <= '0;
+    end else begin
+      tag_valid <= start ? '0 : {tag_valid[DEPTH-1:1], fetch_valid};
+      tag_cycle <= {tag_cycle[DEPTH-1:1], fetch_cycle};
+      tag_first <= {tag_first[DEPTH-1:1], fetch_step == '0};
+    end
+
+  always_ff @(posedge clk)
+    if (tag_valid[2] && tag_cycle[2] == '0)
+      received <= symbol_data;
+
+  // expected values of the slot's hypotheses, two cycles after its tag
+  tap_table u_tap_table (
+    .clk,
+    .rst_n,
+    .load(start),
+    .modulation,
+    .tap0,
+    .tap1,
+    .tap2,
+    .cycle(tag_cycle[1]),
+    .expected
+  );
+
+  for (genvar j = 0; j < BRANCH_UNITS; j++) begin : g_branch
+    branch_metric_unit u_branch (
+      .clk,
+      .received,
+      .expected(expected[j]),
+      .metric(unit_metric[j])
+    );
+  end
+
+  // operand selects, one cycle ahead of the operand fetch
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pick_old <= '0;
+      pick_new <= '0;
+    end else begin
+      for (int a = 0; a < ACS_UNITS; a++)
+        for (int x = 0; x < 4; x++) begin
+          logic [15:0] mask;
+          mask = pick_mask(tag_cycle[DEPTH-1], gmsk_mode, tag_first[DEPTH-1], a, x);
+          pick_old[a][x] <= tag_cycle[DEPTH-1] == '0 ? '0 : mask;
+          pick_new[a][x] <= tag_cycle[DEPTH-1] == '0 ? mask : '0;
+        end
+    end
+
+  // Operands are fetched one cycle ahead to keep the read mux out of the loop. The fetch for
+  // the first cycle of a step runs beside the last cycle of the step before, so it reads the
+  // new bank, which holds every state it needs; no state is read within two cycles of its write.
+  always_ff @(posedge clk)
+    for (int a = 0; a < ACS_UNITS; a++)
+      for (int x = 0; x < 4; x++) begin
+        logic [13:0] value;
+        value = '0;
+        for (int s = 0; s < 16; s++)
+          value = value | ({14{pick_old[a][x][s]}} & old_metric[s]) | ({14{pick_new[a][x][s]}} & new_metric[s]);
+        path_metric[a][x] <= value;
+      end
+
+  // write enables
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      slot <= '0;
+    else
+      for (int c = 0; c < CYCLES; c++)
+        slot[c] <= !start && tag_valid[DEPTH] && tag_cycle[DEPTH] == 3'(c);
+
+  assign step_end = slot[CYCLES-1];
+
+  for (genvar a = 0; a < ACS_UNITS; a++) begin : g_acs
+    acs_unit u_acs (
+      .clk,
+      .branch_metrics(unit_metric[4*a +: 4]),
+      .path_metrics(path_metric[a]),
+      .pair_only(gmsk_mode),
+      .winner(winner[a]),
+      .metric(metric[a])
+    );
+  end
+
+  // new metrics and survivors, state s from unit s mod ACS_UNITS; the states of the last
+  // cycle go straight into the bank of the previous step
+  always_ff @(posedge clk)
+    for (int s = 0; s < 16; s++) begin
+      if (s / ACS_UNITS < CYCLES - 1 && slot[s / ACS_UNITS])
+        new_metric[s] <= metric[s % ACS_UNITS];
+      if (step_end)
+        old_metric[s] <= (s / ACS_UNITS == CYCLES - 1) ? metric[s % ACS_UNITS] : new_metric[s];
+      if (slot[s / ACS_UNITS])
+        survivor_data[2*s +: 2] <= winner[s % ACS_UNITS];
+    end
+
+  // step control
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      acs_step <= '0;
+      survivor_write <= 1'b0;
+      survivor_address <= '0;
+    end else if (start) begin
+      acs_step <= '0;
+      survivor_write <= 1'b0;
+    end else begin
+      survivor_write <= step_end;
+      if (step_end) begin
+        acs_step <= acs_step + 8'd1;
+        survivor_address <= odd_burst ? ~acs_step : acs_step;
+      end
+    end
+
+  // best final state: first minimum in state order
+  assign scan_metric = old_metric[scan_state];
+  assign scan_better = scan_state == '0 || metric_less(scan_metric, best_metric);
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scanning <= 1'b0;
+      scan_state <= '0;
+      best_state <= '0;
+      done <= 1'b0;
+      busy <= 1'b0;
+    end else if (start) begin
+      scanning <= 1'b0;
+      done <= 1'b0;
+      busy <= 1'b1;
+    end else begin
+      if (step_end && acs_step == length_m1) begin
+        scanning <= 1'b1;
+        scan_state <= '0;
+      end else if (scanning) begin
+        scanning <= scan_state != 4'd15;
+        scan_state <= scan_state + 4'd1;
+      end
+      if (scanning && scan_better)
+        best_state <= scan_state;
+      done <= scanning && scan_state == 4'd15;
+      if (done)
+        busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (scanning && scan_better)
+      best_metric <= scan_metric;
+
+endmodule
