@@ -92,7 +92,8 @@
       "+test=reset_cfg",
       "+test=abort",
       "+test=registers",
-      "+test=idle"
+      "+test=idle",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

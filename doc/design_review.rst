@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each finding below
 gives the failing case, its severity, the fix taken into the plan and the specification, and the
 test or run that covers it. Findings DR-14 to DR-18 come from a second reading of the plan against
-the requirements. The status column says whether the covering test or run exists and what it
+the requirements, and DR-19 from the first timing of the trellis, which changed the tap table. The status column says whether the covering test or run exists and what it
 showed in the run that the README names.
 
 .. list-table::
@@ -140,3 +140,13 @@ showed in the run that the README names.
      - An open burst is aborted after 8,192 clk_core cycles with no sample while the ingress FIFO
        is empty.
      - Bench run ``abort`` (idle-gap abort followed by correctly framed bursts).
+   * - DR-19
+     - The stored tap table (64 entries in flops, banked by branch-metric unit) took 11,300 cells and
+       2,300 flops, and its 8:1 read selects fanned out to about 768 loads, which gave the worst
+       path of the trellis (7 ns short in a placed estimate).
+     - serious
+     - The tap table keeps the five operands of the burst's taps and computes, every cycle, the
+       eight entries that the next ACS cycle needs, into one register per branch-metric unit. The
+       expected values are unchanged, at 5,600 cells and 500 flops.
+     - Bench runs that check soft values (every modulation and length), the trellis unit
+       testbench, and placed timing of the partition.

@@ -66,7 +66,8 @@ for one cycle. The host then lowers cfg_req for at least one cycle before its ne
 is never given twice for one request. Every access is acknowledged, also to an address that holds
 no register (reads return 0, writes have no effect).
 
-An access to a clk_cfg register is acknowledged within four clk_cfg cycles. An access that needs
+An access to a clk_cfg register is acknowledged within four clk_cfg cycles of the first rising
+edge that sees cfg_req. An access that needs
 the core (the counters and the user records) crosses to clk_core by a four-phase level handshake
 and is acknowledged after it completes there. While the core is in reset or clearing the user
 records such an access waits, and it completes after the clear. When rst_cfg_n is asserted during
@@ -162,8 +163,8 @@ meas_tag         16    the burst's tag
 meas_timing      16    timing error, signed
 meas_freq        16    frequency error, signed
 meas_power       16    power, unsigned
-status_free      1     a new burst may be started now
-status_busy      1     the channel holds a burst, a soft-value word or a measurement
+status_free      1     a new burst may be started now (a buffer is free and no burst is loading)
+status_busy      1     the channel holds a burst, a soft-value word or an untaken measurement
 scan_en          1     shift enable
 scan_in          4     chain inputs
 scan_out         4     chain outputs
@@ -172,5 +173,8 @@ scan_out         4     chain outputs
 A burst is sent as three header words followed by L symbol words. Header word 0 holds the tag in
 bits 15 to 0, length_m1 in bits 23 to 16 and the modulation in bit 24. Header word 1 holds
 train_pos in bits 7 to 0. Header word 2 holds the training core. The dispatcher starts a burst
-only when status_free is 1. An abort transfer may follow any word of a burst before its last
-symbol, and the channel then frees the buffer and gives no soft values and no measurement.
+only when status_free is 1. status_free falls in the cycle after a header word is taken, so the
+dispatcher keeps the channel it is loading reserved until the burst's last transfer is taken. An
+abort transfer may follow any word of a burst before its last symbol, and the channel then frees
+the buffer and gives no soft values and no measurement. An abort transfer while no burst is
+loading is ignored, and burst_header has no meaning on an abort transfer.

@@ -194,7 +194,8 @@ PM[s] is less than PM[best].
 
 The survivor RAM holds one 32-bit word a step, with survivor[k][s] in bits 2s+1 and 2s (bit 2s+1
 is 0 for GMSK). A channel writes step k at address k for its even-numbered bursts and at address
-255-k for its odd-numbered bursts, so that the traceback of one burst reads ahead of the next
+255-k for its odd-numbered bursts (counting only the bursts that enter its trellis, not aborted
+ones), so that the traceback of one burst reads ahead of the next
 burst's writes.
 
 Traceback and soft values

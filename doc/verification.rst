@@ -20,13 +20,15 @@ clock     period    remark
 clk_core  8.333 ns  taken from ``+period_ns``, which the sign-off run appends to every run
 clk_chn   10.416 ns
 clk_cfg   20 ns
-scan_clk  40 ns     toggled in the ``registers`` run only, with ``scan_mode`` held at 0
+scan_clk  40 ns     toggled in the ``registers`` run with ``scan_mode`` held at 0, and in the
+                    ``scan_mode`` run as a copy of clk_cfg (20 ns)
 ========= ========= =========================================================================
 
 All three resets fall together at 1 ns, so that every asynchronous clear sees an edge whatever the
 start state, and each rises about 200 ns later, half a cycle away from its clock's rising edge. The
 ports are judged, and the first sample is offered, only from 100 ns on, once the resets taken across
-domains have passed their synchronizers. ``scan_mode``, ``scan_en`` and ``scan_in`` stay 0.
+domains have passed their synchronizers. ``scan_en`` and ``scan_in`` stay 0 in every run, and
+``scan_mode`` stays 0 except in the ``scan_mode`` run.
 
 The register driver follows the four-phase handshake of the interface. It raises ``cfg_req`` with
 the address, direction and data, holds them until it sees ``cfg_ack``, and then keeps ``cfg_req``
@@ -38,6 +40,7 @@ access                                                      limit
 =========================================================== ===========
 clk_cfg register (ID, CONTROL, STATUS, configuration)       4 cycles
 the same, first access after a release of rst_cfg_n         6 cycles
+the same first access with ``scan_mode`` at 1               4 cycles
 configuration write while enable is 0 (waits for drained)   40,000
 counter, user record or unmapped address                    4,000
 =========================================================== ===========
@@ -86,7 +89,16 @@ Runs
 ----
 
 Each run is chosen by ``+test=NAME``. The ``backpressure`` and ``registers`` runs use the ``mixed``
-case, and every other run uses the case of its own name.
+case, the ``scan_mode`` run reads the ``mixed`` case only to choose unused users and offers no
+sample, and every other run uses the case of its own name.
+
+The cases with records have loop gains of 4096 (1.0 in Q12) or more on timing and frequency, so
+every unit of a measured timing or frequency error changes a record that the testbench reads back.
+The ``gmsk`` and ``mixed`` cases also hold loud bursts (centre tap of twice the nominal magnitude),
+whose received values come near full scale so that expected values, branch-metric differences and
+their squares saturate, and noisy bursts at 2 dB, whose soft values are mostly 0 to 3 and whose
+decisions contain errors. Both add GMSK bursts of 33 symbols, whose last soft-value word holds a
+single value.
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +112,12 @@ case, and every other run uses the case of its own name.
        bursts 8 to 40 must be at least 47.5 Msym/s, and the run gives the activity for power.
      - DR-3, DR-14
    * - gmsk
-     - GMSK bursts of 148 and 256 symbols on flat and three-tap channels.
+     - GMSK bursts of 148 and 256 symbols on flat and three-tap channels, two of them loud, six
+       of 256 symbols noisy, and two of 33 symbols.
      - DR-2, DR-3, DR-14
    * - mixed
-     - Both modulations, lengths 256, 148, 100, 61 and 37, back to back on every channel, with
-       records and nonzero loop gains.
+     - Both modulations, lengths 256, 148, 100, 61, 37 and 33, back to back on every channel, with
+       records and loop gains. Three bursts are loud and six of 256 symbols are noisy.
      - DR-1, DR-3, DR-14
    * - backpressure
      - The ``mixed`` case with ``out_ready`` at 1 in 70% of cycles, chosen at random, and held at 0
@@ -147,9 +160,19 @@ case, and every other run uses the case of its own name.
        first two bursts are read before the stream resumes, and the last two bursts and their
        records must come out right.
      - DR-6
+   * - scan_mode
+     - ``scan_mode`` at 1 and ``scan_en`` at 0 from power-on, so that every domain runs on
+       scan_clk. ID, a TRAIN write and read, a record write and read, and CONTROL must be
+       acknowledged with the right data. Each reset pin is then pulsed for three cycles. in_ready
+       must be 0 while rst_chn_n is low and rise again after it. After rst_core_n, STATUS must show
+       the record clear, the record must read 0 and CONTROL and TRAIN must keep their values.
+       After rst_cfg_n, the first access must find CONTROL at 0 within four cycles, because no
+       synchronizer delays the release, and TRAIN must read 0.
+     - DR-8
 
-The findings DR-4 and DR-8 to DR-13 are covered by model tests, the scan shift simulation, the
-crossing check and the physical checks, not by this testbench.
+The findings DR-4 and DR-9 to DR-13 are covered by model tests, the crossing check and the
+physical checks, not by this testbench. DR-8 is covered by the scan shift simulation, and the
+``scan_mode`` run checks only that the reset synchronizers pass their pins.
 
 Figures
 -------
@@ -168,23 +191,24 @@ idle_end_ns       idle     end of the quiet stretch, 20 us later
 Results
 -------
 
-The runs below are from ``signoff run --only lock,design,bench`` on the RTL as it stood when this
-plan was written, and they took 5.8 s of CPU time together. The CPU time is the one that Verilator
-reports for each run.
+The runs below are from ``signoff run --only lock,design,bench,mutants`` on the RTL as it stood
+when this plan was last updated, and they took 6.1 s of CPU time together. The CPU time is the one
+that Verilator reports for each run.
 
 ============ ============== ======== ======
 run          simulated time CPU time result
 ============ ============== ======== ======
-workload     344 us         1.8 s    pass
-gmsk         128 us         0.5 s    pass
-mixed        132 us         0.6 s    pass
-backpressure 144 us         0.7 s    pass
-reset_chn    79 us          0.3 s    pass
+workload     344 us         1.4 s    pass
+gmsk         186 us         0.6 s    pass
+mixed        193 us         1.0 s    pass
+backpressure 209 us         1.0 s    pass
+reset_chn    79 us          0.2 s    pass
 reset_core   74 us          0.2 s    pass
 reset_cfg    91 us          0.3 s    pass
 abort        162 us         0.4 s    pass
-registers    143 us         0.6 s    pass
+registers    204 us         0.7 s    pass
 idle         119 us         0.3 s    pass
+scan_mode    25 us          0.04 s   pass
 ============ ============== ======== ======
 
 The workload run measured 48.003 Msym/s, so the sample stream was never held back in the window. Of
@@ -193,8 +217,64 @@ lost in the reset as the specification allows. Every run also passes from an all
 from random starts of the design's registers.
 
 The runs cover 99.2% of the top's RTL lines and 98.7% of its branches, and 99.6% of the partition's
-lines and 98.7% of its branches. The mutant check has not run yet, because every run fails on the
-RTL as Yosys reads it, although it passes on the same RTL in Verilator.
+lines and 98.7% of its branches. These figures were taken before the ``scan_mode`` run and the
+loud, noisy and short bursts were added, and coverage has not been run again since.
+
+The mutant check draws 30 mutants over all modules and 20 in control logic for each level. The
+partition's mutants sit in ``u_channel0``. The table gives the mutants caught (failed or hung runs)
+before and after the loop gains were raised, the loud, noisy and short bursts were added and the
+``scan_mode`` run was written.
+
+========== ======= ======== ======== =====
+level      draw    before   after    bar
+========== ======= ======== ======== =====
+brx        all     23 of 30 26 of 30 85%
+brx        control 20 of 20 20 of 20 70%
+eq_channel all     26 of 30 27 of 30 85%
+eq_channel control 17 of 20 18 of 20 70%
+========== ======= ======== ======== =====
+
+The ``scan_mode`` run now catches the inverted bypass of the configuration reset synchronizer.
+The loop gains bring a changed bit of the frequency correlation and of the estimator's accumulator
+into the records, and the loud and noisy bursts catch a changed saturation value in the tap table.
+A GMSK burst of 33 symbols that waits at the output merge catches a last-word flag that is loaded
+while no value returns. The square of a branch-metric difference in ``u_channel3`` is caught only
+because a noisy burst of the ``gmsk`` case is assigned to that channel, so a change of the channel
+assignment can lose it. The partition's draw changed between the two checks because the RTL changed, and its
+survivors are matched by their text. The survivors are listed below.
+
+===== ======================================================== ===============================================
+level mutant                                                   reason no run catches it
+===== ======================================================== ===============================================
+brx   tap table partial sum, bit 1 inverted (u_channel0)       moves half the expected values of the trellis
+                                                               by 2, which changes a decision only where two
+                                                               paths on the traced path are within one metric
+                                                               unit. The model shows such a change in a few
+                                                               percent of noisy bursts, and no burst that
+                                                               reaches u_channel0 is among them.
+brx   received Q bit 3 inverted in branch unit 2 (u_channel0)  the same, for one unit of eight
+brx   output_merge last_served never reset                     changes only which channel the merge serves
+                                                               first after a reset, which the specification
+                                                               leaves free
+brx   clock of the gate of FIFO word 1 inverted                the word is written half a clk_chn cycle early
+                                                               with the same data. This is a timing effect,
+                                                               and zero-delay simulation shows no difference.
+eq    energy adder constant bit 5 in branch unit 7             adds 32 to one unit's squared distance, the
+                                                               same near-tie case as the tap table bit
+eq    negative[1] stuck at 1 in branch unit 2                  adds 2m + 1 to one unit's squared distance for
+                                                               positive Q differences, the same near-tie case
+eq    sat16 lower bound in the traceback's expected value      changes only a sum of exactly -32767 into
+                                                               -32768, and that changes a metric only when the
+                                                               received value lies on a multiple of 64
+eq    lag_tap written for pi/4-QPSK bursts                     no effect, because the GMSK map reads lag_tap
+                                                               only after all five lags of its own burst are
+                                                               written
+eq    traceback survivor_read never reset                      keeps its value through a core reset, so one
+                                                               survivor read may follow the release. It
+                                                               reaches the ports only when the reset falls on
+                                                               the read of step 0, a single cycle of a burst
+                                                               that no port-level test can aim at.
+===== ======================================================== ===============================================
 
 Limits
 ------
@@ -205,6 +285,16 @@ ABORT_COUNT at the end of the gap.
 
 The record writes of the ``reset_chn`` run meet the tracking update of their user by timing, and
 no run forces the write between tracking's read and its write-back.
+
+The order in which the output merge serves the channels after a core reset is free, because the
+specification does not say which channel counts as served last after a reset. No run checks it.
+
+The branch metrics of the trellis reach the ports only through its decisions, because the
+traceback forms its own metrics for the soft values. A small change of one metric is therefore
+seen only where two paths are nearly equal, which the noisy bursts make likely but not certain.
+
+The ``scan_mode`` run uses ``scan_en`` at 0 only. Shifting with ``scan_en`` at 1 is left to the
+scan shift simulation.
 
 Transfers between gated regions are seen only through their results at the ports, and the RTL's
 own assertions check them inside. ``out_soft`` and ``out_tag`` are not required to hold while

@@ -20,6 +20,11 @@ CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # centre tap magnitude for tap components of about 8,192
 AMPLITUDE = 11585
 
+# Loud bursts bring the received values near full scale, so that expected values, branch-metric
+# differences and the squares saturate. Noisy bursts keep soft values low and decisions close.
+LOUD_AMPLITUDE = 2 * AMPLITUDE
+NOISY_SNR_DB = 2
+
 MIXED_FORMATS = {
     1: Format(256, 115, 0, MOD_PI4QPSK),
     2: Format(148, 61, 4, MOD_GMSK),
@@ -32,6 +37,9 @@ MIXED_FORMATS = {
     30: Format(61, 17, 4, MOD_PI4QPSK),
     31: Format(37, 0, 5, MOD_GMSK),
 }
+
+# a burst of three words whose last word holds a single value
+SHORT_GMSK = Format(33, 4, 6, MOD_GMSK)
 
 
 @dataclass
@@ -48,9 +56,9 @@ class Case:
     rng: np.random.RandomState = None
 
 
-def plan_burst(rng, user, slot, fmt, snr_db, tracked, flat=False):
+def plan_burst(rng, user, slot, fmt, snr_db, tracked, flat=False, amplitude=AMPLITUDE):
     """One burst and the record that the host writes for its user (None for a zero record)."""
-    taps = synthesis.random_taps(rng, AMPLITUDE, flat)
+    taps = synthesis.random_taps(rng, amplitude, flat)
     noise = synthesis.noise_sigma(fmt.modulation, taps, snr_db)
     core = synthesis.TRAIN_CORES[fmt.train_sel]
 
@@ -70,12 +78,16 @@ def plan_burst(rng, user, slot, fmt, snr_db, tracked, flat=False):
     return plan, record
 
 
-def add_bursts(case, rng, slots, snr_db, tracked, flat=None):
-    users = rng.choice(2048, size=len(slots), replace=False)
+def add_bursts(case, rng, slots, snr_db, tracked, flat=None, amplitude=AMPLITUDE, at=None):
+    """Bursts of new users, appended or placed from stream position at."""
+    taken = {plan.user for plan in case.plans}
+    free = [user for user in range(2048) if user not in taken]
+    users = rng.choice(free, size=len(slots), replace=False)
+    position = len(case.plans) if at is None else at
     for number, (user, slot) in enumerate(zip(users, slots)):
         is_flat = flat(number) if flat else False
-        plan, record = plan_burst(rng, int(user), slot, case.formats[slot], snr_db, tracked, is_flat)
-        case.plans.append(plan)
+        plan, record = plan_burst(rng, int(user), slot, case.formats[slot], snr_db, tracked, is_flat, amplitude)
+        case.plans.insert(position + number, plan)
         if record is not None:
             case.written[int(user)] = record
 
@@ -88,26 +100,42 @@ def mixed_slots(rng, count):
 
 # cases
 # The legacy RandomState is used on purpose, because numpy keeps its streams fixed across releases.
+# Tracked cases have loop gains of 4096 (1.0 in Q12) or more on timing and frequency, so that every
+# unit of a measured error shows in the record.
 
 def case_workload():
     rng = np.random.RandomState(101)
-    case = Case({0: Format(256, 115, 0, MOD_PI4QPSK)}, Gains(256, 64, 16, 512), rng=rng)
+    case = Case({0: Format(256, 115, 0, MOD_PI4QPSK)}, Gains(4096, 4096, 4096, 2048), rng=rng)
     add_bursts(case, rng, [0] * 48, snr_db=16, tracked=True)
     return case
 
 
 def case_gmsk():
     rng = np.random.RandomState(102)
-    formats = {3: Format(148, 61, 4, MOD_GMSK), 20: Format(256, 115, 5, MOD_GMSK)}
-    case = Case(formats, Gains(384, 48, 12, 768), rng=rng)
+    formats = {3: Format(148, 61, 4, MOD_GMSK), 8: SHORT_GMSK, 20: Format(256, 115, 5, MOD_GMSK)}
+    case = Case(formats, Gains(4096, 8192, 4096, 4096), rng=rng)
     add_bursts(case, rng, [3, 20] * 8, snr_db=18, tracked=True, flat=lambda number: number % 4 < 2)
+    add_bursts(case, rng, [20, 3], snr_db=18, tracked=True, flat=lambda number: number == 0,
+               amplitude=LOUD_AMPLITUDE, at=2)
+    add_bursts(case, rng, [20, 20, 20], snr_db=NOISY_SNR_DB, tracked=True, at=7)
+    add_bursts(case, rng, [20, 20, 20], snr_db=NOISY_SNR_DB, tracked=True, at=15)
+    add_bursts(case, rng, [8], snr_db=18, tracked=True, at=5)
+    add_bursts(case, rng, [8], snr_db=18, tracked=True, at=12)
     return case
 
 
 def case_mixed():
     rng = np.random.RandomState(103)
-    case = Case(MIXED_FORMATS, Gains(512, 96, -8, 1024), rng=rng)
+    case = Case(MIXED_FORMATS | {7: SHORT_GMSK}, Gains(4096, 4096, -4096, 4096), rng=rng)
     add_bursts(case, rng, mixed_slots(rng, 24), snr_db=18, tracked=True, flat=lambda number: number % 5 == 0)
+    add_bursts(case, rng, [1, 2], snr_db=18, tracked=True, flat=lambda number: number == 0,
+               amplitude=LOUD_AMPLITUDE, at=3)
+    add_bursts(case, rng, [22], snr_db=18, tracked=True, amplitude=LOUD_AMPLITUDE, at=12)
+    add_bursts(case, rng, [1, 17, 1], snr_db=NOISY_SNR_DB, tracked=True, at=8)
+    add_bursts(case, rng, [17, 1, 1], snr_db=NOISY_SNR_DB, tracked=True, at=20)
+    add_bursts(case, rng, [7], snr_db=18, tracked=True, at=6)
+    add_bursts(case, rng, [7], snr_db=18, tracked=True, at=15)
+    add_bursts(case, rng, [7], snr_db=18, tracked=True, at=24)
     return case
 
 
@@ -124,7 +152,7 @@ def case_reset(domain, seed):
 
 def case_abort():
     rng = np.random.RandomState(107)
-    case = Case(MIXED_FORMATS, Gains(200, 80, -24, 640), rng=rng)
+    case = Case(MIXED_FORMATS, Gains(4096, 4096, -4096, 3072), rng=rng)
     add_bursts(case, rng, mixed_slots(rng, 10), snr_db=18, tracked=True)
     case.cuts[3] = (2 * case.plans[3].length * 2) // 5
     case.cuts[7] = (2 * case.plans[7].length * 3) // 5
@@ -134,7 +162,7 @@ def case_abort():
 
 def case_idle():
     rng = np.random.RandomState(108)
-    case = Case(MIXED_FORMATS, Gains(300, 70, 10, 900), event_burst=2, rng=rng)
+    case = Case(MIXED_FORMATS, Gains(4096, 8192, 4096, 4096), event_burst=2, rng=rng)
     add_bursts(case, rng, mixed_slots(rng, 4), snr_db=18, tracked=True)
     return case
 

@@ -9,9 +9,14 @@ module acs_unit
   output logic [13:0]      metric
 );
 
-  // candidate pairs (early, late), early < late
-  localparam int EARLY [6] = '{0, 0, 0, 1, 1, 2};
-  localparam int LATE [6] = '{1, 2, 3, 2, 3, 3};
+  // candidate pairs p = 0 to 5 (early, late): (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
+  function automatic int early(input int p);
+    return (p < 3) ? 0 : (p < 5) ? 1 : 2;
+  endfunction
+
+  function automatic int late(input int p);
+    return (p < 3) ? p + 1 : (p < 5) ? p - 1 : 3;
+  endfunction
 
   // top bit of a + b, with a log-depth carry into it
   function automatic logic sum_sign(input logic [13:0] a, input logic [13:0] b);
@@ -27,6 +32,7 @@ module acs_unit
     return a[13] ^ b[13] ^ carry_generate[12];
   endfunction
 
+  logic              pair_held;
   logic [3:0][9:0]   branch_held;
   logic [5:0][10:0]  branch_delta;
   logic [3:0][13:0]  candidate;
@@ -35,9 +41,10 @@ module acs_unit
 
   // branch metrics and their differences, one stage ahead of the loop
   always_ff @(posedge clk) begin
+    pair_held <= pair_only;
     branch_held <= branch_metrics;
     for (int p = 0; p < 6; p++)
-      branch_delta[p] <= 11'(branch_metrics[LATE[p]]) - 11'(branch_metrics[EARLY[p]]);
+      branch_delta[p] <= 11'(branch_metrics[late(p)]) - 11'(branch_metrics[early(p)]);
   end
 
   // candidate metrics
@@ -53,8 +60,8 @@ module acs_unit
     logic [13:0] row_sum;
     logic [13:0] row_carry;
 
-    assign late_metric = path_metrics[LATE[p]];
-    assign early_inverted = ~path_metrics[EARLY[p]];
+    assign late_metric = path_metrics[late(p)];
+    assign early_inverted = ~path_metrics[early(p)];
     assign delta = 14'(signed'(branch_delta[p]));
     assign row_sum = late_metric ^ early_inverted ^ delta;
     assign row_carry = (late_metric & early_inverted) | (late_metric & delta) | (early_inverted & delta);
@@ -65,10 +72,10 @@ module acs_unit
 
   // first minimum: strictly less than every earlier candidate, not greater than any later one
   always_comb begin
-    select[0] = ~later_less[0] & (pair_only | (~later_less[1] & ~later_less[2]));
-    select[1] = later_less[0] & (pair_only | (~later_less[3] & ~later_less[4]));
-    select[2] = ~pair_only & later_less[1] & later_less[3] & ~later_less[5];
-    select[3] = ~pair_only & later_less[2] & later_less[4] & later_less[5];
+    select[0] = ~later_less[0] & (pair_held | (~later_less[1] & ~later_less[2]));
+    select[1] = later_less[0] & (pair_held | (~later_less[3] & ~later_less[4]));
+    select[2] = ~pair_held & later_less[1] & later_less[3] & ~later_less[5];
+    select[3] = ~pair_held & later_less[2] & later_less[4] & later_less[5];
   end
 
   assign winner = {select[2] | select[3], select[1] | select[3]};

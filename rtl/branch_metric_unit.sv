@@ -27,12 +27,12 @@ module branch_metric_unit
   end
 
   // squares: bit i of m adds (1 + 4 (m >> (i+1))) << 2i to m^2
-  always_comb
-    for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < 8; i++)
-        row[9*p+i] = {17{magnitude[p][i]}} & ((17'(magnitude[p] >> (i + 1)) << (2 * i + 2)) | (17'd1 << (2 * i)));
-      row[9*p+8] = {17{negative[p]}} & 17'({magnitude[p], 1'b1});
+  for (genvar p = 0; p < 2; p++) begin : g_part
+    for (genvar i = 0; i < 8; i++) begin : g_bit
+      assign row[9*p+i] = magnitude[p][i] ? (17'(magnitude[p] >> (i + 1)) << (2 * i + 2)) | (17'd1 << (2 * i)) : '0;
     end
+    assign row[9*p+8] = negative[p] ? 17'({magnitude[p], 1'b1}) : '0;
+  end
 
   assign energy = row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7] + row[8]
                 + row[9] + row[10] + row[11] + row[12] + row[13] + row[14] + row[15] + row[16] + row[17];

@@ -3,9 +3,6 @@ package brx_pkg;
   // sizing
   localparam int BRANCH_UNITS = 8;
   localparam int ACS_UNITS = BRANCH_UNITS / 4;
-  localparam int STEP_CYCLES = 16 / ACS_UNITS;
-  localparam int CHANNELS = 4;
-  localparam int TOP_SCAN_CHAINS = 24;
 
   // modulation codes
   localparam logic MOD_PI4QPSK = 1'b0;
@@ -19,20 +16,32 @@ package brx_pkg;
   localparam int BM_SHIFT = 6;
   localparam int BM_DIFF_MAX = 255;
   localparam int BM_OUT_SHIFT = 7;
-  localparam int BM_MAX = 1016;
   localparam int SOFT_SHIFT = 8;
 
   // least-squares map from five GMSK correlation lags to three channel taps, Q12
-  localparam logic signed [13:0] GMSK_MAP_RE [3][5] = '{
-    '{14'sd0, 14'sd4071, 14'sd0, -14'sd216, 14'sd0},
-    '{14'sd612, 14'sd0, 14'sd4594, 14'sd0, 14'sd612},
-    '{14'sd0, -14'sd216, 14'sd0, 14'sd4071, 14'sd0}
-  };
-  localparam logic signed [13:0] GMSK_MAP_IM [3][5] = '{
-    '{-14'sd1171, 14'sd0, -14'sd1072, 14'sd0, -14'sd207},
-    '{14'sd0, 14'sd995, 14'sd0, -14'sd995, 14'sd0},
-    '{14'sd207, 14'sd0, 14'sd1072, 14'sd0, 14'sd1171}
-  };
+  function automatic logic signed [13:0] gmsk_map(input int unsigned row, input int unsigned lag, input logic imaginary);
+    logic signed [13:0] value;
+    value = 14'sd0;
+    case ({imaginary, 4'(row), 4'(lag)})
+      9'b0_0000_0001: value = 14'sd4071;
+      9'b0_0000_0011: value = -14'sd216;
+      9'b0_0001_0000: value = 14'sd612;
+      9'b0_0001_0010: value = 14'sd4594;
+      9'b0_0001_0100: value = 14'sd612;
+      9'b0_0010_0001: value = -14'sd216;
+      9'b0_0010_0011: value = 14'sd4071;
+      9'b1_0000_0000: value = -14'sd1171;
+      9'b1_0000_0010: value = -14'sd1072;
+      9'b1_0000_0100: value = -14'sd207;
+      9'b1_0001_0001: value = 14'sd995;
+      9'b1_0001_0011: value = -14'sd995;
+      9'b1_0010_0000: value = 14'sd207;
+      9'b1_0010_0010: value = 14'sd1072;
+      9'b1_0010_0100: value = 14'sd1171;
+      default: value = 14'sd0;
+    endcase
+    return value;
+  endfunction
 
   typedef struct packed {
     logic signed [15:0] q;

@@ -94,13 +94,17 @@ module channel_control (
   assign take_symbol = accept & ~burst_abort & loading & (header_count == 2'd3);
   assign last_symbol = take_symbol & (symbol_index == header_length_m1[load_pointer]);
 
-  // stage starts, each on the buffer its pointer names
-  assign estimate_go = (state[estimator_buffer] == LOADED) & (state[~estimator_buffer] != READY);
-  // the traceback copies the taps of the trellis before the next burst may replace them
-  assign trellis_go = (state[trellis_buffer] == READY) & (state[~trellis_buffer] != DECODED) & ~trellis_busy
-                    & ~traceback_start & ~traceback_preparing;
+  // stage starts on the buffer that each pointer names, because bursts pass every stage in load order
   assign traceback_go = (state[traceback_buffer] == DECODED) & measurement_idle;
   assign output_go = (state[output_buffer] == SOFT);
+
+  // the estimator holds one result, so it waits while a burst is ready and not yet in the trellis
+  assign estimate_go = (state[estimator_buffer] == LOADED) & (state[~estimator_buffer] != READY);
+
+  // the next trellis replaces the taps and the survivor words of the burst before it, so it waits
+  // until that burst's traceback has started and prepared its own copy of the taps
+  assign trellis_go = (state[trellis_buffer] == READY) & (state[~trellis_buffer] != DECODED) & ~trellis_busy
+                    & ~traceback_start & ~traceback_preparing;
 
   always_comb begin
     state_next = state;
@@ -230,7 +234,7 @@ module channel_control (
   always_ff @(posedge clk_core) begin
     if (rst_core_n && accept) begin
       assert (burst_abort || burst_header == (take_header || take_position || take_core))
-        else $error("burst_header does not match the word position in the burst: header %0d count %0d loading %0d", burst_header, header_count, loading);
+        else $error("burst_header does not match the word position in the burst");
       assert (!burst_abort || loading)
         else $error("abort transfer with no burst loading");
     end

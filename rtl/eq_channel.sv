@@ -96,11 +96,9 @@ module eq_channel (
   logic        buffer_a_enable [2];
   logic [7:0]  buffer_a_address [2];
   logic [31:0] buffer_a_data [2];
-  logic [31:0] buffer_a_read_data [2];
   logic        buffer_b_enable [2];
   logic [7:0]  buffer_b_address [2];
   logic [31:0] buffer_b_read_data [2];
-  logic [31:0] survivor_a_read_data;
 
   assign scan_out = 4'd0;
 
@@ -180,7 +178,7 @@ module eq_channel (
     .a_write(1'b1),
     .a_address(buffer_a_address[0]),
     .a_write_data(buffer_a_data[0]),
-    .a_read_data(buffer_a_read_data[0]),
+    .a_read_data(),
     .b_enable(buffer_b_enable[0]),
     .b_write(1'b0),
     .b_address(buffer_b_address[0]),
@@ -194,7 +192,7 @@ module eq_channel (
     .a_write(1'b1),
     .a_address(buffer_a_address[1]),
     .a_write_data(buffer_a_data[1]),
-    .a_read_data(buffer_a_read_data[1]),
+    .a_read_data(),
     .b_enable(buffer_b_enable[1]),
     .b_write(1'b0),
     .b_address(buffer_b_address[1]),
@@ -208,7 +206,7 @@ module eq_channel (
     .a_write(1'b1),
     .a_address(survivor_write_address),
     .a_write_data(survivor_write_data),
-    .a_read_data(survivor_a_read_data),
+    .a_read_data(),
     .b_enable(survivor_read),
     .b_write(1'b0),
     .b_address(survivor_read_address),
@@ -323,7 +321,7 @@ module eq_channel (
     .length_m1(header_length_m1[output_buffer]),
     .read_enable(output_read),
     .read_address(output_address),
-    .read_data(buffer_b_read_data[output_buffer]),
+    .read_data(buffer_b_read_data[output_buffer][7:0]),
     .soft_valid(soft_valid),
     .soft_ready(soft_ready),
     .soft_data(soft_data),

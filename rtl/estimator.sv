@@ -153,7 +153,7 @@ module estimator import brx_pkg::*; (
     code[2] <= code[1];
   end
 
-  // product with the conjugate symbol; an inverted part is its complement plus one
+  // product with the conjugate symbol, an inverted part taken as its complement plus one
   assign sign_a = code[2][0];
   assign sign_b = code[2][1];
 
@@ -211,13 +211,14 @@ module estimator import brx_pkg::*; (
     op_square = 1'b0;
     op_coefficient = 16'sd0;
     for (int op = 0; op < MAC_OPS; op++) begin
+      logic imaginary;
+      imaginary = (gmsk_map(op / 10, op % 10 / 2, 1'b0) == 14'sd0);
       if (op_count == 6'(op)) begin
-        logic imaginary;
-        imaginary = (GMSK_MAP_RE[op / 10][op % 10 / 2] == 14'sd0);
         op_lag = 3'(op % 10 / 2);
         op_part_q = op[0];
-        op_coefficient = imaginary ? 16'(GMSK_MAP_IM[op / 10][op % 10 / 2]) : 16'(GMSK_MAP_RE[op / 10][op % 10 / 2]);
-        // real coefficient: re += M g_i, im += M g_q; imaginary: im += M g_i, re -= M g_q
+        op_coefficient = 16'(gmsk_map(op / 10, op % 10 / 2, imaginary));
+        // real coefficient: re += M g_i and im += M g_q
+        // imaginary coefficient: im += M g_i and re -= M g_q
         op_decode.real_enable = (imaginary == op[0]);
         op_decode.real_subtract = imaginary;
         op_decode.imag_enable = (imaginary != op[0]);

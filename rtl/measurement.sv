@@ -52,8 +52,8 @@ module measurement import brx_pkg::*; (
 
   assign idle = ~collecting & ~multiplying & ~rounding & ~meas_valid;
 
-  // received symbol times the conjugate of the decided centre-tap symbol; an inverted part is its
-  // complement plus one
+  // received symbol times the conjugate of the decided centre-tap symbol, an inverted part taken as
+  // its complement plus one
   always_ff @(posedge clk_core) begin
     logic sign_a;
     logic sign_b;

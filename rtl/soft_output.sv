@@ -8,7 +8,7 @@ module soft_output import brx_pkg::*; (
 
   output logic        read_enable,
   output logic [7:0]  read_address,
-  input  logic [31:0] read_data,
+  input  logic [7:0]  read_data,
 
   output logic        soft_valid,
   input  logic        soft_ready,
@@ -85,10 +85,12 @@ module soft_output import brx_pkg::*; (
     if (return_tag[1].valid) begin
       if (return_tag[1].slot == 4'd0)
         assembly_next = '0;
-      if (modulation == MOD_GMSK)
-        assembly_next[4 * return_tag[1].slot +: 4] = read_data[3:0];
-      else
-        assembly_next[8 * return_tag[1].slot[2:0] +: 8] = read_data[7:0];
+      for (int n = 0; n < 16; n++)
+        if (modulation == MOD_GMSK && return_tag[1].slot == 4'(n))
+          assembly_next[4 * n +: 4] = read_data[3:0];
+      for (int n = 0; n < 8; n++)
+        if (modulation != MOD_GMSK && return_tag[1].slot[2:0] == 3'(n))
+          assembly_next[8 * n +: 8] = read_data[7:0];
     end
   end
 

@@ -22,27 +22,24 @@ module tap_table
     logic signed [18:0] i;
   } sum_t;
 
+  // A negative term is kept inverted, and the one that completes its negation is added as a
+  // carry. This keeps the sign changes out of the carry chains.
+  typedef struct packed {
+    logic        negative_q;
+    logic        negative_i;
+    logic [18:0] q;
+    logic [18:0] i;
+  } term_t;
+
   // operand times a symbol: code 0 gives (x, y), 1 (-y, x), 2 (y, -x), 3 (-x, -y)
-  function automatic sum_t rotate(input operand_t value, input logic [1:0] code);
-    sum_t result;
-    case (code)
-      2'd0: begin
-        result.i = 19'(value.x);
-        result.q = 19'(value.y);
-      end
-      2'd1: begin
-        result.i = -19'(value.y);
-        result.q = 19'(value.x);
-      end
-      2'd2: begin
-        result.i = 19'(value.y);
-        result.q = -19'(value.x);
-      end
-      default: begin
-        result.i = -19'(value.x);
-        result.q = -19'(value.y);
-      end
-    endcase
+  function automatic term_t rotate(input operand_t value, input logic [1:0] code);
+    term_t result;
+    result.i = (code[0] ^ code[1]) ? 19'(value.y) : 19'(value.x);
+    result.q = (code[0] ^ code[1]) ? 19'(value.x) : 19'(value.y);
+    result.negative_i = code[0];
+    result.negative_q = code[1];
+    result.i = result.i ^ {19{result.negative_i}};
+    result.q = result.q ^ {19{result.negative_q}};
     return result;
   endfunction
 
@@ -54,14 +51,14 @@ module tap_table
     return result;
   endfunction
 
-  function automatic operand_t gmsk_operand(input cplx16_t coefficient);
+  function automatic operand_t gmsk_operand(input cplx16_t value);
     operand_t result;
-    result.x = 17'(coefficient.i);
-    result.y = 17'(coefficient.q);
+    result.x = 17'(value.i);
+    result.y = 17'(value.q);
     return result;
   endfunction
 
-  cplx16_t  [4:0]                gmsk;
+  cplx16_t  [4:0]                coefficient;
   logic                          gmsk_mode;
   logic                          combine;
   operand_t [4:0]                operand;
@@ -71,7 +68,7 @@ module tap_table
 
   always_comb
     for (int i = 0; i < 5; i++)
-      gmsk[i] = gmsk_coefficient(tap0, tap1, tap2, i);
+      coefficient[i] = gmsk_coefficient(tap0, tap1, tap2, i);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -89,17 +86,17 @@ module tap_table
   always_ff @(posedge clk)
     if (load) begin
       if (modulation == MOD_GMSK) begin
-        operand[0] <= gmsk_operand(gmsk[0]);
-        operand[1] <= gmsk_operand(gmsk[1]);
-        operand[2] <= gmsk_operand(gmsk[2]);
-        operand[3] <= gmsk_operand(gmsk[3]);
+        operand[0] <= gmsk_operand(coefficient[0]);
+        operand[1] <= gmsk_operand(coefficient[1]);
+        operand[2] <= gmsk_operand(coefficient[2]);
+        operand[3] <= gmsk_operand(coefficient[3]);
       end else begin
         operand[0] <= qpsk_operand(tap0);
         operand[1] <= qpsk_operand(tap1);
         operand[2] <= '0;
         operand[3] <= qpsk_operand(tap2);
       end
-      operand[4] <= gmsk_operand(gmsk[4]);
+      operand[4] <= gmsk_operand(coefficient[4]);
     end else if (combine && gmsk_mode) begin
       operand[3].x <= operand[3].x + operand[4].x;
       operand[3].y <= operand[3].y + operand[4].y;
@@ -107,44 +104,44 @@ module tap_table
       operand[4].y <= operand[3].y - operand[4].y;
     end
 
-  // partial sums of the states of one cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     partial_cycle <= cycle;
-    for (int a = 0; a < ACS_UNITS; a++) begin
-      logic [4:0] state;
-      logic [2:0][1:0] code;
-      sum_t [2:0] terms;
-      state = 5'(ACS_UNITS * cycle + a);
-      if (gmsk_mode)
-        code = {{2{state[1]}}, {2{state[2]}}, {2{state[3]}}};
-      else
-        code = {2'd0, state[1:0], state[3:2]};
-      terms[0] = rotate(operand[0], code[0]);
-      terms[1] = rotate(operand[1], code[1]);
-      terms[2] = rotate(operand[2], code[2]);
-      partial[a].i <= terms[0].i + terms[1].i + terms[2].i;
-      partial[a].q <= terms[0].q + terms[1].q + terms[2].q;
+
+  // partial sums of the states of one cycle
+  for (genvar a = 0; a < ACS_UNITS; a++) begin : g_partial
+    logic [4:0]      state;
+    logic [2:0][1:0] code;
+    term_t           term0;
+    term_t           term1;
+    term_t           term2;
+
+    assign state = 5'(ACS_UNITS * cycle + a);
+    assign code = gmsk_mode ? {{2{state[1]}}, {2{state[2]}}, {2{state[3]}}} : {2'd0, state[1:0], state[3:2]};
+    assign term0 = rotate(operand[0], code[0]);
+    assign term1 = rotate(operand[1], code[1]);
+    assign term2 = rotate(operand[2], code[2]);
+
+    always_ff @(posedge clk) begin
+      partial[a].i <= term0.i + term1.i + term2.i + 19'(term0.negative_i) + 19'(term1.negative_i) + 19'(term2.negative_i);
+      partial[a].q <= term0.q + term1.q + term2.q + 19'(term0.negative_q) + 19'(term1.negative_q) + 19'(term2.negative_q);
     end
   end
 
-  // entries: the partial sum of state s plus the term of the oldest symbol x
-  always_comb
-    for (int j = 0; j < BRANCH_UNITS; j++) begin
-      logic [4:0] state;
-      logic [1:0] x;
-      sum_t last;
-      sum_t total;
-      state = 5'(ACS_UNITS * partial_cycle + j / 4);
-      x = 2'(j % 4);
-      if (gmsk_mode)
-        last = rotate((state[0] ^ x[0]) ? operand[4] : operand[3], {2{state[0]}});
-      else
-        last = rotate(operand[3], x);
-      total.i = partial[j / 4].i + last.i;
-      total.q = partial[j / 4].q + last.q;
-      entry[j].i = sat16(40'(total.i));
-      entry[j].q = sat16(40'(total.q));
-    end
+  // entries: the partial sum of the state plus the term of its oldest symbols
+  for (genvar j = 0; j < BRANCH_UNITS; j++) begin : g_entry
+    logic [4:0] state;
+    logic [1:0] x;
+    term_t      last;
+    sum_t       total;
+
+    assign state = 5'(ACS_UNITS * partial_cycle + j / 4);
+    assign x = 2'(j % 4);
+    assign last = gmsk_mode ? rotate((state[0] ^ x[0]) ? operand[4] : operand[3], {2{state[0]}}) : rotate(operand[3], x);
+    assign total.i = partial[j / 4].i + last.i + 19'(last.negative_i);
+    assign total.q = partial[j / 4].q + last.q + 19'(last.negative_q);
+    assign entry[j].i = sat16(40'(total.i));
+    assign entry[j].q = sat16(40'(total.q));
+  end
 
   always_ff @(posedge clk)
     expected <= entry;

@@ -41,6 +41,7 @@ module traceback import brx_pkg::*; (
     logic [1:0] decided;
   } pair_tag_t;
 
+  logic        gmsk;
   cplx16_t     coefficient [5];
   logic [4:0]  prepare;
   cplx16_t     window [3];
@@ -76,6 +77,8 @@ module traceback import brx_pkg::*; (
   pair_tag_t   feed_tag;
   logic [5:0]  lane_hypothesis [2];
   logic [5:0]  stage_hypothesis [2];
+  cplx16_t     check_received [2];
+  cplx16_t     check_expected [2][2];
 
   pair_tag_t   tag [4];
   cplx16_t     stage_received;
@@ -94,8 +97,13 @@ module traceback import brx_pkg::*; (
   logic signed [13:0] total_i;
   logic signed [13:0] total_q;
 
-  // burst taps, for GMSK the five pulse-shaped coefficients one a cycle; coefficient i is the
-  // index-2 form over taps i-2, i-1 and i, so that no tap is selected inside the function
+  always_ff @(posedge clk_core) begin
+    if (start)
+      gmsk <= (modulation == MOD_GMSK);
+  end
+
+  // burst taps, for GMSK the five pulse-shaped coefficients one a cycle. Coefficient i is taken as
+  // the index-2 form over taps i-2, i-1 and i, so that no tap is selected inside the function.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n)
       prepare <= 5'd0;
@@ -106,15 +114,15 @@ module traceback import brx_pkg::*; (
   assign preparing = |prepare;
 
   always_comb begin
-    window[0] = prepare[2] ? tap0 : prepare[3] ? tap1 : prepare[4] ? tap2 : '0;
-    window[1] = prepare[1] ? tap0 : prepare[2] ? tap1 : prepare[3] ? tap2 : '0;
-    window[2] = prepare[0] ? tap0 : prepare[1] ? tap1 : prepare[2] ? tap2 : '0;
+    for (int index = 0; index < 3; index++)
+      window[index] = ({32{prepare[2 - index]}} & tap0) | ({32{prepare[3 - index]}} & tap1)
+                    | ({32{prepare[4 - index]}} & tap2);
   end
 
   always_ff @(posedge clk_core) begin
     for (int index = 0; index < 5; index++) begin
       if (prepare[index]) begin
-        if (modulation == MOD_GMSK)
+        if (gmsk)
           coefficient[index] <= gmsk_coefficient(window[0], window[1], window[2], 2);
         else
           coefficient[index] <= window[2];
@@ -172,7 +180,7 @@ module traceback import brx_pkg::*; (
     else if (request_valid[1]) begin
       logic [1:0] choice;
       choice = survivor_data[2 * state +: 2];
-      if (modulation == MOD_GMSK) begin
+      if (gmsk) begin
         hypothesis <= {1'b0, choice[0], state[0], state[1], state[2], state[3]};
         state <= {state[2:0], choice[0]};
         decision_centre <= {state[1], state[1]};
@@ -188,8 +196,8 @@ module traceback import brx_pkg::*; (
 
   assign decision_symbol = received;
 
-  // unsaturated sum of the decided hypothesis, two terms a part in each of three cycles; an inverted
-  // term is the complemented value plus one
+  // decided sum before saturation, two terms a part in each of three cycles. An inverted term is
+  // added as its complement plus one.
   assign sum_cycle = decision_valid ? 2'd0 : sum_stage[0] ? 2'd1 : 2'd2;
 
   always_comb begin
@@ -200,7 +208,14 @@ module traceback import brx_pkg::*; (
     logic    sign_second_q;
     logic signed [15:0] second_i;
     logic signed [15:0] second_q;
-    if (modulation == MOD_GMSK) begin
+    first = coefficient[3'(sum_cycle)];
+    second = '0;
+    sign_first = hypothesis[2 * sum_cycle];
+    sign_second_i = 1'b0;
+    sign_second_q = 1'b0;
+    second_i = '0;
+    second_q = '0;
+    if (gmsk) begin
       first = coefficient[2 * sum_cycle];
       second = (sum_cycle == 2'd2) ? '0 : coefficient[2 * sum_cycle + 1];
       sign_first = hypothesis[2 * sum_cycle];
@@ -209,8 +224,6 @@ module traceback import brx_pkg::*; (
       second_i = second.i;
       second_q = second.q;
     end else begin
-      first = coefficient[sum_cycle];
-      sign_first = hypothesis[2 * sum_cycle];
       sign_second_i = ~hypothesis[2 * sum_cycle + 1];
       sign_second_q = hypothesis[2 * sum_cycle + 1];
       second_i = first.q;
@@ -265,7 +278,7 @@ module traceback import brx_pkg::*; (
     feed_tag.pair = feed_pair;
     feed_tag.last = (feed_pair == 2'd3);
     feed_tag.step = base_step;
-    feed_tag.decided = (modulation == MOD_GMSK) ? {1'b0, base_hypothesis[0]} : base_hypothesis[1:0];
+    feed_tag.decided = gmsk ? {1'b0, base_hypothesis[0]} : base_hypothesis[1:0];
     lane_hypothesis[0] = (feed_pair == 2'd0) ? base_hypothesis
                                              : base_hypothesis ^ (6'd1 << (2 * feed_pair - 2'd1));
     lane_hypothesis[1] = base_hypothesis ^ (6'd1 << (2 * feed_pair));
@@ -305,7 +318,7 @@ module traceback import brx_pkg::*; (
       logic       add_q;
       flip = 3'(2 * feed_pair + lane) - 3'd1;
       flipped = (feed_pair != 2'd0) || (lane == 1);
-      if (modulation == MOD_GMSK) begin
+      if (gmsk) begin
         term = flip;
         swapped = 1'b0;
       end else begin
@@ -382,13 +395,13 @@ module traceback import brx_pkg::*; (
     end
   end
 
-  // sums over the steps that hold each symbol; the symbol of this step is complete
+  // sums over the steps that hold each symbol, complete for the symbol of this step
   assign total_i = partial[0] + 14'(delta[0]);
   assign total_q = partial[1] + 14'(delta[1]);
 
   // pi/4-QPSK moves the sums by two bits a step, GMSK by one
   always_comb begin
-    if (modulation == MOD_GMSK) begin
+    if (gmsk) begin
       next_partial[0] = partial[1] + 14'(delta[1]);
       next_partial[1] = partial[2] + 14'(delta[2]);
       next_partial[2] = partial[3] + 14'(delta[3]);
@@ -421,7 +434,7 @@ module traceback import brx_pkg::*; (
   always_ff @(posedge clk_core) begin
     if (tag[3].valid) begin
       soft_address <= tag[3].step;
-      if (modulation == MOD_GMSK)
+      if (gmsk)
         soft_data <= {4'd0, soft_value(total_i, tag[3].decided[0])};
       else
         soft_data <= {soft_value(total_q, tag[3].decided[1]), soft_value(total_i, tag[3].decided[0])};
@@ -441,9 +454,9 @@ module traceback import brx_pkg::*; (
   // the shortcut must agree with the package functions on every evaluation
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < 2; lane++) begin
-      if (rst_core_n && tag[0].valid && (tag[0].pair != 2'd3 || (lane == 0 && modulation == MOD_PI4QPSK))) begin
+      if (rst_core_n && tag[0].valid && (tag[0].pair != 2'd3 || (lane == 0 && !gmsk))) begin
         cplx16_t reference;
-        if (modulation == MOD_GMSK)
+        if (gmsk)
           reference = expected_gmsk(coefficient[0], coefficient[1], coefficient[2], coefficient[3], coefficient[4],
                                     stage_hypothesis[lane][4:0]);
         else
@@ -455,12 +468,23 @@ module traceback import brx_pkg::*; (
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    check_received[0] <= stage_received;
+    check_received[1] <= check_received[0];
+    check_expected[0] <= expected;
+    check_expected[1] <= check_expected[0];
+    for (int lane = 0; lane < 2; lane++)
+      if (rst_core_n && tag[2].valid)
+        assert (metric[lane] == branch_metric(check_received[1], check_expected[1][lane]))
+          else $error("lane %0d branch metric differs from the package function", lane);
+  end
+
   // the decided path has the least total metric, so no sum can be negative
   always_ff @(posedge clk_core) begin
     if (rst_core_n && tag[3].valid) begin
       assert (total_i >= 0)
         else $error("negative soft-value sum %0d at step %0d", total_i, tag[3].step);
-      assert (modulation == MOD_GMSK || total_q >= 0)
+      assert (gmsk || total_q >= 0)
         else $error("negative soft-value sum %0d at step %0d", total_q, tag[3].step);
     end
   end

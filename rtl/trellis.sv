@@ -60,11 +60,17 @@ module trellis
   cplx16_t [BRANCH_UNITS-1:0]       expected;
   logic [BRANCH_UNITS-1:0][9:0]     unit_metric;
 
-  logic [ACS_UNITS-1:0][3:0][15:0]  pick_old;
-  logic [ACS_UNITS-1:0][3:0][15:0]  pick_new;
+  logic [ACS_UNITS-1:0][3:0][15:0]        candidate_states;
+  logic [ACS_UNITS-1:0][3:0][15:0]        pick_old;
+  logic [ACS_UNITS-1:0][3:0][15:0]        pick_new;
+  logic [ACS_UNITS-1:0][3:0][ACS_UNITS-1:0] pick_result;
   logic [CYCLES-1:0]                slot;
+  logic [CYCLES-1:0]                slot_late;
   logic                             step_end;
+  logic                             final_late;
   logic [7:0]                       acs_step;
+  logic [ACS_UNITS-1:0][13:0]       result;
+  logic [ACS_UNITS-1:0][1:0]        winner_held;
   logic [15:0][13:0]                new_metric;
   logic [15:0][13:0]                old_metric;
   logic [ACS_UNITS-1:0][3:0][13:0]  path_metric;
@@ -143,24 +149,35 @@ module trellis
     );
   end
 
-  // operand selects, one cycle ahead of the operand fetch
+  // Operand sources, decided a cycle ahead of the fetch. The fetch for the first cycle of a step
+  // runs beside the last add-compare-select of the step before and finds every state it needs
+  // in the new bank. The fetch for the second cycle takes the last states of that step from the
+  // result registers, since they reach the old bank only at the end of that cycle. Later
+  // fetches read the old bank.
+  always_comb
+    for (int a = 0; a < ACS_UNITS; a++)
+      for (int x = 0; x < 4; x++)
+        candidate_states[a][x] = pick_mask(tag_cycle[DEPTH-1], gmsk_mode, tag_first[DEPTH-1], a, x);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pick_old <= '0;
       pick_new <= '0;
+      pick_result <= '0;
     end else begin
       for (int a = 0; a < ACS_UNITS; a++)
         for (int x = 0; x < 4; x++) begin
-          logic [15:0] mask;
-          mask = pick_mask(tag_cycle[DEPTH-1], gmsk_mode, tag_first[DEPTH-1], a, x);
-          pick_old[a][x] <= tag_cycle[DEPTH-1] == '0 ? '0 : mask;
-          pick_new[a][x] <= tag_cycle[DEPTH-1] == '0 ? mask : '0;
+          pick_result[a][x] <= '0;
+          for (int s = 0; s < 16; s++) begin
+            pick_old[a][x][s] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] >= 3'd2;
+            pick_new[a][x][s] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] < 3'd2 && s / ACS_UNITS < CYCLES - 1;
+            if (s / ACS_UNITS == CYCLES - 1)
+              pick_result[a][x][s % ACS_UNITS] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] == 3'd1;
+          end
         end
     end
 
-  // Operands are fetched one cycle ahead to keep the read mux out of the loop. The fetch for
-  // the first cycle of a step runs beside the last cycle of the step before, so it reads the
-  // new bank, which holds every state it needs; no state is read within two cycles of its write.
+  // operand fetch, a cycle ahead to keep the read mux out of the loop
   always_ff @(posedge clk)
     for (int a = 0; a < ACS_UNITS; a++)
       for (int x = 0; x < 4; x++) begin
@@ -168,16 +185,23 @@ module trellis
         value = '0;
         for (int s = 0; s < 16; s++)
           value = value | ({14{pick_old[a][x][s]}} & old_metric[s]) | ({14{pick_new[a][x][s]}} & new_metric[s]);
+        for (int r = 0; r < ACS_UNITS; r++)
+          value = value | ({14{pick_result[a][x][r]}} & result[r]);
         path_metric[a][x] <= value;
       end
 
-  // write enables
+  // slot decode and bank write enables
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
+    if (!rst_n) begin
       slot <= '0;
-    else
+      slot_late <= '0;
+      final_late <= 1'b0;
+    end else begin
       for (int c = 0; c < CYCLES; c++)
         slot[c] <= !start && tag_valid[DEPTH] && tag_cycle[DEPTH] == 3'(c);
+      slot_late <= start ? '0 : slot;
+      final_late <= !start && step_end && acs_step == length_m1;
+    end
 
   assign step_end = slot[CYCLES-1];
 
@@ -192,17 +216,21 @@ module trellis
     );
   end
 
-  // new metrics and survivors, state s from unit s mod ACS_UNITS; the states of the last
-  // cycle go straight into the bank of the previous step
-  always_ff @(posedge clk)
+  // The loop ends in one result register a unit, with no enable and one load. The banks and
+  // the survivor word are written from it a cycle later: state s comes from unit s mod
+  // ACS_UNITS, and the states of the last cycle go straight into the old bank.
+  always_ff @(posedge clk) begin
+    result <= metric;
+    winner_held <= winner;
     for (int s = 0; s < 16; s++) begin
-      if (s / ACS_UNITS < CYCLES - 1 && slot[s / ACS_UNITS])
-        new_metric[s] <= metric[s % ACS_UNITS];
-      if (step_end)
-        old_metric[s] <= (s / ACS_UNITS == CYCLES - 1) ? metric[s % ACS_UNITS] : new_metric[s];
-      if (slot[s / ACS_UNITS])
-        survivor_data[2*s +: 2] <= winner[s % ACS_UNITS];
+      if (s / ACS_UNITS < CYCLES - 1 && slot_late[s / ACS_UNITS])
+        new_metric[s] <= result[s % ACS_UNITS];
+      if (slot_late[CYCLES-1])
+        old_metric[s] <= (s / ACS_UNITS == CYCLES - 1) ? result[s % ACS_UNITS] : new_metric[s];
+      if (slot_late[s / ACS_UNITS])
+        survivor_data[2*s +: 2] <= winner_held[s % ACS_UNITS];
     end
+  end
 
   // step control
   always_ff @(posedge clk or negedge rst_n)
@@ -214,8 +242,8 @@ module trellis
       acs_step <= '0;
       survivor_write <= 1'b0;
     end else begin
-      survivor_write <= step_end;
-      if (step_end) begin
+      survivor_write <= slot_late[CYCLES-1];
+      if (slot_late[CYCLES-1]) begin
         acs_step <= acs_step + 8'd1;
         survivor_address <= odd_burst ? ~acs_step : acs_step;
       end
@@ -237,7 +265,7 @@ module trellis
       done <= 1'b0;
       busy <= 1'b1;
     end else begin
-      if (step_end && acs_step == length_m1) begin
+      if (final_late) begin
         scanning <= 1'b1;
         scan_state <= '0;
       end else if (scanning) begin

@@ -260,12 +260,16 @@ module brx_tb;
     forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
   end
 
-  // the scan clock runs in the register run only, with scan_mode low
+  // The scan clock runs at its own period in the register run, with scan_mode low. In the scan_mode
+  // run it copies clk_cfg, so that the register driver stays on the edges that clock the port.
   initial begin
     #0.1;
     if (test_name == "registers") begin
       #3.7;
       forever #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+    end else if (test_name == "scan_mode") begin
+      #2.8;
+      forever #(CFG_PERIOD / 2.0) scan_clk = ~scan_clk;
     end
   end
 
@@ -288,7 +292,7 @@ module brx_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "backpressure", "registers": case_name = "mixed";
+      "backpressure", "registers", "scan_mode": case_name = "mixed";
       default: case_name = test_name;
     endcase
     folder = {"tests/cases/", case_name, "/"};
@@ -1011,6 +1015,68 @@ module brx_tb;
     repeat (100) @(posedge clk_chn);
   endtask
 
+  // scan_mode run
+
+  // With scan_mode at 1 every reset synchronizer passes its pin, so the first access after a
+  // release gets no allowance for a synchronizer.
+  task automatic scan_mode_run();
+    cfg_released = 1'b0;
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID in scan mode");
+    wait_core_ready();
+    write_register(ADDR_TRAIN + 16'd3, 32'h3c3c_c3c3);
+    expect_register(ADDR_TRAIN + 16'd3, 32'h3c3c_c3c3, '1, "TRAIN[3] in scan mode");
+    write_record(spare_user, spare_lo, spare_hi);
+    expect_record(spare_user, spare_lo, spare_hi, "record in scan mode");
+    write_register(ADDR_CONTROL, 32'h1);
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL in scan mode");
+
+    // sample side
+    wait_in_ready("before rst_chn_n in scan mode");
+    @(negedge scan_clk);
+    rst_chn_n = 1'b0;
+    repeat (3) begin
+      #(DRIVE_DELAY);
+      if (in_ready !== 1'b0)
+        fail("in_ready high while rst_chn_n is low in scan mode");
+      @(negedge scan_clk);
+    end
+    rst_chn_n = 1'b1;
+    wait_in_ready("after rst_chn_n in scan mode");
+    expect_record(spare_user, spare_lo, spare_hi, "record after rst_chn_n in scan mode");
+
+    // core: the records are cleared and the configuration stays
+    @(negedge scan_clk);
+    rst_core_n = 1'b0;
+    repeat (3) @(negedge scan_clk);
+    rst_core_n = 1'b1;
+    expect_register(ADDR_STATUS, STATUS_ENABLE, STATUS_ENABLE | STATUS_WRITE_IGNORED | STATUS_CORE_READY,
+                    "STATUS during the record clear in scan mode");
+    expect_record(spare_user, '0, '0, "record after rst_core_n in scan mode");
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after rst_core_n in scan mode");
+    expect_register(ADDR_TRAIN + 16'd3, 32'h3c3c_c3c3, '1, "TRAIN[3] after rst_core_n in scan mode");
+
+    // configuration
+    @(negedge scan_clk);
+    rst_cfg_n = 1'b0;
+    enabled = 1'b0;
+    block_enable = 1'b1;
+    repeat (3) @(negedge scan_clk);
+    rst_cfg_n = 1'b1;
+    expect_register(ADDR_CONTROL, '0, '1, "first access after rst_cfg_n in scan mode");
+    expect_register(ADDR_TRAIN + 16'd3, '0, '1, "TRAIN[3] after rst_cfg_n in scan mode");
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID after rst_cfg_n in scan mode");
+  endtask
+
+  task automatic wait_in_ready(input string what);
+    int cycles = 0;
+    while (in_ready !== 1'b1 && cycles < 2000) begin
+      @(posedge scan_clk);
+      cycles++;
+    end
+    if (in_ready !== 1'b1)
+      fail($sformatf("in_ready still low %0d cycles %s", cycles, what));
+  endtask
+
   // end of case
 
   task automatic end_of_case();
@@ -1112,6 +1178,10 @@ module brx_tb;
     if (framed_aborts != expected_aborts)
       fail($sformatf("case error: the stream frames to %0d aborts, sizes.hex expects %0d", framed_aborts, expected_aborts));
     choose_spare_users();
+    if (test_name == "scan_mode") begin
+      scan_mode = 1'b1;
+      sample_count = 0;
+    end
     if (test_name == "reset_chn")
       choose_collision_burst();
     if (test_name == "backpressure") begin
@@ -1136,6 +1206,10 @@ module brx_tb;
     rst_cfg_n = 1'b1;
     cfg_released = 1'b1;
 
+    if (test_name == "scan_mode") begin
+      scan_mode_run();
+      finish_run();
+    end
     if (test_name == "registers") begin
       registers_at_reset();
     end else begin

@@ -61,6 +61,7 @@ module eq_channel_tb;
   string       test = "qpsk";
   string       folder;
   bit          gaps;
+  bit          paced;
   bit          backpressure;
 
   logic [33:0] transfers [MAX_TRANSFERS];
@@ -91,6 +92,7 @@ module eq_channel_tb;
   // burst port driver: a burst starts only while status_free is 1
   int          next_transfer;
   int          pause;
+  int          credit;
   bit          starting = 1'b1;
 
   always @(posedge clk_core) begin
@@ -104,6 +106,10 @@ module eq_channel_tb;
       end
       next_transfer <= index;
 
+      // paced: two words every five cycles, the dispatcher's rate at one sample per clk_chn cycle
+      credit = (burst_valid && burst_ready) ? credit - 5 : credit;
+      credit = (credit < 5) ? credit + 2 : credit;
+
       offer = 1'b0;
       if (pause > 0) begin
         pause <= pause - 1;
@@ -113,6 +119,8 @@ module eq_channel_tb;
         else if (gaps && ($urandom % 8 == 0))
           pause <= $urandom % 12;
         else if (starting && !status_free)
+          offer = 1'b0;
+        else if (paced && credit < 5)
           offer = 1'b0;
         else
           offer = 1'b1;
@@ -198,6 +206,7 @@ module eq_channel_tb;
     if (!$value$plusargs("vectors=%s", folder))
       folder = "build/channel/vectors";
     gaps = $test$plusargs("gaps");
+    paced = $test$plusargs("paced");
     backpressure = $test$plusargs("backpressure");
     folder = {folder, "/", test};
 

@@ -6,7 +6,7 @@ module trellis_tb;
   localparam int CYCLES = (16 + ACS_UNITS - 1) / ACS_UNITS;
 
   // start to done is CYCLES a step plus this
-  localparam int LATENCY = 23;
+  localparam int LATENCY = 24;
 
   real period_ns = 8.333;
   int errors = 0;
@@ -300,7 +300,7 @@ module trellis_tb;
     if (busy || done || symbol_read || survivor_write)
       fail("outputs active after reset");
 
-    // channel-like bursts, centre tap dominant, and fully random ones
+    // bursts through moderate random channels with noise, and fully random ones
     for (int m = 0; m < 2; m++)
       for (int n = 0; n < 4; n++) begin
         burst(1'(m), lengths[n], 3, -2000, 1'(n % 2));
@@ -347,19 +347,20 @@ module trellis_tb;
     run(MOD_PI4QPSK, 1, 1'b1);
     idle(2);
 
-    // restart in mid-burst and in the scan, then a checked burst
-    for (int cut = 0; cut < 2; cut++) begin
+    // restart at every phase of a step, around the last step end and in the scan, then a
+    // checked burst
+    for (int cut = 0; cut < CYCLES + 7; cut++) begin
       set_taps(0);
       channel_symbols(MOD_GMSK, 200, 3000);
       modulation = MOD_GMSK;
-      length_m1 = 8'd9;
+      length_m1 = 8'd36;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
-      repeat (cut == 0 ? 45 : CYCLES * 10 + 12) @(negedge clk);
+      repeat (cut < CYCLES ? 40 + cut : CYCLES * 37 + 2 + (cut - CYCLES) * (cut < CYCLES + 6 ? 1 : 2)) @(negedge clk);
       set_taps(3);
       channel_symbols(MOD_PI4QPSK, 37, 1000);
-      run(MOD_PI4QPSK, 37, 1'b0);
+      run(MOD_PI4QPSK, 37, 1'(cut % 2));
       idle(2);
     end
 

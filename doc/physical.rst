@@ -1,0 +1,235 @@
+GIENAH-BRX physical design
+==========================
+
+The top ``brx`` holds four copies of the hardened partition ``eq_channel`` in a row along its
+north edge and its own logic with the four user-state SRAMs in the strip below them. Both levels
+are synthesized by OpenROAD-flow-scripts and then built by the project's own Tcl stages, which
+size every outline from the synthesized area, so the figures below follow the netlist. The
+figures quoted are those of the current RTL.
+
+Partition outline
+-----------------
+
+The partition core is sized for 52 percent utilization (cells and macros over the core) at the
+end of the flow. The standard-cell area is taken after the synthesis buffers are removed and every
+flop has been swapped for its scan twin, with one tie cell for each tied pin, and 15 percent is
+added for the clock tree, hold buffers and timing repair that follow placement::
+
+    core area = (1.15 x cell area + macro area) / 0.52
+
+The die is a 1:1.5 portrait, and the core adds only its margins: 10.08 um east and west (21 sites)
+and 11.34 um north and south (3 rows), so that rows and the Metal1 to Metal5 tracks share one grid.
+
+================================== ==================================
+quantity                           value
+================================== ==================================
+cell area after scan swap          570,084 um2
+macro area (three 256x32 SRAMs)    288,800 um2
+core                               1097.76 x 1655.64 um
+die                                1117.92 x 1678.32 um
+================================== ==================================
+
+The SRAMs are stacked at the north edge, flush with the west edge of the core. The north burst
+buffer (``u_burst_ram0``) is unmirrored and the middle one (``u_burst_ram1``) is mirrored, so their
+pins face each other across a 100 um pin channel. An exclusive region over the channel holds the
+cells of their two wrappers (read registers, enable gates and tie cells) and nothing else. About 300
+nets join the two buffers to the rest of the partition, and all of them leave the channel through
+its east end, whose 100 um give about 320 horizontal tracks on Metal3 and Metal5 after the global
+router's adjustments, so no other net may end in the channel.
+The survivor RAM (``u_survivor_ram``) stands 4 um below the middle buffer, back to back with it,
+and its pins face south into the logic. The stack takes 515 um of the core height, and the column
+east of it is about 387 um wide. Rows are cut 8 um around every macro.
+
+All partition ports are on the south edge.
+
+=========================================== ==================================================
+ports                                       place
+=========================================== ==================================================
+``burst_*``, ``status_*``                   west half, from 20 um inside the core to 160 um
+                                            west of the centre
+``rst_core_n``, ``scan_en``, ``scan_in``    the 150 um west of the centre
+``clk_core``                                the centre, on Metal4
+``scan_out``                                the 150 um east of the centre
+``soft_*``, ``meas_*``                      east half, from 160 um east of the centre
+=========================================== ==================================================
+
+Top outline
+-----------
+
+The core width is that of the partition row: four partitions, three plain channels of 60 um and a
+gap of 60 um at each end. The die is 2:1, and the core height left below the partitions is the
+south strip. With the partition above, the die is 4.87 x 2.44 mm and the strip is about 740 um.
+The channels between partitions carry wires only, so a placement blockage fills each of them.
+
+The four user-state SRAMs stand on the south edge of the core and are mirrored, so that their pins
+face north into the logic. ``u_ram0`` and ``u_ram1`` stand west of a 400 um zone at the centre of
+the south edge, which holds the register file, and ``u_ram2`` and ``u_ram3`` east of it, 20 um
+apart within each pair. The ingress takes the strip's west end beside the ``in_`` pins and the
+output merge its east end beside the ``out_`` pins. Rows are cut 10 um around every macro.
+
+=============================================== ==============================================
+ports                                           place
+=============================================== ==============================================
+``in_*``, ``clk_chn``                           west edge, within the south strip
+``out_*``                                       east edge, within the south strip
+``clk_core``                                    south edge, 20 um from the west end of the core
+``scan_clk``                                    south edge, 20 um east of ``clk_core``
+``scan_mode``, ``scan_en``, ``scan_in``,        south edge, in the west half of the register
+``scan_out``, ``rst_*``                         file zone
+``clk_cfg``                                     south edge, at the centre
+``cfg_*``                                       south edge, in the east half of the register
+                                                file zone
+=============================================== ==============================================
+
+Layers and power grid
+---------------------
+
+================= ================== ============================== ==============
+level             signal layers      grid                           supply pins
+================= ================== ============================== ==============
+``eq_channel``    Metal1 to Metal5   Metal1, Metal5, TopMetal1      TopMetal1
+``brx``           Metal1 to          Metal1, Metal5, TopMetal1,     TopMetal2
+                  TopMetal1          TopMetal2
+================= ================== ============================== ==============
+
+In the partition the Metal1 rails are joined to TopMetal1 straps of 2.2 um, a VDD and a VSS strap
+in every 25.2 um, which are the supply pins. The SRAM supply pins run upright on Metal4, so Metal5
+straps of 2.0 um at a pitch of 20 um cross each macro and join the TopMetal1 straps. Metal5 carries
+no supply outside the SRAMs and is left to signals. The top has the same rails and TopMetal1
+straps, with TopMetal2 straps of 5.0 um at a pitch of 50.4 um across the whole die. The TopMetal2
+straps join the partitions' TopMetal1 pins through their own vias, and the user-state SRAMs get
+the same Metal5 straps as in the partition.
+
+The static IR drop is at most 3 percent a rail. The top's grid feeds each partition at its
+TopMetal1 pins, so the two drops add, and the budget is shared as 1.5 percent (18 mV at 1.2 V)
+inside the partition and 1.5 percent from the top's pins to the partition pins and the top's own
+cells. The strap pitch follows from the partition's share. With every input toggling at 10 percent
+of the clock, the placed partition draws about 185 mW at the slow corner, and OpenROAD's static
+analysis then gives a worst VDD drop of 2.0 percent with straps every 50.4 um and 0.67 percent with
+straps every 25.2 um. These are estimates from the placed database, with an assumed activity.
+
+Clocks and constraints
+----------------------
+
+The constraints stand in ``flow/sdc`` as one file for each level and mode. ``func`` has the three
+functional clocks, with ``scan_mode`` and ``scan_en`` held at 0, and ``shift`` has only ``scan_clk``,
+with both held at 1. In ``shift`` the partition's ``clk_core`` port carries ``scan_clk``. The clock
+muxes are resolved by the case analysis on ``scan_mode``, so no generated clock or clock group is
+needed, and the regional gates are checked by the gating check of ``sg13g2_slgcp_1``.
+
+========== ========== ============ ============
+clock      period     setup        hold
+                      uncertainty  uncertainty
+========== ========== ============ ============
+clk_core   8.333 ns   0.25 ns      0.05 ns
+clk_chn    10.416 ns  0.3125 ns    0.05 ns
+clk_cfg    20 ns      0.6 ns       0.05 ns
+scan_clk   40 ns      1.2 ns       0.05 ns
+========== ========== ============ ============
+
+Cell and net delays are derated by 5 percent, early and late. Every input is driven by
+``sg13g2_buf_4``, and every output has a load of 20 fF at the top and 10 fF at the partition. Port
+delays count from the mean clock arrival at the port registers.
+
+The top's budgets are those of the requirements (``in_`` 4.2 ns of clk_chn, ``out_`` 4.2 ns of
+clk_core, ``cfg_`` 9.0 ns of clk_cfg, in both directions). Each scan port is timed in ``func``
+against the clock of its chain's domain with that domain's budget, and in ``shift`` every port has
+20 ns of scan_clk.
+
+The partition's ports have 4.2 ns of clk_core outside the partition, in both directions, and
+``rst_core_n`` is timed the same way for recovery and removal. Outside, a path runs from a
+register in the south strip (about 0.5 ns to its output), through the region's enable gate
+(0.2 ns) and up to 2.4 mm of buffered wire to the far partition's pins (about 1.0 ns at the slow
+corner), and it must absorb up to 0.6 ns of skew between the top's leaves and the partition's,
+which leaves 1.9 ns of margin. Inside, the same budget leaves 8.333 - 0.25 - 4.2 = 3.88 ns from a
+pin to a register or from a register to a pin, which suits ports that are registered next to their
+pins.
+
+==================================== ==========================================================
+exception                            reason
+==================================== ==========================================================
+crossings between clk_chn or         bounded by ``set_max_delay 8.333 -ignore_clock_latency``,
+clk_cfg and clk_core                 so that Gray pointer bits and handshake data settle within
+                                     a cycle of the receiver, with ``set_false_path -hold``
+                                     because hold is left to the synchronizers
+``rst_core_n``, ``rst_chn_n``,       an arrival at 0 ns on the clock of their own synchronizer,
+``rst_cfg_n`` in ``func``            bounded by ``set_max_delay 8.333`` with
+                                     ``set_false_path -hold``, because they are asserted
+                                     asynchronously and reach only synchronizers
+tracking loop-filter registers       ``set_multicycle_path`` 4 for setup and 3 for hold,
+                                     because they load on a one-in-four enable, which the bench
+                                     asserts
+==================================== ==========================================================
+
+Scan
+----
+
+Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` for the flops that synthesis maps to
+``sg13g2_dfrbpq_1``) before the power grid is built, because ``scan_replace`` fails on IHP once the
+grid exists. After global placement the flops of each clock domain are ordered along a serpentine
+through horizontal bands of 60 um and cut into chains of equal length. No chain crosses a domain,
+and a chain that would end on the first stage of a synchronizer ends one flop earlier.
+
+=========== ================= ========== ============================================
+level       chains            domain     scan pins
+=========== ================= ========== ============================================
+eq_channel  0 to 3            clk_core   ``scan_in[3:0]``, ``scan_out[3:0]``
+brx         0 to 15           clk_core   through ``u_channel0`` to ``u_channel3``
+brx         16 to 20          clk_core   ``scan_in[20:16]``, ``scan_out[20:16]``
+brx         21                clk_chn    ``scan_in[21]``, ``scan_out[21]``
+brx         22 and 23         clk_cfg    ``scan_in[23:22]``, ``scan_out[23:22]``
+=========== ================= ========== ============================================
+
+Flow
+----
+
+Each stage reads the database of the stage before it and writes its own. A stage runs again when
+the content of one of its inputs changes: every database has a stamp beside it that holds the hash
+of the stage's inputs, and the stamp is rewritten only when that hash changes.
+
+=========================== ===================================== ==========================================
+target                      database                              contents
+=========================== ===================================== ==========================================
+``synth-LEVEL``             ``build/LEVEL/synth.odb``             ORFS synthesis, hierarchical
+``floorplan-LEVEL``         ``build/LEVEL/floorplan.odb``         scan swap, outline, tie cells, macros,
+                                                                  keep-outs, pin channel, pins
+``grid-LEVEL``              ``build/LEVEL/grid.odb``              power grid
+``global_place-LEVEL``      ``build/LEVEL/global_place.odb``      timing-driven global placement, scan
+                                                                  chains
+``place-LEVEL``             ``build/LEVEL/place.odb``             port buffers, design and setup repair,
+                                                                  detailed placement
+``abstract-eq_channel``     ``build/eq_channel/eq_channel.lef``   abstract of the placed partition and its
+                                                                  Liberty for each corner
+=========================== ===================================== ==========================================
+
+The top reads the partition as a hard macro through these views. ``make check-floorplan-LEVEL``
+holds the placed database to the plan, and ``make check-floorplan-bad-LEVEL`` turns one macro in a
+copy and passes only when the check fails on it.
+
+========================== ===================================================================
+check item                 rule
+========================== ===================================================================
+utilization                partition: 52 percent and a 15 percent allowance in the settings, and
+                           placed between 52 percent scaled by (cells + macros) / (1.15 cells +
+                           macros) and 52 percent, within one point
+outline                    die height over width 1.5 for the partition and 0.5 for the top,
+                           within 1 percent
+keep-outs                  no cell and no row within the halo of a macro
+macro orientation          partition SRAMs R0, MX, R0 from north; partitions R0; user-state
+                           SRAMs MX
+macro stack, pin channel,  partition SRAMs flush north and west, channel of 100 +/- 2 um,
+back to back               back-to-back gap of at most two halos
+channel contents           every cell of the two burst-buffer wrappers inside the pin channel,
+                           and no other cell in it
+partition row, plain       partitions west to east in name order, flush north, 60 +/- 1 um
+channels                   apart, no cell between them
+user-state SRAMs           two on each side of the centre, flush south
+pin sides                  as in the tables above, ``clk_core`` of the partition within 5 um of
+                           the centre
+layers                     settings as in the table above, no signal pin or wire above the top
+                           signal layer, supply wires only on grid layers
+scan                       every chain from its ``scan_in`` to its ``scan_out``, every scan flop
+                           on exactly one chain and on ``scan_en``, one domain a chain, no chain
+                           ending on a synchronizer's first stage, the partition chains through
+                           the partitions
+========================== ===================================================================
