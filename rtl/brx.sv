@@ -179,7 +179,8 @@ module brx (
     .fifo_valid(fifo_valid),
     .fifo_read(fifo_read_seen),
     .fifo_data(fifo_data),
-    .fifo_empty_core(fifo_empty_core)
+    .fifo_empty_core(fifo_empty_core),
+    .scan_en(scan_en)
   );
 
   // dispatch region

@@ -14,7 +14,9 @@ module ingress (
   output logic        fifo_valid,
   input  logic        fifo_read,
   output logic [47:0] fifo_data,
-  output logic        fifo_empty_core
+  output logic        fifo_empty_core,
+
+  input  logic        scan_en
 );
 
   localparam int DEPTH = 16;
@@ -70,7 +72,7 @@ module ingress (
     clock_gate u_gate (
       .clk(clk_chn),
       .enable(word_enable[k]),
-      .test_enable(1'b0),
+      .test_enable(scan_en),
       .gated_clk(word_clock[k])
     );
 

@@ -204,7 +204,7 @@ module eq_channel_tb;
     if ($value$plusargs("test=%s", test))
       ;
     if (!$value$plusargs("vectors=%s", folder))
-      folder = "build/channel/vectors";
+      folder = "build/unit/eq_channel/vectors";
     gaps = $test$plusargs("gaps");
     paced = $test$plusargs("paced");
     backpressure = $test$plusargs("backpressure");

@@ -102,7 +102,8 @@ module ingress_tb;
     .fifo_valid(fifo_valid),
     .fifo_read(fifo_read),
     .fifo_data(fifo_data),
-    .fifo_empty_core(fifo_empty_core)
+    .fifo_empty_core(fifo_empty_core),
+    .scan_en(1'b0)
   );
 
   // traffic settings
