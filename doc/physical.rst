@@ -17,28 +17,30 @@ added for the clock tree, hold buffers and timing repair that follow placement::
 
     core area = (1.15 x cell area + macro area) / 0.52
 
-The die is a 1:1.5 portrait, and the core adds only its margins: 10.08 um east and west (21 sites)
-and 11.34 um north and south (3 rows), so that rows and the Metal1 to Metal5 tracks share one grid.
+The die is a 1:1.5 portrait, and the core adds only its margins of 10.08 um east and west (21
+sites) and 11.34 um north and south (3 rows), so that rows and the Metal1 to Metal5 tracks share one
+grid.
 
 ================================== ==================================
 quantity                           value
 ================================== ==================================
-cell area after scan swap          570,084 um2
+cell area after scan swap          601,365 um2
 macro area (three 256x32 SRAMs)    288,800 um2
-core                               1097.76 x 1655.64 um
-die                                1117.92 x 1678.32 um
+core                               1118.40 x 1685.88 um
+die                                1138.56 x 1708.56 um
 ================================== ==================================
 
 The SRAMs are stacked at the north edge, flush with the west edge of the core. The north burst
 buffer (``u_burst_ram0``) is unmirrored and the middle one (``u_burst_ram1``) is mirrored, so their
 pins face each other across a 100 um pin channel. An exclusive region over the channel holds the
-cells of their two wrappers (read registers, enable gates and tie cells) and nothing else. About 300
-nets join the two buffers to the rest of the partition, and all of them leave the channel through
-its east end, whose 100 um give about 320 horizontal tracks on Metal3 and Metal5 after the global
-router's adjustments, so no other net may end in the channel.
+cells of their two wrappers (read registers, enable gates, tie cells and the buffers that repair
+adds on their nets) and nothing else. The 160 nets that join the two buffers to the rest of the
+partition all leave the channel through its east end, whose 100 um give about 320 horizontal
+tracks on Metal3 and Metal5 after the global router's adjustments. When the placer was free to
+fill the channel, about 900 nets left it and the global route overflowed above the SRAMs.
 The survivor RAM (``u_survivor_ram``) stands 4 um below the middle buffer, back to back with it,
 and its pins face south into the logic. The stack takes 515 um of the core height, and the column
-east of it is about 387 um wide. Rows are cut 8 um around every macro.
+east of it is about 407 um wide. Rows are cut 8 um around every macro.
 
 All partition ports are on the south edge.
 
@@ -58,7 +60,8 @@ Top outline
 
 The core width is that of the partition row: four partitions, three plain channels of 60 um and a
 gap of 60 um at each end. The die is 2:1, and the core height left below the partitions is the
-south strip. With the partition above, the die is 4.87 x 2.44 mm and the strip is about 740 um.
+south strip. With the partition in the table above, the die is 4.87 x 2.44 mm and the strip is
+707 um tall.
 The channels between partitions carry wires only, so a placement blockage fills each of them.
 
 The four user-state SRAMs stand on the south edge of the core and are mirrored, so that their pins
@@ -115,7 +118,8 @@ The constraints stand in ``flow/sdc`` as one file for each level and mode. ``fun
 functional clocks, with ``scan_mode`` and ``scan_en`` held at 0, and ``shift`` has only ``scan_clk``,
 with both held at 1. In ``shift`` the partition's ``clk_core`` port carries ``scan_clk``. The clock
 muxes are resolved by the case analysis on ``scan_mode``, so no generated clock or clock group is
-needed, and the regional gates are checked by the gating check of ``sg13g2_slgcp_1``.
+needed. The clock gates need no constraint either, because the library check of ``sg13g2_slgcp_1``
+times each enable at the gate's own clock.
 
 ========== ========== ============ ============
 clock      period     setup        hold
@@ -156,19 +160,21 @@ clk_cfg and clk_core                 so that Gray pointer bits and handshake dat
 ``rst_cfg_n`` in ``func``            bounded by ``set_max_delay 8.333`` with
                                      ``set_false_path -hold``, because they are asserted
                                      asynchronously and reach only synchronizers
-tracking loop-filter registers       ``set_multicycle_path`` 4 for setup and 3 for hold,
-                                     because they load on a one-in-four enable, which the bench
-                                     asserts
+loop filters in ``u_tracking``        ``set_multicycle_path`` 4 for setup and 3 for hold between
+(``loop_*``, and ``loop_result``,    these registers, because they load on a one-in-four
+which the netlist names              enable, which the bench asserts
+``write_data``)
 ==================================== ==========================================================
 
 Scan
 ----
 
 Every flop is swapped for its scan twin (``sg13g2_sdfrbpq_1`` for the flops that synthesis maps to
-``sg13g2_dfrbpq_1``) before the power grid is built, because ``scan_replace`` fails on IHP once the
-grid exists. After global placement the flops of each clock domain are ordered along a serpentine
-through horizontal bands of 60 um and cut into chains of equal length. No chain crosses a domain,
-and a chain that would end on the first stage of a synchronizer ends one flop earlier.
+``sg13g2_dfrbpq_1``) before the power grid is built, because ``scan_replace`` crashes on IHP once
+the grid exists. After global placement the flops of each clock domain are ordered along a
+serpentine through horizontal bands of 60 um and cut into chains of equal length. No chain crosses
+a domain, and when a chain would end on the first stage of a synchronizer, that flop trades places
+with the nearest earlier one that is not.
 
 =========== ================= ========== ============================================
 level       chains            domain     scan pins
@@ -183,9 +189,10 @@ brx         22 and 23         clk_cfg    ``scan_in[23:22]``, ``scan_out[23:22]``
 Flow
 ----
 
-Each stage reads the database of the stage before it and writes its own. A stage runs again when
-the content of one of its inputs changes: every database has a stamp beside it that holds the hash
-of the stage's inputs, and the stamp is rewritten only when that hash changes.
+Each stage reads the database of the stage before it and writes its own. Every database has a
+stamp beside it that holds the hash of its stage's inputs and is rewritten only when that hash
+changes, so a stage runs again when the content of an input changes and not when only its date
+does.
 
 =========================== ===================================== ==========================================
 target                      database                              contents
@@ -202,9 +209,17 @@ target                      database                              contents
                                                                   Liberty for each corner
 =========================== ===================================== ==========================================
 
-The top reads the partition as a hard macro through these views. ``make check-floorplan-LEVEL``
-holds the placed database to the plan, and ``make check-floorplan-bad-LEVEL`` turns one macro in a
-copy and passes only when the check fails on it.
+Every stage from the floorplan on reads the ``func`` constraints, with ``scan_en`` released from its
+case analysis and timed from the start of a clk_core cycle, so that repair buffers the enable tree
+and sees the shift paths. Placement and repair use the slow corner alone. A constraint that names
+nothing, an endpoint left unconstrained, a macro off the core or over another, and a supply pin off
+its net each stop the flow.
+
+The top reads the partition as a hard macro through these views. ``make congestion-LEVEL`` routes
+the placed database globally and reports its overflow. ``make check-floorplan-LEVEL`` holds the
+placed database to the plan (``CHECK_STAGE=global_place`` holds the global placement instead), and
+``make check-floorplan-bad-LEVEL`` turns one macro in a copy and passes only when the check fails on
+it.
 
 ========================== ===================================================================
 check item                 rule

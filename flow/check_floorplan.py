@@ -6,7 +6,8 @@ from openroad import Design, Tech
 
 # targets of the floorplan and scan plan
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.04
+ALLOWANCE = 0.15
+UTILIZATION_TOLERANCE = 0.01
 PARTITION_CHANNEL_UM = 60.0
 TOP_LAYER = {"eq_channel": "Metal5", "brx": "TopMetal1"}
 SUPPLY_PIN_LAYER = {"eq_channel": "TopMetal1", "brx": "TopMetal2"}
@@ -38,6 +39,10 @@ def box_um(box):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
 
 def grown(box, margin):
@@ -102,11 +107,26 @@ core_area = (core[2] - core[0]) * (core[3] - core[1])
 utilization = (sum(map(area, cells)) + sum(map(area, macros))) / core_area
 if level == "eq_channel":
     setting = float(os.environ["PARTITION_UTILIZATION"])
-    report(setting == UTILIZATION, "utilization setting", f"{setting:.2f} against {UTILIZATION:.2f}")
-    report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-           f"{100 * utilization:.1f}% placed, {100 * UTILIZATION:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f} points")
+    allowance = float(os.environ["TREE_AND_REPAIR_ALLOWANCE"])
+    report(setting == UTILIZATION and allowance == ALLOWANCE, "utilization setting",
+           f"{setting:.2f} with an allowance of {allowance:.2f} ({UTILIZATION:.2f} and {ALLOWANCE:.2f} planned)")
+    # before the tree and hold repair the cells have not yet grown into their allowance
+    cell_area = sum(map(area, cells))
+    macro_area = sum(map(area, macros))
+    low = UTILIZATION * (cell_area + macro_area) / (cell_area * (1 + ALLOWANCE) + macro_area) - UTILIZATION_TOLERANCE
+    high = UTILIZATION + UTILIZATION_TOLERANCE
+    report(low <= utilization <= high, "utilization",
+           f"{100 * utilization:.1f}% placed, {100 * low:.1f}% to {100 * high:.1f}% allowed")
 else:
-    report(True, "utilization", f"{100 * utilization:.1f}% placed, no target at the top")
+    free = core_area - sum(map(area, macros))
+    report(True, "utilization", f"{100 * sum(map(area, cells)) / free:.1f}% of the core outside the macros, no target "
+           "at the top")
+
+# outline
+ratio = (die[3] - die[1]) / (die[2] - die[0])
+wanted_ratio = 1.5 if level == "eq_channel" else 0.5
+report(abs(ratio - wanted_ratio) <= 0.01 * wanted_ratio, "outline",
+       f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, height over width {ratio:.3f} ({wanted_ratio} planned)")
 
 # keep-outs
 crowded = []
@@ -145,6 +165,21 @@ if level == "eq_channel":
         report(near(channel, float(os.environ["PIN_CHANNEL"]), 2.0), "pin channel",
                f"{channel:.2f} um between burst_ram0 and burst_ram1")
         report(0 <= gap <= 2 * halo, "back to back", f"{gap:.2f} um between burst_ram1 and survivor_ram")
+        group = block.findGroup("pin_channel")
+        if group is None or group.getRegion() is None:
+            report(False, "channel contents", "no pin_channel group and region")
+        else:
+            box = box_um(list(group.getRegion().getBoundaries())[0])
+            members = {inst.getName() for inst in group.getInsts()}
+            wrappers = tuple(inst.getName().rsplit("/", 1)[0] + "/" for inst in (north, middle))
+            astray = [name for name in members if not contains(box, box_um(block.findInst(name).getBBox()))]
+            missing = [cell.getName() for cell in cells if cell.getName().startswith(wrappers)
+                       and cell.getMaster().getName().startswith("sg13g2_sdf") and cell.getName() not in members]
+            intruders = [cell.getName() for cell in cells
+                         if cell.getName() not in members and overlaps(box, box_um(cell.getBBox()))]
+        report(not astray and not missing and not intruders, "channel contents",
+                   f"{len(members)} wrapper cells of burst_ram0 and burst_ram1 in the pin channel, {len(astray)} outside it, "
+                   f"{len(missing)} read registers not assigned, {len(intruders)} other cells in it")
 else:
     partitions = sorted((inst for inst in macros if inst.getMaster().getName() == "eq_channel"),
                         key=lambda inst: inst.getBBox().xMin())
@@ -260,7 +295,7 @@ report(supply_layers <= SUPPLY_LAYERS[level] and supply_pin_layers == {SUPPLY_PI
 # scan chains
 for library in os.environ["LIB_FILES"].split():
     design.evalTclString(f"read_liberty {library}")
-design.evalTclString(f"read_sdc {os.environ['SDC_FILE']}")
+design.evalTclString(f"read_sdc {os.environ['FUNC_SDC']}")
 domain_of = {}
 for clock in SCAN_DOMAINS[level]:
     names = design.evalTclString(
@@ -305,7 +340,8 @@ report(not sync_ends, "chain ends", "; ".join(sync_ends) if sync_ends else "no c
 
 scan_enable = block.findBTerm("scan_en")
 enabled = {load.getInst().getName() for load in signal_loads(scan_enable.getNet()) if load.getMTerm().getName() == "SCE"}
-report(len(enabled) == len(flops), "scan enable", f"{len(enabled)} of {len(flops)} scan flops on scan_en")
+enabled_flops = [flop for flop in flops if flop.getName() in enabled]
+report(len(enabled_flops) == len(flops), "scan enable", f"{len(enabled_flops)} of {len(flops)} scan flops on scan_en")
 
 if level in PASS_THROUGH_CHAINS:
     broken = []

@@ -9,16 +9,19 @@ $(stage)-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
 	$$(LEVEL_MAKE) LEVEL=$(1) build/$(1)/$(stage).odb
 )
 
-.PHONY: check-floorplan-$(1) check-floorplan-bad-$(1)
-check-floorplan-$(1): place-$(1)
+.PHONY: congestion-$(1) check-floorplan-$(1) check-floorplan-bad-$(1)
+congestion-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
+	$$(LEVEL_MAKE) LEVEL=$(1) congestion
+
+check-floorplan-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
 	$$(LEVEL_MAKE) LEVEL=$(1) check-floorplan
 
-check-floorplan-bad-$(1): place-$(1)
+check-floorplan-bad-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
 	$$(LEVEL_MAKE) LEVEL=$(1) check-floorplan-bad
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 .PHONY: abstract-eq_channel
-abstract-eq_channel: place-eq_channel
+abstract-eq_channel:
 	$(LEVEL_MAKE) LEVEL=eq_channel build/eq_channel/eq_channel.lef

@@ -14,7 +14,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 B = $(BUILD_DIR)
 ORFS_RESULTS = $(B)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ORFS_REPORTS = $(B)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-LOAD = flow/scripts/load.tcl flow/$(LEVEL)/config.mk $(SDC_FILE)
+LOAD = flow/scripts/load.tcl flow/$(LEVEL)/config.mk $(FUNC_SDC) $(LIB_FILES)
 
 .PHONY: FORCE
 FORCE:
@@ -45,7 +45,7 @@ $(B)/synth.odb: $(B)/synth.hash
 
 # floorplan, with the scan swap ahead of the grid
 $(B)/floorplan.hash: $(B)/synth.odb flow/scripts/floorplan_$(LEVEL).tcl flow/scripts/tracks.tcl \
-  flow/scripts/scan_swap.tcl $(LOAD) FORCE
+  flow/scripts/scan_swap.tcl flow/scripts/tie_cells.tcl flow/scripts/check_macros.tcl $(LOAD) FORCE
 	$(stamp)
 
 $(B)/floorplan.odb: $(B)/floorplan.hash
@@ -59,14 +59,16 @@ $(B)/grid.odb: $(B)/grid.hash
 	$(OPENROAD) flow/scripts/grid_$(LEVEL).tcl 2>&1 | tee $(B)/grid.log
 
 # global placement and scan stitching
-$(B)/global_place.hash: $(B)/grid.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(LOAD) FORCE
+$(B)/global_place.hash: $(B)/grid.odb flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl \
+  flow/scripts/check_supplies.tcl $(LOAD) FORCE
 	$(stamp)
 
 $(B)/global_place.odb: $(B)/global_place.hash
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(B)/global_place.log
 
 # repair and detailed placement
-$(B)/place.hash: $(B)/global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl $(LOAD) FORCE
+$(B)/place.hash: $(B)/global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl \
+  flow/scripts/check_supplies.tcl $(LOAD) FORCE
 	$(stamp)
 
 $(B)/place.odb: $(B)/place.hash
@@ -81,14 +83,21 @@ $(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
 	ABSTRACT_CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_typ.log
 	ABSTRACT_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_fast.log
 
-# floorplan and scan targets
-check-floorplan: $(B)/place.odb flow/check_floorplan.py
-	openroad -no_init -exit -python flow/check_floorplan.py $(B)/place.odb
+.PHONY: congestion check-floorplan check-floorplan-bad
+
+# global routing estimate of the placed database, for its overflow
+congestion: $(B)/place.odb flow/scripts/congestion.tcl
+	$(OPENROAD) flow/scripts/congestion.tcl 2>&1 | tee $(B)/congestion.log
+
+# floorplan and scan targets, by default on the placed database
+CHECK_STAGE ?= place
+check-floorplan: $(B)/$(CHECK_STAGE).odb flow/check_floorplan.py
+	openroad -no_init -exit -python flow/check_floorplan.py $(B)/$(CHECK_STAGE).odb
 
 # The same check on a copy with one macro turned must fail, and on that item.
-check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_macro.tcl
+check-floorplan-bad: $(B)/$(CHECK_STAGE).odb flow/check_floorplan.py flow/scripts/turn_macro.tcl
 	mkdir -p $(B)/bad
-	STAGE_INPUT=$(B)/place.odb STAGE_OUTPUT=$(B)/bad/place.odb MACRO_PATTERN='$(TURNED_MACRO)' MACRO_ORIENT=$(TURNED_ORIENT) \
+	STAGE_INPUT=$(B)/$(CHECK_STAGE).odb STAGE_OUTPUT=$(B)/bad/place.odb MACRO_PATTERN='$(TURNED_MACRO)' MACRO_ORIENT=$(TURNED_ORIENT) \
 	  $(OPENROAD) flow/scripts/turn_macro.tcl > $(B)/bad/turn.log 2>&1
 	if openroad -no_init -exit -python flow/check_floorplan.py $(B)/bad/place.odb > $(B)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a turned macro"; exit 1; fi

@@ -9,8 +9,11 @@ PARTITION_FILES := $(filter-out rtl/brx_pkg.sv,$(shell $(JSON_FILES) designs/eq_
 export VERILOG_FILES := $(filter-out $(PARTITION_FILES),$(shell $(JSON_FILES) designs/$(DESIGN_NAME).json))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = eq_channel
-export SDC_FILE = flow/sdc/brx_func.sdc
-export SHIFT_SDC_FILE = flow/sdc/brx_shift.sdc
+
+# constraints by mode, of which ORFS reads SDC_FILE in synthesis only
+export FUNC_SDC = flow/sdc/brx_func.sdc
+export SHIFT_SDC = flow/sdc/brx_shift.sdc
+export SDC_FILE = $(FUNC_SDC)
 
 # memories and the partition's views
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -6,8 +6,11 @@ export PLATFORM = ihp-sg13g2
 JSON_FILES = python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])'
 export VERILOG_FILES := $(shell $(JSON_FILES) designs/$(DESIGN_NAME).json)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = flow/sdc/eq_channel_func.sdc
-export SHIFT_SDC_FILE = flow/sdc/eq_channel_shift.sdc
+
+# constraints by mode, of which ORFS reads SDC_FILE in synthesis only
+export FUNC_SDC = flow/sdc/eq_channel_func.sdc
+export SHIFT_SDC = flow/sdc/eq_channel_shift.sdc
+export SDC_FILE = $(FUNC_SDC)
 
 # memories
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

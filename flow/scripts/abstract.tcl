@@ -7,7 +7,7 @@ foreach lib $::env(LIB_FILES) {
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views are
 # written from the constraints less set_driving_cell
-set source [open $::env(SDC_FILE)]
+set source [open $::env(FUNC_SDC)]
 set view_sdc $::env(BUILD_DIR)/abstract_$corner.sdc
 set target [open $view_sdc w]
 foreach line [split [read $source] \n] {

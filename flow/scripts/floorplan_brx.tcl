@@ -51,6 +51,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source flow/scripts/tracks.tcl
+source flow/scripts/tie_cells.tcl
 
 # partitions in a row along the north edge, unmirrored, pins facing south
 set core_top [expr {$margin_y + $core_height}]
@@ -73,6 +74,8 @@ set memory_x [list \
 foreach memory $memories x $memory_x {
   place_macro -macro_name [$memory getName] -location [list $x $margin_y] -orientation MX
 }
+
+source flow/scripts/check_macros.tcl
 
 # keep-outs, and the channels between partitions carry wires only
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)

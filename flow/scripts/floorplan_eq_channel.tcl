@@ -5,7 +5,7 @@ source flow/scripts/load.tcl
 remove_buffers
 source flow/scripts/scan_swap.tcl
 
-# outline from the synthesized area
+# outline from the synthesized area, with one tie cell for each load of a tie
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -13,9 +13,22 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    set loads 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        foreach iterm [[$pin getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+    }
+    set area [expr {$area * max(1, $loads)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 set planned_area [expr {$cell_area * (1 + $::env(TREE_AND_REPAIR_ALLOWANCE)) + $macro_area}]
 set core_area [expr {$planned_area / $::env(PARTITION_UTILIZATION)}]
@@ -38,6 +51,7 @@ initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source flow/scripts/tracks.tcl
+source flow/scripts/tie_cells.tcl
 
 # sram stack at the north edge, flush west
 proc find_macro {pattern} {
@@ -67,8 +81,32 @@ place_macro -macro_name [$north_buffer getName] -location [list $margin_x $north
 place_macro -macro_name [$middle_buffer getName] -location [list $margin_x $middle_y] -orientation MX
 place_macro -macro_name [$survivor getName] -location [list $margin_x $survivor_y] -orientation R0
 
+source flow/scripts/check_macros.tcl
+
 # keep-outs
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# The pin channel holds the burst buffers' wrappers (read registers, enable gates and tie cells)
+# and nothing else, because every net that ends there must leave through its east end, which the
+# wrappers' own nets already half fill.
+set halo $::env(MACRO_HALO)
+set channel [odb::dbRegion_create $block pin_channel]
+$channel setRegionType EXCLUSIVE
+odb::dbBox_create $channel [[$north_buffer getBBox] xMin] [expr {[[$middle_buffer getBBox] yMax] + int($halo * $dbu)}] \
+  [expr {[[$north_buffer getBBox] xMax] + int($halo * $dbu)}] [expr {[[$north_buffer getBBox] yMin] - int($halo * $dbu)}]
+set channel_cells [odb::dbGroup_create $channel pin_channel]
+set wrappers [list [file dirname [$north_buffer getName]]/ [file dirname [$middle_buffer getName]]/]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach wrapper $wrappers {
+    if {[string first $wrapper [$inst getName]] == 0} {
+      $channel_cells addInst $inst
+    }
+  }
+}
+puts "[llength [$channel_cells getInsts]] cells in the pin channel"
 
 # pins on the south edge: burst_ west, soft_ east, clk_core at the centre
 proc port_names {args} {

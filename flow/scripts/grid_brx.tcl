@@ -9,10 +9,10 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal2 carries power only and holds the supply pins; TopMetal1 feeds the standard cells
+# TopMetal2 carries power only and holds the supply pins, and TopMetal1 feeds the standard cells
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 6.3
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 5.0 -pitch 50.4 -offset 12.6
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

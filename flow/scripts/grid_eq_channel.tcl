@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2. Metal5 is left to signals outside the SRAMs.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 6.3
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 
 # The SRAM supply pins run upright on Metal4, and the stock grid never reaches them, so Metal5

@@ -3,17 +3,93 @@ source flow/scripts/load.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Repair puts its buffers beside their drivers, which for the burst buffers' pins lie in the pin
+# channel or on the SRAMs on either side of it. Those buffers join the channel's group, because the
+# legalizer could neither move them out of that exclusive region nor off the SRAMs.
+proc adopt_channel_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup pin_channel]
+  if {$group eq "NULL"} {
+    return
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set reach 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set reach [expr {max($reach, [[$inst getMaster] getHeight] + 2 * int($::env(MACRO_HALO) * [$block getDefUnits]))}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock] && $x >= [$box xMin] && $x < [$box xMax]
+        && $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+      $group addInst $inst
+    }
+  }
+}
+
 # port buffers, slew, capacitance and fanout
 buffer_ports
 repair_design
+adopt_channel_cells
 detailed_placement
 
 # setup repair at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100
+
+# Setup repair here strings dozens of rebuffer cells one after another on some critical paths
+# and then gives up on them. Every string of four or more goes, and a second pass repairs without
+# inserting buffers.
+proc single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [$other getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
+        return [lindex $loads 0]
+      }
+    }
+  }
+  return ""
+}
+set strung {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]]} {
+    continue
+  }
+  set run [list [$inst getName]]
+  set next [single_load $inst]
+  while {$next ne "" && [string match *rebuffer* [$next getName]]} {
+    lappend run [$next getName]
+    set next [single_load $next]
+  }
+  if {[llength $run] >= 4} {
+    lappend strung {*}$run
+  }
+}
+set strung [lsort -unique $strung]
+puts "removing [llength $strung] rebuffer cells strung in series"
+if {[llength $strung]} {
+  remove_buffers {*}$strung
+}
+adopt_channel_cells
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -sequence unbuffer,sizedown,sizeup,swap,clone,split
+
+# legal placement
+adopt_channel_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+source flow/scripts/check_supplies.tcl
 
 estimate_parasitics -placement
 source flow/scripts/report_place.tcl

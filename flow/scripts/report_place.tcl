@@ -14,21 +14,30 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts $report [format "cells %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2, utilization %.1f%%" \
-  [llength [$block getInsts]] $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "instances %d, cell area %.0f um2, macro area %.0f um2, core %.0f um2" \
+  [llength [$block getInsts]] $cell_area $macro_area $core_area]
+puts $report [format "utilization %.1f%% (cells and macros over the core), %.1f%% (cells over the core less macros)" \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 
-# setup slack per clock at the slow corner
-puts $report "\nclock      wns (ns)   tns (ns)  failing endpoints"
+# setup slack per clock at the slow corner, then the groups of crossings, recovery and gating checks
+puts $report "\npath group   wns (ns)   tns (ns)  failing endpoints"
+set groups {}
 foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set worst [find_timing_paths -path_group $name -group_path_count 1]
-  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+  lappend groups [get_name $clock]
+}
+lappend groups {path delay} asynchronous {gated clock}
+foreach group $groups {
+  set worst [find_timing_paths -path_group [list $group] -group_path_count 1]
+  if {![llength $worst]} {
+    continue
+  }
+  set wns [get_property [lindex $worst 0] slack]
   set tns 0.0
-  set failing [find_timing_paths -path_group $name -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set failing [find_timing_paths -path_group [list $group] -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
   foreach path $failing {
     set tns [expr {$tns + [get_property $path slack]}]
   }
-  puts $report [format "%-10s %8.3f %10.3f %8d" $name $wns $tns [llength $failing]]
+  puts $report [format "%-12s %8.3f %10.3f %8d" $group $wns $tns [llength $failing]]
 }
 
 # worst paths, for the RTL

@@ -1,5 +1,5 @@
-# Chains are stitched by location, each within one clock domain, and none may end on the first
-# stage of a synchronizer, because a crossing would then start at the scan output.
+# Chains are stitched by location, each within one clock domain. None may end on the first stage
+# of a synchronizer, whose output must reach only the second stage while scan_en is low.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set band [expr {60.0 * $dbu}]
 set stitched 0

@@ -9,6 +9,9 @@ set_clock_uncertainty -setup 0.3125 [get_clocks clk_chn]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_chn clk_cfg}]
 
+# The regional gates and the ingress word gates are sg13g2_slgcp_1 cells, whose library check on
+# GATE times each enable at the gate's own clock arrival, so they need no constraint of their own.
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -75,9 +78,13 @@ set_output_delay {*}$cfg_edge -max 9.0 [get_ports {scan_out[22] scan_out[23]}]
 set_output_delay {*}$cfg_edge -min 0.0 [get_ports {scan_out[22] scan_out[23]}]
 
 # The resets are asserted asynchronously and reach only reset_sync cells, whose second stage
-# releases each domain. Bound them by one clk_core period, so that an assertion reaches every
-# synchronizer within a cycle, and leave hold to the synchronizers.
+# releases each domain. Each pin has an arrival on the clock of its own synchronizer and is bounded
+# by one clk_core period, so that an assertion reaches every synchronizer within a cycle, and hold
+# is left to the synchronizers.
 set reset_ports [get_ports {rst_core_n rst_chn_n rst_cfg_n}]
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_chn [get_ports rst_chn_n]
+set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
@@ -100,8 +107,9 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # The loop filters in tracking register their results on a one-in-four enable, and their source
-# registers change only on enabled cycles (asserted in the bench), so paths between them have
-# four cycles for setup and keep the hold check of the launching edge.
-set loop_registers [get_cells {u_tracking/loop_*}]
+# registers change only on enabled cycles (asserted in the bench), so paths between them have four
+# cycles for setup and keep the hold check of the launching edge. The netlist names the loop_result
+# registers after the write_data port that they drive.
+set loop_registers [get_cells {u_tracking/loop_* u_tracking/write_data*}]
 set_multicycle_path -setup 4 -from $loop_registers -to $loop_registers
 set_multicycle_path -hold 3 -from $loop_registers -to $loop_registers
