@@ -99,10 +99,7 @@
   "spec": "doc/specification.rst",
   "model": "model/brx_model.py",
   "platform": "ihp-sg13g2",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
-  ],
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "eq_channel"],
   "flow": {
     "config": "flow/brx/config.mk",
     "sdc": [
