@@ -217,9 +217,8 @@ its net each stop the flow.
 
 The top reads the partition as a hard macro through these views. ``make congestion-LEVEL`` routes
 the placed database globally and reports its overflow. ``make check-floorplan-LEVEL`` holds the
-placed database to the plan (``CHECK_STAGE=global_place`` holds the global placement instead), and
-``make check-floorplan-bad-LEVEL`` turns one macro in a copy and passes only when the check fails on
-it.
+placed database to the plan, and ``make check-floorplan-bad-LEVEL`` turns one macro in a copy and
+passes only when the check fails on it.
 
 ========================== ===================================================================
 check item                 rule

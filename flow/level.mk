@@ -89,15 +89,14 @@ $(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
 congestion: $(B)/place.odb flow/scripts/congestion.tcl
 	$(OPENROAD) flow/scripts/congestion.tcl 2>&1 | tee $(B)/congestion.log
 
-# floorplan and scan targets, by default on the placed database
-CHECK_STAGE ?= place
-check-floorplan: $(B)/$(CHECK_STAGE).odb flow/check_floorplan.py
-	openroad -no_init -exit -python flow/check_floorplan.py $(B)/$(CHECK_STAGE).odb
+# floorplan and scan targets on the placed database
+check-floorplan: $(B)/place.odb flow/check_floorplan.py
+	openroad -no_init -exit -python flow/check_floorplan.py $(B)/place.odb
 
 # The same check on a copy with one macro turned must fail, and on that item.
-check-floorplan-bad: $(B)/$(CHECK_STAGE).odb flow/check_floorplan.py flow/scripts/turn_macro.tcl
+check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_macro.tcl
 	mkdir -p $(B)/bad
-	STAGE_INPUT=$(B)/$(CHECK_STAGE).odb STAGE_OUTPUT=$(B)/bad/place.odb MACRO_PATTERN='$(TURNED_MACRO)' MACRO_ORIENT=$(TURNED_ORIENT) \
+	STAGE_INPUT=$(B)/place.odb STAGE_OUTPUT=$(B)/bad/place.odb MACRO_PATTERN='$(TURNED_MACRO)' MACRO_ORIENT=$(TURNED_ORIENT) \
 	  $(OPENROAD) flow/scripts/turn_macro.tcl > $(B)/bad/turn.log 2>&1
 	if openroad -no_init -exit -python flow/check_floorplan.py $(B)/bad/place.odb > $(B)/bad/check.log 2>&1; then \
 	  echo "check_floorplan passed a turned macro"; exit 1; fi

@@ -11,8 +11,10 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isFiller]} continue
   set box [$inst getBBox]
-  if {[$master isBlock]} {
+  if {[$master isBlock] && [string match RM_* [$master getName]]} {
     set kind macro
+  } elseif {[$master isBlock]} {
+    set kind partition
   } else {
     set kind cell
   }

@@ -10,6 +10,7 @@ top = layout.create_cell("picture")
 die_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 pin_layer = layout.layer(3, 0)
+partition_layer = layout.layer(4, 0)
 group_layers = {}
 
 for line in open(boxes):
@@ -24,6 +25,8 @@ for line in open(boxes):
         target = macro_layer
     elif kind == "pin":
         target = pin_layer
+    elif kind == "partition":
+        target = partition_layer
     else:
         if name not in group_layers:
             group_layers[name] = layout.layer(10 + len(group_layers), 0)
@@ -52,8 +55,11 @@ def add(layer_index, color, dither, label):
 
 
 add(die_layer, 0x000000, 1, "die")
-for number, (name, layer_index) in enumerate(sorted(group_layers.items(), key=lambda item: item[1])):
+legend = []
+for number, (name, layer_index) in enumerate(sorted(group_layers.items())):
     add(layer_index, colors[number % len(colors)], 0, name)
+    legend.append(f"{name} #{colors[number % len(colors)]:06x}")
+add(partition_layer, 0xb0b0b0, 0, "partitions")
 add(macro_layer, 0x404040, 0, "macros")
 add(pin_layer, 0xff0000, 0, "pins")
 
@@ -62,4 +68,4 @@ view.zoom_fit()
 size = int(globals().get("width", "900"))
 box = layout.top_cell().bbox()
 view.save_image(out, size, max(1, int(size * box.height() / box.width())))
-print("groups:", " ".join(sorted(group_layers)))
+print("colours:", ", ".join(legend))

@@ -30,7 +30,17 @@ proc adopt_channel_cells {} {
 
 # port buffers, slew, capacitance and fanout
 buffer_ports
-repair_design
+
+# Repair passes over a net under case analysis, and scan_mode is held in every mode although its
+# net spans the top, so it is released for this repair alone.
+set held_mode [expr {[$block findBTerm scan_mode] ne "NULL"}]
+if {$held_mode} {
+  unset_case_analysis [get_ports scan_mode]
+}
+repair_design -slew_margin 10 -cap_margin 10
+if {$held_mode} {
+  set_case_analysis 0 [get_ports scan_mode]
+}
 adopt_channel_cells
 detailed_placement
 

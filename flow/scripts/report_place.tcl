@@ -40,6 +40,10 @@ foreach group $groups {
   puts $report [format "%-12s %8.3f %10.3f %8d" $group $wns $tns [llength $failing]]
 }
 
+# electrical limits
+puts $report [format "\nslew, capacitance and fanout violations: %d, %d, %d" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
 # worst paths, for the RTL
 foreach clock [all_clocks] {
   set name [get_name $clock]
