@@ -330,3 +330,36 @@ reset of either side without inventing or repeating an access.
 
 In ``shift`` mode scan_mode and scan_en are 1, every clock is scan_clk, every regional clock gate
 is open and every reset synchronizer passes its pin, so that no shifted pattern resets a register.
+
+Main sizes and margins
+----------------------
+
+Throughput. The input carries at most one sample a clk_chn cycle, two samples a symbol, so
+48 Msym/s. A trellis step serves two states a cycle with 8 branch-metric units, so a step takes 8
+clk_core cycles for either modulation. A 256-symbol burst then takes 2,048 cycles of trellis, and
+with the estimate of the next burst running during the trellis and about 30 cycles of hand-over, a
+channel completes one such burst every 2,080 cycles. Four channels give 4 x 256 x 120 MHz / 2,080 =
+59 Msym/s, 23% above the input rate. The traceback of a burst runs beside the next burst's trellis
+at 4 cycles a step (two branch-metric evaluations a cycle), so it takes half the trellis time and
+frees the buffer in time for the next load. 12 branch-metric units would give 6 cycles a step and
+more area for throughput that the input cannot use.
+
+Dispatcher. The dispatcher takes one sample a clk_core cycle, 25% above the highest input rate, and
+loses about 7 cycles at each burst start to the record read and the header. The 16-word ingress
+FIFO absorbs that loss, so ``in_ready`` stays 1 on back-to-back 256-symbol bursts.
+
+Path metrics. With branch metrics of at most 1016, the spread of the 16 path metrics stays below
+4 x 1016 = 4,064 for memory 4, which a 14-bit modular metric (half range 8,192) orders exactly.
+
+Soft values. A decision on a tap of the nominal size (components of about 8,192) with one bit
+inverted costs one saturated branch metric, about 1,000, in each step that holds the symbol, so
+D >> 8 reaches the top of the 3-bit magnitude only for clean decisions.
+
+Idle abort. 8,192 clk_core cycles (68 us) are far longer than any gap inside a burst and far
+shorter than the 10.9 ms between two bursts of one carrier.
+
+User-record clear. The four SRAMs of 512 words are cleared in parallel in 512 cycles (4.3 us) after
+a core reset.
+
+The floorplan, the power grid, the clocking and the derivation of their sizes are given in the
+GIENAH-BRX physical design document.

@@ -35,12 +35,12 @@ estimated wires and ideal clocks, so they are not sign-off figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.0 | bench, CI-1 |
-| clk_core setup slack after placement, `eq_channel` | -0.42 ns or better (trial target) | see runs/index.rst | P3 |
-| clk_core, clk_chn, clk_cfg setup slack after placement, `brx` | -0.42 ns or better (trial target) | see runs/index.rst | P4 |
-| partition utilization | 52 % | see runs/index.rst | P3 |
-| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | CI-1 |
-| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 | CI-1 |
+| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | bench run `workload`, `6609d84` |
+| clk_core setup slack after placement, `eq_channel` | -0.42 ns or better (trial target) | +0.039 ns, TNS 0 | P3, `ab61205` |
+| clk_core, clk_chn, clk_cfg setup slack after placement, `brx` | -0.42 ns or better (trial target) | +0.039, +3.321, +8.291 ns, TNS 0 | P4, `ab61205` |
+| partition utilization | 52 % at the final database | 49.3 % at placement (the plan allows 15 % for tree and repair) | P3, `ab61205` |
+| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, `6609d84` |
+| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 | sign-off `mutants`, `6609d84` |
 | setup and hold at sign-off, both modes and corners | no negative slack | not run | |
 | clk_core insertion, skew, gate arrivals | 5.1 ns, 0.6 ns, 2.2 ns (spread 0.15 ns) | not run (no clock tree yet) | |
 | clk_chn and clk_cfg insertion and skew | 2.7 ns, 0.5 ns | not run | |
@@ -50,9 +50,10 @@ estimated wires and ideal clocks, so they are not sign-off figures.
 
 ## Size
 
-Both levels come out well above the plan's estimates of 17,000 cells a partition and 16,000 at the
-top. `BRANCH_UNITS` is 8, the value that gives the total nearest 84,000; the counts are recorded in
-`runs/cells.rst`.
+The block synthesizes to about 210,900 cells (40,848 a partition and 47,513 at the top, commit
+`2471032`), about 2.5 times the plan's 84,000, although the logic area is only about 1.2 times the
+plan's in the partition. This miss is open. `BRANCH_UNITS` is 8, the value that gives the total
+nearest 84,000. The counts and the reasons are in `runs/cells.rst`.
 
 ## Building and testing
 
