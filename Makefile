@@ -1,5 +1,6 @@
 include flow/flow.mk
 include tb/unit/unit.mk
+include tb/scan/scan.mk
 
 SIGNOFF_LEVELS = eq_channel brx
 
@@ -7,7 +8,12 @@ SIGNOFF_LEVELS = eq_channel brx
 
 # the test command of continuous integration
 ci: model-test unit function-eq_channel function-brx early-eq_channel early-brx \
-  check-floorplan-eq_channel check-floorplan-bad-eq_channel
+  check-floorplan-eq_channel check-floorplan-bad-eq_channel scan-placed-eq_channel
+
+# CI does not route, so the partition's chains are shifted in its placed netlist
+.PHONY: scan-placed-eq_channel
+scan-placed-eq_channel: place-eq_channel
+	$(MAKE) --no-print-directory SCAN_STAGE=place scan-shift-eq_channel scan-shift-bad
 
 model-test:
 	python3 model/test_model.py
@@ -20,5 +26,9 @@ function-eq_channel function-brx: function-%:
 early-eq_channel: global_place-eq_channel
 	signoff run signoff/eq_channel.toml --early build/eq_channel/global_place.odb -j 4 --out build/ci/early_eq_channel
 
+# CI does not route, so the top's early check reads the partition's views from its placement in a
+# copy of the configuration
 early-brx: synth-brx
-	signoff run signoff/brx.toml --early build/brx/synth.v -j 4 --out build/ci/early_brx
+	mkdir -p build/ci
+	sed -e 's#build/eq_channel/final/#build/eq_channel/#g' -e '/^gds = "build\/eq_channel/d' signoff/brx.toml > build/ci/brx_placed_views.toml
+	signoff run build/ci/brx_placed_views.toml --early build/brx/synth.v -j 4 --out build/ci/early_brx

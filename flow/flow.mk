@@ -25,3 +25,23 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 .PHONY: abstract-eq_channel
 abstract-eq_channel:
 	$(LEVEL_MAKE) LEVEL=eq_channel build/eq_channel/eq_channel.lef
+
+# clock tree, routing and layout; the top's tree and routing read the partition's final views
+ROUTE_STAGES = cts route final
+define route_rules
+$(foreach stage,$(ROUTE_STAGES),
+.PHONY: $(stage)-$(1)
+$(stage)-$(1): $(if $(filter brx,$(1)),views-eq_channel gds-eq_channel)
+	$$(LEVEL_MAKE) LEVEL=$(1) build/$(1)/$(stage).odb
+)
+
+.PHONY: gds-$(1)
+gds-$(1): $(if $(filter brx,$(1)),views-eq_channel gds-eq_channel)
+	$$(LEVEL_MAKE) LEVEL=$(1) build/$(1)/final.gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
+
+.PHONY: views-eq_channel
+views-eq_channel:
+	$(LEVEL_MAKE) LEVEL=eq_channel build/eq_channel/final/eq_channel.lef

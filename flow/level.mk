@@ -75,13 +75,19 @@ $(B)/place.odb: $(B)/place.hash
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(B)/place.log
 
 # abstract of the partition, one session for each corner
+define abstract
+	for corner in slow typ fast; do \
+	  libs=$$corner; libs=$${libs^^}_LIB_FILES; \
+	  ABSTRACT_STAGE=$(1) ABSTRACT_DIR=$(2) ABSTRACT_CORNER=$$corner LIB_FILES="$${!libs}" \
+	    $(OPENROAD) flow/scripts/abstract.tcl > $(2)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
 $(B)/abstract.hash: $(B)/place.odb flow/scripts/abstract.tcl $(LOAD) FORCE
 	$(stamp)
 
 $(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
-	ABSTRACT_CORNER=slow LIB_FILES="$(SLOW_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_slow.log
-	ABSTRACT_CORNER=typ LIB_FILES="$(TYP_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_typ.log
-	ABSTRACT_CORNER=fast LIB_FILES="$(FAST_LIB_FILES)" $(OPENROAD) flow/scripts/abstract.tcl 2>&1 | tee $(B)/abstract_fast.log
+	$(call abstract,place,$(B))
 
 .PHONY: congestion check-floorplan check-floorplan-bad
 
@@ -102,3 +108,52 @@ check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_ma
 	  echo "check_floorplan passed a turned macro"; exit 1; fi
 	grep -q '^FAIL .*orientation' $(B)/bad/check.log
 	grep '^FAIL' $(B)/bad/check.log
+
+# settings of the tree and routing, kept apart so that they do not touch the earlier stages
+-include flow/$(LEVEL)/route.mk
+export CORNER_SLOW_LIBS ?= $(SLOW_LIB_FILES)
+export CORNER_FAST_LIBS ?= $(FAST_LIB_FILES)
+CORNER_OPENROAD = SLOW_LIB_FILES="$(CORNER_SLOW_LIBS)" FAST_LIB_FILES="$(CORNER_FAST_LIBS)" $(OPENROAD)
+CORNER_LOAD = flow/scripts/load_corners.tcl flow/$(LEVEL)/route.mk $(FUNC_SDC) $(CORNER_SLOW_LIBS) $(CORNER_FAST_LIBS)
+
+# clock trees, then setup and hold repair at both corners
+$(B)/cts.hash: $(B)/place.odb flow/scripts/cts.tcl flow/scripts/cts_repair.tcl $(wildcard flow/scripts/trunk_$(LEVEL).tcl \
+  flow/scripts/balance_$(LEVEL).tcl) $(TREE_INPUTS) \
+  flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/cts.odb: $(B)/cts.hash
+	$(CORNER_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(B)/cts.log
+	$(CORNER_OPENROAD) flow/scripts/cts_repair.tcl 2>&1 | tee $(B)/cts_repair.log
+
+# global route with repair and antenna diodes, then detailed route
+$(B)/route.hash: $(B)/cts.odb flow/scripts/route.tcl $(wildcard flow/scripts/route_$(LEVEL).tcl) \
+  flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/route.odb: $(B)/route.hash
+	$(CORNER_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(B)/route.log
+
+# fill, final database, netlist and parasitics
+$(B)/final.hash: $(B)/route.odb flow/scripts/final.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/final.odb: $(B)/final.hash
+	$(CORNER_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(B)/final.log
+
+# layout, from the final DEF and the cells' and macros' own layouts
+GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(PARTITION_GDS)
+$(B)/final.gds: $(B)/final.odb $(GDS_INPUTS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(B)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(ADDITIONAL_LEFS) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/final.def -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file= -rd out_file=$@.next -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/gds.log
+	mv $@.next $@
+
+# the partition's views from its final database, one session for each corner
+$(B)/final/$(DESIGN_NAME).lef: $(B)/final.odb flow/scripts/abstract.tcl
+	mkdir -p $(B)/final
+	$(call abstract,final,$(B)/final)

@@ -9,8 +9,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "eq_channel"
-lef = "build/eq_channel/eq_channel.lef"
-lib = { slow = "build/eq_channel/eq_channel_slow.lib", typical = "build/eq_channel/eq_channel_typ.lib", fast = "build/eq_channel/eq_channel_fast.lib" }
+lef = "build/eq_channel/final/eq_channel.lef"
+gds = "build/eq_channel/final.gds"
+lib = { slow = "build/eq_channel/final/eq_channel_slow.lib", typical = "build/eq_channel/final/eq_channel_typ.lib", fast = "build/eq_channel/final/eq_channel_fast.lib" }
 
 [[mode]]
 name = "func"

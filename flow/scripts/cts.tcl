@@ -1,0 +1,122 @@
+set stage_input $::env(BUILD_DIR)/place.odb
+source flow/scripts/load_corners.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# placed cells keep their regions, which tree and repair buffers may now enter as well
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
+
+# The library's fanout limit of 8 binds the tree too, so leaves are clustered by eight at most.
+set tree_args [list -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -repair_clock_nets -dont_use_dummy_load]
+
+# the top's clk_core trunk is placed by its own script, and the stock tree is built below its taps
+if {[file exists flow/scripts/trunk_$::env(DESIGN_NAME).tcl]} {
+  source flow/scripts/trunk_$::env(DESIGN_NAME).tcl
+}
+# The builder would give the SRAMs a tree of their own, clocked well ahead of the registers, so
+# their clock pins leave the clock net and each is hung on the register tree afterwards.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend memory_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+clock_tree_synthesis {*}$tree_args
+
+# Each SRAM clock gets a buffer of its own beside the pin, fed from the net above the nearest leaf
+# buffer whose net still has room under the fanout limit of 8.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set drives_registers 0
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    lappend leaf_buffers $inst
+  }
+}
+puts "[llength $leaf_buffers] leaf buffers"
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set memory_index 0
+foreach {iterm net} $memory_clocks {
+  lassign [centre [$iterm getBBox]] pin_x pin_y
+  set best ""
+  set best_distance 0
+  set own_tree [tree_buffers $net]
+  foreach inst $leaf_buffers {
+    if {$inst ni $own_tree} {
+      continue
+    }
+    set parent [[$inst findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer can take the clock of [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$best getMaster] clkmem_$memory_index]
+  set memory_net [odb::dbNet_create $block clkmem_$memory_index]
+  $memory_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $memory_net
+  $iterm connect $memory_net
+  set macro_box [[$iterm getInst] getBBox]
+  if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+    set y [expr {[$macro_box yMin] - 5 * [[$best getMaster] getHeight]}]
+  } else {
+    set y [expr {[$macro_box yMax] + 4 * [[$best getMaster] getHeight]}]
+  }
+  $buffer setLocation [expr {$pin_x - [[$best getMaster] getWidth] / 2}] $y
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      if {[$box xMin] <= $pin_x && $pin_x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
+        $group addInst $buffer
+      }
+    }
+  }
+  $buffer setPlacementStatus PLACED
+  puts [format "memory clock %s/%s on a buffer beside it, fed from the net of %s (%.0f um away)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr memory_index
+}
+write_db $::env(BUILD_DIR)/tree.odb

@@ -1,0 +1,70 @@
+set ::clock_tree_built 1
+set stage_input $::env(BUILD_DIR)/cts.odb
+source flow/scripts/load_corners.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Metal2 and Metal3 are held back so that detailed routing finds room for pin access
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# level's own steps ahead of global routing
+if {[file exists flow/scripts/route_$::env(DESIGN_NAME).tcl]} {
+  source flow/scripts/route_$::env(DESIGN_NAME).tcl
+}
+
+# The gcells between the burst buffers' pin rows have no vertical capacity at all, so the global
+# router reports an overflow of one wherever a net crosses them. Those few are left to detailed
+# routing, which has the real tracks, and any other overflow is reported in the log.
+global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -allow_congestion -verbose
+
+# The pin channel's region kept the wrappers' cells together through placement and the tree. It is
+# full by now, so the regions go and repair buffers and diodes settle wherever there is room.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# repair on global-route wires; every moved cell is routed again
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -allow_congestion
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+reroute_moved
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20
+reroute_moved
+
+# antenna diodes, then the routed database
+repair_antennas -iterations 5 -ratio_margin 30
+reroute_moved
+check_placement -verbose
+source flow/scripts/check_supplies.tcl
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+write_db $::env(BUILD_DIR)/global_route.odb
+
+detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
+  -or_seed 42 -verbose 1
+
+# antennas left by detailed routing get diodes and a second pass
+if {[check_antennas]} {
+  repair_antennas -iterations 3 -ratio_margin 10
+  detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
+    -or_seed 42 -verbose 1
+}
+check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
+write_db $::env(BUILD_DIR)/route.odb
