@@ -1,6 +1,7 @@
 include flow/flow.mk
 include tb/unit/unit.mk
 include tb/scan/scan.mk
+include tb/reset/reset.mk
 
 SIGNOFF_LEVELS = eq_channel brx
 
@@ -8,12 +9,17 @@ SIGNOFF_LEVELS = eq_channel brx
 
 # the test command of continuous integration
 ci: model-test unit function-eq_channel function-brx early-eq_channel early-brx \
-  check-floorplan-eq_channel check-floorplan-bad-eq_channel scan-placed-eq_channel
+  check-floorplan-eq_channel check-floorplan-bad-eq_channel scan-placed-eq_channel reset-synth
 
 # CI does not route, so the partition's chains are shifted in its placed netlist
 .PHONY: scan-placed-eq_channel
 scan-placed-eq_channel: place-eq_channel
 	$(MAKE) --no-print-directory SCAN_STAGE=place scan-shift-eq_channel scan-shift-bad
+
+# the four-state reset run on the synthesized netlists, and its spoiled stimulus
+.PHONY: reset-synth
+reset-synth: synth-eq_channel synth-brx
+	$(MAKE) --no-print-directory RESET_STAGE=synth reset-four-state reset-four-state-bad
 
 model-test:
 	python3 model/test_model.py

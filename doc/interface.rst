@@ -37,6 +37,11 @@ scan_in          24    scan_clk  chain inputs
 scan_out         24    scan_clk  chain outputs
 ================ ===== ========= ====================================================================
 
+Each reset is asserted and released independently. It must be held low for at least eight clk_cfg
+cycles (160 ns) with all three functional clocks running, because the synchronizers that carry a
+reset into the other domains clear on clock edges. The output data fields (out_soft, out_tag,
+cfg_rdata) are defined only while their valid or acknowledge is 1 and may be unknown otherwise.
+
 Chains 0 to 15 pass through the channels (channel k holds chains 4k to 4k+3), chains 16 to 20 hold
 the top's clk_core registers, chain 21 its clk_chn registers and chains 22 and 23 its clk_cfg
 registers.
@@ -169,6 +174,10 @@ scan_en          1     shift enable
 scan_in          4     chain inputs
 scan_out         4     chain outputs
 ================ ===== ====================================================================
+
+soft_data, soft_tag and soft_last are defined only while soft_valid is 1, and the meas_ fields only
+while meas_valid is 1. soft_last is held by a register without reset, so it is unknown after reset
+until the first word.
 
 A burst is sent as three header words followed by L symbol words. Header word 0 holds the tag in
 bits 15 to 0, length_m1 in bits 23 to 16 and the modulation in bit 24. Header word 1 holds

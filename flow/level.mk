@@ -149,9 +149,9 @@ $(B)/final.gds: $(B)/final.odb $(GDS_INPUTS)
 	  $(ADDITIONAL_LEFS) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/final.def -rd in_files="$(GDS_INPUTS)" \
-	  -rd seal_file= -rd out_file=$@.next -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$(B)/final.next.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(B)/gds.log
-	mv $@.next $@
+	mv $(B)/final.next.gds $@
 
 # the partition's views from its final database, one session for each corner
 $(B)/final/$(DESIGN_NAME).lef: $(B)/final.odb flow/scripts/abstract.tcl

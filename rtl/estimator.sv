@@ -46,6 +46,7 @@ module estimator import brx_pkg::*; (
   logic [6:0]  read_total;
   logic [1:0]  read_valid;
   logic [6:0]  sample_count;
+  logic [3:0]  core_index;
   logic [1:0]  code [3];
   logic        sign_a;
   logic        sign_b;
@@ -145,10 +146,14 @@ module estimator import brx_pkg::*; (
     end
   end
 
-  // sample t of lag l meets core symbol (t - l) mod 16, looked up with the read request
+  // Sample t of lag l meets core symbol (t - l) mod 16, looked up with the read request. The index
+  // is formed at four bits on its own, because inside the part-select it would widen to 32 bits
+  // and leave the core for t < l.
+  assign core_index = read_count[3:0] - 4'(read_count[6:4]);
+
   always_ff @(posedge clk_core) begin
     read_address <= train_pos + 8'd5 + 8'(read_count[3:0]);
-    code[0] <= core[2 * (read_count[3:0] - 4'(read_count[6:4])) +: 2];
+    code[0] <= core[{core_index, 1'b0} +: 2];
     code[1] <= code[0];
     code[2] <= code[1];
   end

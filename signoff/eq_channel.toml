@@ -44,3 +44,8 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["burst_header"]
+reason = "the channel counts the three header words by position, so burst_header is read only by the assertion that checks both agree"

@@ -6,7 +6,7 @@ export FINAL_VIEWS = build/eq_channel/final
 export CORNER_SLOW_LIBS = $(subst $(PARTITION_VIEWS)/,$(FINAL_VIEWS)/,$(SLOW_LIB_FILES))
 export CORNER_FAST_LIBS = $(subst $(PARTITION_VIEWS)/,$(FINAL_VIEWS)/,$(FAST_LIB_FILES))
 export PARTITION_GDS = build/eq_channel/final.gds
-TREE_INPUTS = $(FINAL_VIEWS)/clock_latency_slow.txt
+TREE_INPUTS = $(FINAL_VIEWS)/clock_latency_slow.txt $(FINAL_VIEWS)/eq_channel.lef
 
 # clock tree
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

@@ -4,9 +4,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# placed cells keep their regions, which tree and repair buffers may now enter as well
-foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
+# The pin channel's region kept the wrappers' cells together through placement. The legalizer
+# admits no other cell to a region, which would push the tree's leaf buffers and later repair
+# buffers out of the channel, so the regions go once the cells are placed.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
 }
 
 # The library's fanout limit of 8 binds the tree too, so leaves are clustered by eight at most.
@@ -107,13 +113,6 @@ foreach {iterm net} $memory_clocks {
     set y [expr {[$macro_box yMax] + 4 * [[$best getMaster] getHeight]}]
   }
   $buffer setLocation [expr {$pin_x - [[$best getMaster] getWidth] / 2}] $y
-  foreach group [$block getGroups] {
-    foreach box [[$group getRegion] getBoundaries] {
-      if {[$box xMin] <= $pin_x && $pin_x < [$box xMax] && [$box yMin] <= $y && $y < [$box yMax]} {
-        $group addInst $buffer
-      }
-    }
-  }
   $buffer setPlacementStatus PLACED
   puts [format "memory clock %s/%s on a buffer beside it, fed from the net of %s (%.0f um away)" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]

@@ -4,6 +4,14 @@ source flow/scripts/load_corners.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Verilog has one name space for instances and nets, and the tree's own buffers share their
+# nets' names
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # fill cells only: decap cells break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

@@ -22,16 +22,6 @@ if {[file exists flow/scripts/route_$::env(DESIGN_NAME).tcl]} {
 # routing, which has the real tracks, and any other overflow is reported in the log.
 global_route -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -allow_congestion -verbose
 
-# The pin channel's region kept the wrappers' cells together through placement and the tree. It is
-# full by now, so the regions go and repair buffers and diodes settle wherever there is room.
-foreach group [$block getGroups] {
-  set region [$group getRegion]
-  odb::dbGroup_destroy $group
-  if {$region ne "NULL"} {
-    odb::dbRegion_destroy $region
-  }
-}
-
 # repair on global-route wires; every moved cell is routed again
 proc reroute_moved {} {
   global_route -start_incremental
@@ -39,7 +29,9 @@ proc reroute_moved {} {
   global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/route_congestion.rpt -allow_congestion
 }
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+# The margins cover the change from global-route estimates to extracted wires at the maximum RC,
+# which left the burst buffers' read registers 30 percent over their capacitance limit.
+repair_design -slew_margin 30 -cap_margin 30
 reroute_moved
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100

@@ -1,3 +1,15 @@
+# The partitions take the abstract of their final database, whose obstructions reach closer to
+# the edges than those of the placement abstract that the top was placed with. Pins and size agree.
+set final_lef $::env(BUILD_DIR)/eq_channel_final.lef
+file copy -force $::env(FINAL_VIEWS)/eq_channel.lef $final_lef
+read_lef -library $final_lef
+set final_partition [[[ord::get_db] findLib eq_channel_final] findMaster eq_channel]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eq_channel" && ![$inst swapMaster $final_partition]} {
+    error "[$inst getName] does not take the final abstract"
+  }
+}
+
 # clk_core trunk: the clock mux at the south-west pin, repeaters north past the SRAMs and east
 # along the partitions' south edge to the middle of the die, then a balanced H into the four
 # partition gates. The dispatch gate and the ungated tree take their taps from the H nodes.
