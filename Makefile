@@ -2,6 +2,7 @@ include flow/flow.mk
 include tb/unit/unit.mk
 include tb/scan/scan.mk
 include tb/reset/reset.mk
+include flow/checks.mk
 
 SIGNOFF_LEVELS = eq_channel brx
 
@@ -24,9 +25,9 @@ reset-synth: synth-eq_channel synth-brx
 model-test:
 	python3 model/test_model.py
 
-# bench, mutants and the lock at each level
+# bench, coverage, mutants and the lock at each level
 function-eq_channel function-brx: function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function_$*
 
 # constraints of each level: the partition on its placed database, the top on its netlist
 early-eq_channel: global_place-eq_channel

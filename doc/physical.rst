@@ -207,6 +207,18 @@ target                      database                              contents
                                                                   detailed placement
 ``abstract-eq_channel``     ``build/eq_channel/eq_channel.lef``   abstract of the placed partition and its
                                                                   Liberty for each corner
+``cts-LEVEL``               ``build/LEVEL/cts.odb``               clock trees (``tree.odb``), then in a
+                                                                  second session the top's tap balance and
+                                                                  setup and hold repair at both corners
+``route-LEVEL``             ``build/LEVEL/route.odb``             global route, repair on its wires,
+                                                                  antenna diodes (``global_route.odb``),
+                                                                  detailed route
+``final-LEVEL``             ``build/LEVEL/final.odb``             fill, DEF, netlist, extracted parasitics
+``gds-LEVEL``               ``build/LEVEL/final.gds``             layout merged from the DEF and the cells'
+                                                                  and macros' layouts
+``views-eq_channel``        ``build/eq_channel/final/``           abstract and Liberty of the routed
+                                                                  partition, one session a corner, and its
+                                                                  mean clock arrival
 =========================== ===================================== ==========================================
 
 Every stage from the floorplan on reads the ``func`` constraints, with ``scan_en`` released from its
@@ -247,3 +259,49 @@ scan                       every chain from its ``scan_in`` to its ``scan_out``,
                            ending on a synchronizer's first stage, the partition chains through
                            the partitions
 ========================== ===================================================================
+
+Clock trees
+-----------
+
+The partition's tree is the stock tree builder's, from the ``clk_core`` pin, with leaves clustered
+by eight (the library's fanout limit), buffers every 100 um and ``sg13g2_buf_16`` at the root. The
+builder would give the three SRAMs a tree of their own, clocked well over 1 ns ahead of the
+registers, so their clock pins are taken off the net while the tree is built. Each is then driven by
+a buffer of its own beside the pin, fed from the net above the nearest leaf buffer whose net is
+under the fanout limit. The partition's mean leaf latency is written with its views, and the top
+balances against it.
+
+The top's clk_core trunk is built by ``flow/scripts/trunk_brx.tcl`` before the builder runs. From
+the clock mux at the south-west pin, ``sg13g2_buf_16`` repeaters run north past the user-state SRAMs
+and east along the partitions' south edge to the middle of the die, about 600 um apart. The middle
+node drives the two H nodes, each midway between a pair of partition clock pins, and each H node the
+two partition gates, which stand under the partitions' pins. A ``sg13g2_buf_8`` beside each pin
+drives the partition's root, because ``sg13g2_slgcp_1`` alone gave 0.9 ns of slew there. The
+dispatch gate and the ungated tree take their taps from the middle node, and the trunk nets have
+double width and spacing. The stock builder then builds below the taps, and the trees of clk_chn,
+clk_cfg and the ingress word gates, with buffers every 300 um. The trunk is not held to Metal5 and
+TopMetal1, so the router chooses its layers.
+
+The top's own leaves are delayed to the partitions' leaves in a second session on the tree's
+database (``flow/scripts/balance_brx.tcl``), because timing read in the session that built the tree
+did not match a fresh one. The target is the mean arrival at the four partition clock pins plus the
+partition's own mean leaf latency. Delay cells go below the ungated tap and below the dispatch gate,
+never ahead of a gate, one at a time until the mean leaf latency is within 60 ps of the target.
+
+Routing and layout
+------------------
+
+Signals use Metal2 to Metal5 in the partition and Metal2 to TopMetal1 at the top. Global routing
+holds back 65 percent of Metal2, 50 percent of Metal3 and 15 percent above, so that detailed
+routing finds room for pin access. Repair on global-route wires uses slew and capacitance margins of
+30 percent, because a first pass at 10 percent left the burst buffers' read registers 30 percent over
+their capacitance limit once extracted at the maximum RC. Antenna diodes are added after global
+routing, and again after detailed routing where it leaves a violation.
+
+The partition's abstract has no antenna values, so at the top a ``sg13g2_antennanp`` stands beside
+each partition input pin and beside each gate that a partition output drives
+(``flow/scripts/route_brx.tcl``). Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because decap
+cells break Metal1 spacing. Nets that share a name with an instance, as the tree's own buffers do,
+are renamed, because Verilog has one name space for both. The layout is merged by KLayout from the
+final DEF with the standard cells', SRAMs' and, at the top, the partition's layouts.
+

@@ -276,6 +276,39 @@ eq    traceback survivor_read never reset                      keeps its value t
                                                                that no port-level test can aim at.
 ===== ======================================================== ===============================================
 
+Gate-level checks
+-----------------
+
+Sign-off runs every testbench run on the synthesized and on the final netlist, from three random
+starts and from all ones. Two of the project's own checks run on gate-level netlists as well.
+
+The scan shift check (``tb/scan``, ``make scan-shift-LEVEL``) simulates a netlist in Verilator with
+cell models built by Yosys from the kit's Liberty and an own model of ``sg13g2_slgcp_1``, with the
+SRAMs as stubs. With ``scan_mode`` and ``scan_en`` at 1 and the functional clocks held low, each
+chain gets its own pattern of walking ones with growing gaps and a pseudo-random tail, 2,168 shift
+cycles in all. The check finds the delay at which ``scan_out`` repeats ``scan_in`` and compares it
+with the chain's length in the flow's chain list, and counts the bit errors at that delay. At the
+top, the netlist is flat (the partition's netlist in each of its four copies), and chains 0 to 15
+are held to the partition's list. ``make scan-shift-bad`` takes one flop out of chain 2 of a copy of
+the partition's netlist and passes only when the check fails on that chain alone, one flop short.
+The check does not look at the order of the flops inside a chain, and two-state zero-delay
+simulation shows no unknown value and no shift-mode hold fault.
+
+The four-state reset check (``tb/reset``, ``make reset-four-state``) runs ``brx`` in Icarus Verilog
+on the gate-level netlists with the kit's cell and SRAM models, because Icarus does not elaborate
+several RTL files (concurrent assertions and some statements). Every flop and SRAM word starts
+unknown, and each flop's output gets 10 ps of delay in a generated copy of the netlist so that
+zero-delay clock buffers cannot race. The three resets are held for eight clk_cfg cycles, and after
+71 register accesses four short pi/4-QPSK bursts are sent. The check fails on any unknown control
+output (``in_ready``, ``cfg_ack``, ``out_valid`` and the partitions' ready, valid and status outputs)
+from four clk_cfg cycles after reset, on any unknown data output while its valid is 1, and on an
+unknown enable or address of any SRAM port. ``make reset-four-state-bad`` never asserts
+``rst_chn_n`` and passes only when ``out_valid`` is reported unknown. Only the power-on reset is
+run, SRAM write data is not checked, and channels 2 and 3 get no burst.
+
+Both checks run in CI on netlists that CI builds: the scan shift check on the placed partition, and
+the reset check on the synthesized netlists of both levels.
+
 Limits
 ------
 

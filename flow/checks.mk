@@ -1,0 +1,103 @@
+CHECK_DIR = build/clock
+STA = sta -no_init -no_splash -exit
+
+# final netlists and parasitics
+FLAT_TOP_NETLIST ?= build/brx/final.v
+FLAT_PARTITION_NETLIST ?= build/eq_channel/final.v
+FLAT_TOP_SPEF ?= build/brx/final.spef
+FLAT_PARTITION_SPEF ?= build/eq_channel/final.spef
+
+# cells and SRAMs of each corner
+FLAT_CELL_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+FLAT_LIBS_slow = $(FLAT_CELL_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLAT_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(FLAT_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+FLAT_LIBS_fast = $(FLAT_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(FLAT_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(FLAT_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# constraints of each mode
+FLAT_SDC_func = flow/sdc/brx_func.sdc
+FLAT_SDC_shift = flow/sdc/brx_shift.sdc
+
+FLAT_INPUTS = FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
+  FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_PARTITION_SPEF='$(FLAT_PARTITION_SPEF)'
+
+# the specification's clock limits in ns, and the fanout above which a clock net counts as
+# unbuffered
+CLOCK_CORE_LATENCY ?= 5.1
+CLOCK_CORE_SKEW ?= 0.6
+CLOCK_GATE_ARRIVAL ?= 2.2
+CLOCK_GATE_SPREAD ?= 0.15
+CLOCK_SIDE_LATENCY ?= 2.7
+CLOCK_SIDE_SKEW ?= 0.5
+CLOCK_ENABLE_SLACK ?= 0.0
+CLOCK_TREE_FANOUT ?= 16
+
+CLOCK_LIMITS = CLOCK_CORE_LATENCY=$(CLOCK_CORE_LATENCY) CLOCK_CORE_SKEW=$(CLOCK_CORE_SKEW) \
+  CLOCK_GATE_ARRIVAL=$(CLOCK_GATE_ARRIVAL) CLOCK_GATE_SPREAD=$(CLOCK_GATE_SPREAD) \
+  CLOCK_SIDE_LATENCY=$(CLOCK_SIDE_LATENCY) CLOCK_SIDE_SKEW=$(CLOCK_SIDE_SKEW) \
+  CLOCK_ENABLE_SLACK=$(CLOCK_ENABLE_SLACK) CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT)
+
+# slack below which an endpoint fails
+FLAT_SLACK_LIMIT ?= 0.0
+
+.PHONY: clock-report clock-report-bad flat-timing flat-timing-bad
+
+# clock report and trunk plan at the slow corner in mode func
+define clock_report
+$(FLAT_INPUTS) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(FLAT_SDC_func) CLOCK_PLAN=$(1)/trunk_plan.txt \
+  $(CLOCK_LIMITS) $(STA) flow/scripts/clock_report.tcl > $(1)/clock_report.log 2>&1
+endef
+
+clock-report:
+	mkdir -p $(CHECK_DIR)
+	$(call clock_report,$(CHECK_DIR)) || { cat $(CHECK_DIR)/clock_report.log; exit 1; }
+	cat $(CHECK_DIR)/clock_report.log
+
+# The placed netlists have no clock tree, so the report must fail on that.
+clock-report-bad: FLAT_TOP_NETLIST = $(CHECK_DIR)/brx_place.v
+clock-report-bad: FLAT_PARTITION_NETLIST = $(CHECK_DIR)/eq_channel_place.v
+clock-report-bad: FLAT_TOP_SPEF =
+clock-report-bad: FLAT_PARTITION_SPEF =
+clock-report-bad: $(CHECK_DIR)/brx_place.v $(CHECK_DIR)/eq_channel_place.v
+	mkdir -p $(CHECK_DIR)/bad
+	if $(call clock_report,$(CHECK_DIR)/bad); then echo "clock_report passed netlists without a clock tree"; exit 1; fi
+	grep '^FAIL' $(CHECK_DIR)/bad/clock_report.log
+	grep -q '^FAIL clk_core: no clock tree' $(CHECK_DIR)/bad/clock_report.log
+
+$(CHECK_DIR)/%_place.v: build/%/place.odb
+	mkdir -p $(@D)
+	echo 'read_db $<; write_verilog -remove_cells {sg13g2_fill_*} $@' | openroad -no_init -no_splash -exit /dev/stdin
+
+# one timing session for each mode and corner, side by side
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+define flat_session
+$(FLAT_INPUTS) FLAT_LIBS='$(FLAT_LIBS_$(word 2,$(subst _, ,$(2))))' FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$(2)))) \
+  FLAT_MODE=$(word 1,$(subst _, ,$(2))) FLAT_CORNER=$(word 2,$(subst _, ,$(2))) FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
+  FLAT_TABLE=$(1)/flat_timing_$(2).txt FLAT_PATHS=$(1)/flat_paths_$(2).rpt \
+  $(STA) flow/scripts/flat_timing.tcl > $(1)/flat_timing_$(2).log 2>&1
+endef
+
+flat-timing:
+	mkdir -p $(CHECK_DIR)
+	rm -f $(foreach session,$(FLAT_SESSIONS),$(CHECK_DIR)/flat_timing_$(session).txt)
+	status=0; \
+	$(foreach session,$(FLAT_SESSIONS),{ $(call flat_session,$(CHECK_DIR),$(session)); } & pid_$(session)=$$!;) \
+	$(foreach session,$(FLAT_SESSIONS),wait $$pid_$(session) || status=1;) \
+	for session in $(FLAT_SESSIONS); do \
+	  cat $(CHECK_DIR)/flat_timing_$$session.txt 2>/dev/null || echo "$$session: no result, see $(CHECK_DIR)/flat_timing_$$session.log"; \
+	  echo; \
+	done > $(CHECK_DIR)/flat_timing.txt; \
+	cat $(CHECK_DIR)/flat_timing.txt; \
+	exit $$status
+
+# With a slack limit of a whole clk_core period every mode fails, so one session must fail on it.
+flat-timing-bad: FLAT_SLACK_LIMIT = 8.333
+flat-timing-bad:
+	mkdir -p $(CHECK_DIR)/bad
+	if $(call flat_session,$(CHECK_DIR)/bad,func_slow); then echo "flat_timing passed a slack limit of 8.333 ns"; exit 1; fi
+	cat $(CHECK_DIR)/bad/flat_timing_func_slow.txt
+	grep -q '^FAIL slack below 8.333 ns' $(CHECK_DIR)/bad/flat_timing_func_slow.txt
