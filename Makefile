@@ -3,6 +3,7 @@ include tb/unit/unit.mk
 include tb/scan/scan.mk
 include tb/reset/reset.mk
 include flow/checks.mk
+include tb/power/power.mk
 
 SIGNOFF_LEVELS = eq_channel brx
 

@@ -141,12 +141,14 @@ $(B)/final.hash: $(B)/route.odb flow/scripts/final.tcl flow/scripts/check_suppli
 $(B)/final.odb: $(B)/final.hash
 	$(CORNER_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(B)/final.log
 
-# layout, from the final DEF and the cells' and macros' own layouts
+# Layout, from the final DEF and the cells' and macros' own layouts. The top's database holds the
+# partition's final abstract from a copy beside the DEF, which KLayout reads with the DEF, so the
+# placement abstract is left off the list.
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(PARTITION_GDS)
 $(B)/final.gds: $(B)/final.odb $(GDS_INPUTS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(ADDITIONAL_LEFS) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  $(filter-out %/eq_channel.lef,$(ADDITIONAL_LEFS)) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/final.def -rd in_files="$(GDS_INPUTS)" \
 	  -rd seal_file= -rd out_file=$(B)/final.next.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map= \

@@ -40,3 +40,29 @@ input_ns = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# clock-domain crossings, in the order in which they are matched
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_count[4]", "u_ingress.read_gray", "u_ingress.write_count[4]", "u_ingress.write_gray", "u_register_file.core_ack", "u_register_file.core_request", "u_register_file.drained", "u_register_file.enable", "u_register_file.sample_accept", "u_user_state.ready"]
+reason = "the ingress FIFO's Gray pointers (synthesis shares the top bit with the binary count) and the level flags of the register port's four-phase handshake, each through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_chn_n", "rst_cfg_n", "u_clock_reset.u_sync_cfg.stage2", "u_clock_reset.u_sync_chn.stage2"]
+reason = "every reset, and every synchronized reset taken into another domain, reaches that domain through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.write_q", "u_register_file.wdata_q", "u_register_file.addr_q", "u_register_file.core_rdata"]
+reason = "the register port's direction, address and data are held from the request until the acknowledge, and are taken only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.word"]
+reason = "FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_register_file.gain_track0", "u_register_file.gain_track1", "u_register_file.formats", "u_register_file.train_cores"]
+reason = "configuration registers, which are written only while the block is disabled and drained, so they do not change while the core reads them"
