@@ -54,8 +54,41 @@ it. Global routing had no overflow, repair on its wires reached 0 ns of setup sl
 of hold, and detailed routing ended without violation after 781 diodes at the partitions' edges and
 41 more from antenna repair.
 
-The sign-off figures of S3, the project's own checks and the items left open are in the tables of
-the README and in ``signoff/pending``. The clock report and flat timing are in
+=================== ==============================================================================
+check               S3
+=================== ==============================================================================
+bench, coverage,    pass; 99.3 % of lines and 99.0 % of branches; 26 of 30 and 20 of 20 mutants
+mutants
+gatesim             passes on the synthesized and the final netlist from every start
+equiv, crossings    pass (crossings once the synchronizers, resets, held data and static
+                    configuration were declared)
+rtl                 262 of 4,915 registers and 6 of 1,320 SRAM inputs differ from the RTL
+slack               setup -0.631 ns (14 endpoints, partition soft_tag into the output merge); hold
+                    +0.022 ns in ``func``; in ``shift`` hold -2.421 ns at 160 endpoints, output hold
+                    -1.423 ns, removal -0.193 ns
+electrical          11 pins over slew, 20 over capacitance
+clocks              218 ps of clock slew at 3 pins; scan_clk port skew 1.949 ns in ``shift``
+antenna             4 nets over the ratio after repair
+routing             no router marker; 2 shorts of top supply wires to partition obstructions
+lvs                 the top's own items pass; the partition is taken as clean only once its own
+                    sign-off passes
+power, IR           220.1 mW, each partition counted with its own 43.9 mW; 0.042 %
+drc                 not run
+=================== ==============================================================================
+
+The project's own checks on the final netlists:
+
+=============================== ====================================================== ======
+check                           S3                                                     result
+=============================== ====================================================== ======
+scan shift                      24 of 24 chains at the top, 4 of 4 in the partition    pass
+four-state reset                no control output unknown, no data unknown while valid pass
+clock report                    clk_core skew 1.042 ns, clk_chn skew 0.530 ns          fail
+flat timing                     ``func`` slow setup -0.732 ns; ``shift`` hold -2.326 ns fail
+partition utilization           51.8 %                                                 pass
+=============================== ====================================================== ======
+
+The items left open are listed with their figures in ``signoff/pending``. The clock report and flat timing are in
 ``excerpts/s3_clock_report.txt`` and ``excerpts/s3_flat_timing.txt``, the trunk plan in
 ``s3_trunk_plan.txt``.
 

@@ -32,7 +32,7 @@ mismatch that is not traced.
 | clock trees | the partition's by the stock builder; the top's clk_core trunk and H by script, its taps balanced to the partitions' leaves |
 | routing, GDS, partition views | both levels routed with no router violation; views per corner from the routed partition |
 | sign-off, `eq_channel` | run S2: DRC, LVS, routing, antenna, power, IR, crossings pass; slack, electrical, clock slew, gatesim (one start), rtl open |
-| sign-off, `brx` | run S3 without DRC: see `signoff/pending` |
+| sign-off, `brx` | run S3 without DRC: bench, coverage, mutants, gatesim, equiv, crossings, power, IR, placement, grid pass; slack, electrical, clocks, antenna (4 nets), routing (2 supply shorts at partition edges), macros, rtl open |
 | own checks | scan shift, four-state reset and utilization pass; clock skew and flat timing open |
 
 ## Targets and results
@@ -44,9 +44,10 @@ corner for setup and the fast corner for hold, in mode `func` unless stated.
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S2, S3 |
-| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | CI, `6609d84` |
+| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | S3 |
 | mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 (90 %) | S2 |
-| line and branch coverage, `eq_channel` | | 99.6 %, 99.2 % | S2 |
+| line and branch coverage | | 99.6 %, 99.2 % (`eq_channel`); 99.3 %, 99.0 % (`brx`) | S2, S3 |
+| power at the typical corner, sustained workload | | 43.9 mW a partition; 220.1 mW for `brx` | S2, S3 |
 | setup, `eq_channel` | no negative slack | -0.962 ns at one endpoint (estimator, behind 20 repair buffers) | S2 |
 | hold, `eq_channel` | no negative slack | -0.002 ns at one SRAM enable | S2 |
 | setup, `brx` (partition by its views) | no negative slack | -0.631 ns, 14 endpoints, partition soft_tag into the output merge | S3 |
@@ -58,9 +59,9 @@ corner for setup and the fast corner for hold, in mode `func` unless stated.
 | clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.259 ns, 0.109 ns | S3 |
 | partition utilization | 52 % at the final database | 51.8 % | S2, `make utilization` |
 | idle power against full-load cell power | at most 15 % | 4.0 % (10.6 mW against 266.5 mW) on the netlists of B2 and S2 | B2/S2, `make idle-power` |
-| static IR drop, partition | 1.5 % | 0.035 % with ideal supplies at the partition's pins | S2 |
+| static IR drop | 1.5 % a level | 0.035 % (`eq_channel`), 0.042 % (`brx`), with ideal supplies at the pins | S2, S3 |
 | DRC and LVS, `eq_channel` | clean | clean | S2 |
-| DRC and LVS, `brx` | clean | LVS: see S3; DRC not run | S3 |
+| DRC and LVS, `brx` | clean | LVS: the top's own items pass, the partition counts as clean only once its sign-off passes; DRC not run | S3 |
 | scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S3 |
 | four-state reset | no control output unknown | none | S3 |
 
