@@ -305,3 +305,33 @@ cells break Metal1 spacing. Nets that share a name with an instance, as the tree
 are renamed, because Verilog has one name space for both. The layout is merged by KLayout from the
 final DEF with the standard cells', SRAMs' and, at the top, the partition's layouts.
 
+Checks of the project's own
+---------------------------
+
+``signoff`` times each level alone, with the partition by its views at the top. The project's own
+scripts read both final netlists flat, the partition's netlist and parasitics in each of its four
+copies, one corner and mode to a session.
+
+============================ ================================================================
+target                       measures
+============================ ================================================================
+``make clock-report``        at the slow corner with the 5 % derate, in ``func``: clk_core
+                             latency to every flop and SRAM clock pin (at most 5.1 ns) and
+                             skew over top and partitions (0.6 ns), the arrival at each
+                             regional gate (2.2 ns, spread over the partition gates 0.15 ns),
+                             clk_chn and clk_cfg latency (2.7 ns) and skew (0.5 ns), and each
+                             gate enable's setup at the gate's own clock; writes the trunk plan
+``make flat-timing``         setup, hold, recovery and removal in ``func`` and ``shift`` at the
+                             slow and fast corners, with the worst path across a partition
+                             boundary
+``make idle-power``          standard-cell power at the typical corner in an idle window and in
+                             the sustained workload, from gate-level activity of the final
+                             netlists (idle at most 15 % of full load)
+``make utilization``         cells and macros over the core of the partition's final database
+============================ ================================================================
+
+Skew is the latest late leaf arrival less the earliest early one, less the early-late difference
+on the part of the tree that every leaf shares. Each target has a ``-bad`` twin that passes only
+when the check fails on a spoiled input: netlists without a tree, a tightened slack limit, a trace
+cut down to the ports, and a partition grown by a tenth of its core in buffers.
+

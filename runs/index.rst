@@ -12,7 +12,17 @@ P1    eq_channel   before ``7ca93c7``      placed    -2.558     -972.9     not r
 P2    eq_channel   ``7ca93c7`` and edits   placed    +0.017     0          not run  not run not run     50.1 %
 P3    eq_channel   ``ab61205``             placed    +0.039     0          not run  0       not run     49.3 %
 P4    brx          ``ab61205``             placed    +0.039     0          not run  0       not run     78.1 %
+S1    eq_channel   ``458a8ea`` and fixes   signed    -0.541     -1.63      +0.005   494 (a) clean       51.8 %
+S2    eq_channel   ``2ba858c``             signed    -0.962     -0.962     -0.002   0       clean       51.8 %
+B2    brx          ``2ba858c`` (b)         routed    -0.074 (c) -0.565 (c) +0.154   0       not run     not read
+S3    brx          ``2ba858c`` (d)         signed    -0.631     -3.049     +0.022   0       not run     78.6 %
 ===== ============ ======================= ========= ========== ========== ======== ======= =========== ==========
+
+From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
+corner, hold at the fast one, mode ``func``), and the top's is timed with the partition's views.
+(a) the first global route, let through; the routes of S2 and later had none. (b) on the partition
+of R1 and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
+``c9f8df9``.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -26,3 +36,11 @@ Records:
 - ``p1_eq_channel_repair.rst``: P1, the first placement and the repair strings
 - ``p2_eq_channel_pin_channel.rst``: the pin channel between the burst buffers
 - ``p3_placement.rst``: P3 and P4, both levels placed at 120 MHz
+- ``t1_clock_trees.rst``: T1 and B1, the first trees and the top's trunk
+- ``s1_first_signoff.rst``: R1 and S1, the partition's first route and sign-off, and the estimator's
+  index fault that the gate-level runs found
+- ``b2_top_trial.rst``: B2, the top routed on the first partition, with the first clock report and
+  flat timing
+- ``s2_s3_signoff.rst``: S2 and S3, both levels to GDS and sign-off
+- ``design_review_runs.rst``: the runs for design review findings DR-8 to DR-13
+- ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)
