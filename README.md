@@ -33,7 +33,7 @@ mismatch that is not traced.
 | routing, GDS, partition views | both levels routed with no router violation; views per corner from the routed partition |
 | sign-off, `eq_channel` | run S2: DRC, LVS, routing, antenna, power, IR, crossings pass; slack, electrical, clock slew, gatesim (one start), rtl open |
 | sign-off, `brx` | run S3 without DRC: bench, coverage, mutants, gatesim, equiv, crossings, power, IR, placement, grid pass; slack, electrical, clocks, antenna (4 nets), routing (2 supply shorts at partition edges), macros, rtl open |
-| own checks | scan shift, four-state reset and utilization pass; clock skew and flat timing open |
+| own checks | scan shift, four-state reset, idle power and utilization pass; clock skew and flat timing open |
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ corner for setup and the fast corner for hold, in mode `func` unless stated.
 | clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.615 ns, 0.530 ns | S3 |
 | clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.259 ns, 0.109 ns | S3 |
 | partition utilization | 52 % at the final database | 51.8 % | S2, `make utilization` |
-| idle power against full-load cell power | at most 15 % | 4.0 % (10.6 mW against 266.5 mW) on the netlists of B2 and S2 | B2/S2, `make idle-power` |
+| idle power against full-load cell power | at most 15 % | 4.0 % (10.6 mW against 266.6 mW) | S3, `make idle-power` |
 | static IR drop | 1.5 % a level | 0.035 % (`eq_channel`), 0.042 % (`brx`), with ideal supplies at the pins | S2, S3 |
 | DRC and LVS, `eq_channel` | clean | clean | S2 |
 | DRC and LVS, `brx` | clean | LVS: the top's own items pass, the partition counts as clean only once its sign-off passes; DRC not run | S3 |
