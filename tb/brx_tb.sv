@@ -1167,6 +1167,11 @@ module brx_tb;
   // sequence
 
   initial begin : sequencer
+    // The design's own assertions judge nothing until the power-on reset below has been held over
+    // several edges of every clock. From a random start, a synchronizer whose reset input is
+    // already low sees no falling edge, so its output keeps the start value until its clock has
+    // run; in hardware its clear acts on the level.
+    $assertoff;
     shadow_configuration();
     load_case();
     index_bursts();
@@ -1205,6 +1210,7 @@ module brx_tb;
     @(negedge clk_cfg);
     rst_cfg_n = 1'b1;
     cfg_released = 1'b1;
+    $asserton;
 
     if (test_name == "scan_mode") begin
       scan_mode_run();
