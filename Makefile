@@ -18,9 +18,13 @@ ci: model-test unit function-eq_channel function-brx early-eq_channel early-brx 
 scan-placed-eq_channel: place-eq_channel
 	$(MAKE) --no-print-directory SCAN_STAGE=place scan-shift-eq_channel scan-shift-bad
 
+# CI does not route the partition, so the top is synthesized on the views of its placement
+SYNTH_TOP_PLACED = $(MAKE) --no-print-directory PARTITION_VIEWS=build/eq_channel synth-brx
+
 # the four-state reset run on the synthesized netlists, and its spoiled stimulus
 .PHONY: reset-synth
-reset-synth: synth-eq_channel synth-brx
+reset-synth: synth-eq_channel
+	$(SYNTH_TOP_PLACED)
 	$(MAKE) --no-print-directory RESET_STAGE=synth reset-four-state reset-four-state-bad
 
 model-test:
@@ -36,7 +40,8 @@ early-eq_channel: global_place-eq_channel
 
 # CI does not route, so the top's early check reads the partition's views from its placement in a
 # copy of the configuration
-early-brx: synth-brx
+early-brx:
+	$(SYNTH_TOP_PLACED)
 	mkdir -p build/ci
 	sed -e 's#build/eq_channel/final/#build/eq_channel/#g' -e '/^gds = "build\/eq_channel/d' signoff/brx.toml > build/ci/brx_placed_views.toml
 	signoff run build/ci/brx_placed_views.toml --early build/brx/synth.v -j 4 --out build/ci/early_brx

@@ -4,8 +4,9 @@ STA = sta -no_init -no_splash -exit
 # final netlists and parasitics
 FLAT_TOP_NETLIST ?= build/brx/final.v
 FLAT_PARTITION_NETLIST ?= build/eq_channel/final.v
-FLAT_TOP_SPEF ?= build/brx/final.spef
-FLAT_PARTITION_SPEF ?= build/eq_channel/final.spef
+# parasitics of each corner, CORNER standing for slow or fast
+FLAT_TOP_SPEF ?= build/brx/final_CORNER.spef
+FLAT_PARTITION_SPEF ?= build/eq_channel/final_CORNER.spef
 
 # cells and SRAMs of each corner
 FLAT_CELL_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -21,8 +22,8 @@ FLAT_LIBS_fast = $(FLAT_CELL_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 FLAT_SDC_func = flow/sdc/brx_func.sdc
 FLAT_SDC_shift = flow/sdc/brx_shift.sdc
 
-FLAT_INPUTS = FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
-  FLAT_TOP_SPEF='$(FLAT_TOP_SPEF)' FLAT_PARTITION_SPEF='$(FLAT_PARTITION_SPEF)'
+flat_inputs = FLAT_TOP_NETLIST='$(FLAT_TOP_NETLIST)' FLAT_PARTITION_NETLIST='$(FLAT_PARTITION_NETLIST)' \
+  FLAT_TOP_SPEF='$(subst CORNER,$(1),$(FLAT_TOP_SPEF))' FLAT_PARTITION_SPEF='$(subst CORNER,$(1),$(FLAT_PARTITION_SPEF))'
 
 # the specification's clock limits in ns, and the fanout above which a clock net counts as
 # unbuffered
@@ -47,7 +48,7 @@ FLAT_SLACK_LIMIT ?= 0.0
 
 # clock report and trunk plan at the slow corner in mode func
 define clock_report
-$(FLAT_INPUTS) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(FLAT_SDC_func) CLOCK_PLAN=$(1)/trunk_plan.txt \
+$(call flat_inputs,slow) FLAT_LIBS='$(FLAT_LIBS_slow)' FLAT_SDC=$(FLAT_SDC_func) CLOCK_PLAN=$(1)/trunk_plan.txt \
   $(CLOCK_LIMITS) $(STA) flow/scripts/clock_report.tcl > $(1)/clock_report.log 2>&1
 endef
 
@@ -75,7 +76,7 @@ $(CHECK_DIR)/%_place.v: build/%/place.odb
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 define flat_session
-$(FLAT_INPUTS) FLAT_LIBS='$(FLAT_LIBS_$(word 2,$(subst _, ,$(2))))' FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$(2)))) \
+$(call flat_inputs,$(word 2,$(subst _, ,$(2)))) FLAT_LIBS='$(FLAT_LIBS_$(word 2,$(subst _, ,$(2))))' FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$(2)))) \
   FLAT_MODE=$(word 1,$(subst _, ,$(2))) FLAT_CORNER=$(word 2,$(subst _, ,$(2))) FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT) \
   FLAT_TABLE=$(1)/flat_timing_$(2).txt FLAT_PATHS=$(1)/flat_paths_$(2).rpt \
   $(STA) flow/scripts/flat_timing.tcl > $(1)/flat_timing_$(2).log 2>&1

@@ -2,21 +2,27 @@ FLOW_LEVELS = eq_channel brx
 FLOW_STAGES = synth floorplan grid global_place place
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
+# The top is built on the partition's final views, or on those of its placement where
+# PARTITION_VIEWS = build/eq_channel is given (synthesis and constraint checks without routing).
+PARTITION_VIEWS ?= build/eq_channel/final
+export PARTITION_VIEWS
+PARTITION_READY = $(if $(filter build/eq_channel,$(PARTITION_VIEWS)),abstract-eq_channel,views-eq_channel)
+
 define level_rules
 $(foreach stage,$(FLOW_STAGES),
 .PHONY: $(stage)-$(1)
-$(stage)-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
+$(stage)-$(1): $(if $(filter brx,$(1)),$(PARTITION_READY))
 	$$(LEVEL_MAKE) LEVEL=$(1) build/$(1)/$(stage).odb
 )
 
 .PHONY: congestion-$(1) check-floorplan-$(1) check-floorplan-bad-$(1)
-congestion-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
+congestion-$(1): $(if $(filter brx,$(1)),$(PARTITION_READY))
 	$$(LEVEL_MAKE) LEVEL=$(1) congestion
 
-check-floorplan-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
+check-floorplan-$(1): $(if $(filter brx,$(1)),$(PARTITION_READY))
 	$$(LEVEL_MAKE) LEVEL=$(1) check-floorplan
 
-check-floorplan-bad-$(1): $(if $(filter brx,$(1)),abstract-eq_channel)
+check-floorplan-bad-$(1): $(if $(filter brx,$(1)),$(PARTITION_READY))
 	$$(LEVEL_MAKE) LEVEL=$(1) check-floorplan-bad
 endef
 

@@ -68,7 +68,7 @@ $(B)/global_place.odb: $(B)/global_place.hash
 
 # repair and detailed placement
 $(B)/place.hash: $(B)/global_place.odb flow/scripts/place.tcl flow/scripts/report_place.tcl \
-  flow/scripts/check_supplies.tcl $(LOAD) FORCE
+  flow/scripts/rebuffer_strings.tcl flow/scripts/check_supplies.tcl $(LOAD) FORCE
 	$(stamp)
 
 $(B)/place.odb: $(B)/place.hash
@@ -114,21 +114,22 @@ check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_ma
 export CORNER_SLOW_LIBS ?= $(SLOW_LIB_FILES)
 export CORNER_FAST_LIBS ?= $(FAST_LIB_FILES)
 CORNER_OPENROAD = SLOW_LIB_FILES="$(CORNER_SLOW_LIBS)" FAST_LIB_FILES="$(CORNER_FAST_LIBS)" $(OPENROAD)
-CORNER_LOAD = flow/scripts/load_corners.tcl flow/$(LEVEL)/route.mk $(FUNC_SDC) $(CORNER_SLOW_LIBS) $(CORNER_FAST_LIBS)
+CORNER_LOAD = flow/scripts/load_corners.tcl flow/scripts/corner_rc.tcl flow/$(LEVEL)/route.mk $(FUNC_SDC) $(CORNER_SLOW_LIBS) $(CORNER_FAST_LIBS)
 
 # clock trees, then setup and hold repair at both corners
 $(B)/cts.hash: $(B)/place.odb flow/scripts/cts.tcl flow/scripts/cts_repair.tcl $(wildcard flow/scripts/trunk_$(LEVEL).tcl \
-  flow/scripts/balance_$(LEVEL).tcl) $(TREE_INPUTS) \
+  flow/scripts/balance_$(LEVEL).tcl) $(TREE_INPUTS) $(if $(SHIFT_BALANCE),flow/scripts/shift_balance.tcl $(SHIFT_SDC)) \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
 $(B)/cts.odb: $(B)/cts.hash
 	$(CORNER_OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(B)/cts.log
+	$(if $(SHIFT_BALANCE),$(CORNER_OPENROAD) flow/scripts/shift_balance.tcl 2>&1 | tee $(B)/shift_balance.log)
 	$(CORNER_OPENROAD) flow/scripts/cts_repair.tcl 2>&1 | tee $(B)/cts_repair.log
 
 # global route with repair and antenna diodes, then detailed route
 $(B)/route.hash: $(B)/cts.odb flow/scripts/route.tcl $(wildcard flow/scripts/route_$(LEVEL).tcl) \
-  flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+  flow/scripts/rebuffer_strings.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
 $(B)/route.odb: $(B)/route.hash
@@ -141,14 +142,12 @@ $(B)/final.hash: $(B)/route.odb flow/scripts/final.tcl flow/scripts/check_suppli
 $(B)/final.odb: $(B)/final.hash
 	$(CORNER_OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(B)/final.log
 
-# Layout, from the final DEF and the cells' and macros' own layouts. The top's database holds the
-# partition's final abstract from a copy beside the DEF, which KLayout reads with the DEF, so the
-# placement abstract is left off the list.
+# layout, from the final DEF and the cells' and macros' own layouts
 GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(PARTITION_GDS)
 $(B)/final.gds: $(B)/final.odb $(GDS_INPUTS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(filter-out %/eq_channel.lef,$(ADDITIONAL_LEFS)) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	  $(abspath $(ADDITIONAL_LEFS)) --reference-dir $(abspath $(B)) --map-files $(PLATFORM_DIR)/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(B)/final.def -rd in_files="$(GDS_INPUTS)" \
 	  -rd seal_file= -rd out_file=$(B)/final.next.gds -rd tech_file=$(B)/klayout.lyt -rd layer_map= \

@@ -15,9 +15,12 @@ export FUNC_SDC = flow/sdc/brx_func.sdc
 export SHIFT_SDC = flow/sdc/brx_shift.sdc
 export SDC_FILE = $(FUNC_SDC)
 
-# memories and the partition's views
+# Memories and the partition's views: those of its final database, so that the top's grid, tree
+# and routing see the obstructions that its layout has. With PARTITION_VIEWS = build/eq_channel the
+# top takes the views of the partition's placement instead, which serve synthesis and the
+# constraint checks before the partition is routed.
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export PARTITION_VIEWS ?= build/eq_channel
+export PARTITION_VIEWS ?= build/eq_channel/final
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PARTITION_VIEWS)/eq_channel.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PARTITION_VIEWS)/eq_channel_slow.lib

@@ -28,7 +28,8 @@ if {$stage eq "place"} {
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  read_spef $::env(BUILD_DIR)/final.spef
+  # each corner's parasitics, capacitance scaled as sign-off scales it
+  read_spef $::env(BUILD_DIR)/[expr {$corner eq "typ" ? "final.spef" : "final_$corner.spef"}]
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
 }

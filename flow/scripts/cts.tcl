@@ -40,6 +40,72 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis {*}$tree_args
 
+# The builder can leave a register on a net of the tree's upper levels: in the partition one read
+# register in the pin channel hung 435 um from its driver, among four buffers' inputs, with 459 ps
+# of clock slew. Each such register moves to the nearest leaf buffer's net that has room under the
+# fanout limit of 8.
+proc tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]
+}
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set upper_nets {}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[string match clkbuf_leaf_* $name]} {
+    lappend leaf_nets $inst $net
+  } else {
+    lappend upper_nets $net
+  }
+}
+set moved 0
+foreach net $upper_nets {
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[tree_cell $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach {leaf leaf_net} $leaf_nets {
+      if {[llength [input_loads $leaf_net]] >= 8} {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no leaf net has room for [$inst getName], left on [$net getName]"
+    }
+    puts [format "register %s moved from %s to %s (%.0f um from its leaf buffer)" [$inst getName] \
+      [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+}
+puts "$moved registers moved off the tree's upper levels"
+
 # Each SRAM clock gets a buffer of its own beside the pin, fed from the net above the nearest leaf
 # buffer whose net still has room under the fanout limit of 8.
 proc centre {box} {

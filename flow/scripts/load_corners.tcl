@@ -8,6 +8,13 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Sign-off extracts with the kit's via resistances and scales the extracted capacitance by 1.12 at
+# the slow corner and by 0.88 at the fast one, where the platform's estimates take vias at a tenth
+# of that resistance and one capacitance for both. The estimates here take the same values, so that
+# repair sees the wires as sign-off will.
+source flow/scripts/corner_rc.tcl
+corner_rc
+
 # the constraints as built; after the tree the port budgets count from the propagated arrivals
 proc read_constraints {} {
   utl::teeStringBegin
@@ -20,4 +27,7 @@ proc read_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0.0 -clock clk_core [get_ports scan_en]
 }
-read_constraints
+# a session of another mode reads its own constraints
+if {![info exists ::other_mode]} {
+  read_constraints
+}

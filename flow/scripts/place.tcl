@@ -51,43 +51,8 @@ repair_timing -setup -repair_tns 100
 # Setup repair here strings dozens of rebuffer cells one after another on some critical paths
 # and then gives up on them. Every string of four or more goes, and a second pass repairs without
 # inserting buffers.
-proc single_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-      set loads {}
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          lappend loads [$other getInst]
-        }
-      }
-      if {[llength $loads] == 1 && [llength [$net getBTerms]] == 0} {
-        return [lindex $loads 0]
-      }
-    }
-  }
-  return ""
-}
-set strung {}
-foreach inst [$block getInsts] {
-  if {![string match *rebuffer* [$inst getName]]} {
-    continue
-  }
-  set run [list [$inst getName]]
-  set next [single_load $inst]
-  while {$next ne "" && [string match *rebuffer* [$next getName]]} {
-    lappend run [$next getName]
-    set next [single_load $next]
-  }
-  if {[llength $run] >= 4} {
-    lappend strung {*}$run
-  }
-}
-set strung [lsort -unique $strung]
-puts "removing [llength $strung] rebuffer cells strung in series"
-if {[llength $strung]} {
-  remove_buffers {*}$strung
-}
+source flow/scripts/rebuffer_strings.tcl
+remove_rebuffer_strings
 adopt_channel_cells
 detailed_placement
 estimate_parasitics -placement

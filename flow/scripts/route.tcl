@@ -34,7 +34,16 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 reroute_moved
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+
+# On global-route wires, setup repair strung 20 rebuffer cells in series on one path of the
+# partition and then left it 0.96 ns short. Strings left by the tree's repair go, and repair here
+# sizes, swaps, clones and splits, but inserts no rebuffer cells.
+source flow/scripts/rebuffer_strings.tcl
+if {[remove_rebuffer_strings]} {
+  reroute_moved
+  estimate_parasitics -global_routing
+}
+repair_timing -setup -repair_tns 100 -setup_margin 0.05 -sequence unbuffer,sizedown,sizeup,swap,clone,split
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20
 reroute_moved
 
@@ -52,9 +61,11 @@ write_db $::env(BUILD_DIR)/global_route.odb
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
   -or_seed 42 -verbose 1
 
-# antennas left by detailed routing get diodes and a second pass
-if {[check_antennas]} {
-  repair_antennas -iterations 3 -ratio_margin 10
+# Antennas left by detailed routing get diodes and another pass. On the top, one such round
+# mended 18 nets and its rerouting broke 4 others, so up to three rounds are run.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  puts "antenna round $round"
+  repair_antennas -ratio_margin 10
   detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
     -or_seed 42 -verbose 1
 }

@@ -1,13 +1,6 @@
-# The partitions take the abstract of their final database, whose obstructions reach closer to
-# the edges than those of the placement abstract that the top was placed with. Pins and size agree.
-set final_lef $::env(BUILD_DIR)/eq_channel_final.lef
-file copy -force $::env(FINAL_VIEWS)/eq_channel.lef $final_lef
-read_lef -library $final_lef
-set final_partition [[[ord::get_db] findLib eq_channel_final] findMaster eq_channel]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "eq_channel" && ![$inst swapMaster $final_partition]} {
-    error "[$inst getName] does not take the final abstract"
-  }
+# The tree is built on the partition's final abstract, with which the top was floorplanned.
+if {[file normalize $::env(PARTITION_VIEWS)] ne [file normalize $::env(FINAL_VIEWS)]} {
+  error "the top's tree needs the partition's final views ($::env(FINAL_VIEWS)), and the top was built on $::env(PARTITION_VIEWS)"
 }
 
 # clk_core trunk: the clock mux at the south-west pin, repeaters north past the SRAMs and east

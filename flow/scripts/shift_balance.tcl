@@ -1,0 +1,82 @@
+# In shift mode scan_clk reaches each domain's tree through that domain's clock mux. In run S3 the
+# clk_core leaves sat 4.7 ns behind scan_clk, past the trunk and the partitions' trees, and those
+# of clk_chn and clk_cfg 1.7 ns behind it: 160 flops between domains missed hold by up to 2.4 ns,
+# the output ports by 1.4 ns, and the port registers lay 1.95 ns apart. Delay cells on the
+# scan_clk input of the clk_chn and clk_cfg muxes bring their leaves to the clk_core leaves'
+# latency; functional mode never selects that input.
+set ::clock_tree_built 1
+set ::other_mode shift
+set stage_input $::env(BUILD_DIR)/tree.odb
+source flow/scripts/load_corners.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+utl::teeStringBegin
+read_sdc $::env(SHIFT_SDC)
+if {[regexp {not found|no valid objects} [utl::teeStringEnd]]} {
+  error "$::env(SHIFT_SDC) names objects that the netlist does not have"
+}
+set_propagated_clock [all_clocks]
+source flow/scripts/balance_brx.tcl
+
+# scan_clk's input buffer drives the three muxes' inputs over the width of the die
+set port_net [[$block findBTerm scan_clk] getNet]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
+    puts "scan_clk input buffer [$inst getName] from [[$inst getMaster] getName] to sg13g2_buf_8"
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+}
+
+# the clk_core leaves' latency in shift: the partitions' clock pins, and the partitions' own
+# latency from their final views
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set latency [open $::env(FINAL_VIEWS)/clock_latency_slow.txt]
+set inside [string trim [read $latency]]
+close $latency
+set arrivals {}
+foreach index {0 1 2 3} {
+  set pin [lindex [get_pins clk_core_partition_$index/X] 0]
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  lappend arrivals [expr {[dict get $arrival scan_clk slow] * 1e9}]
+}
+set target [expr {([tcl::mathop::+ {*}$arrivals] / 4.0) + $inside}]
+puts [format "shift: partition clock pins at %s ns, partition leaves %.3f ns inside, target %.3f ns" \
+  [lmap value $arrivals {format %.3f $value}] $inside $target]
+
+foreach name $::env(SHIFT_BALANCE) {
+  set mux [$block findInst $name]
+  if {$mux eq "NULL"} {
+    error "no clock mux $name"
+  }
+  set input [$mux findITerm A1]
+  set tree [[$mux findITerm X] getNet]
+  set label [lindex [split $name .] end-1]
+  for {set step 0} {1} {incr step} {
+    estimate_parasitics -placement
+    set mean [mean_leaf_latency $tree]
+    set short [expr {$target - $mean}]
+    puts [format "shift %s: leaf mean %.3f ns, target %.3f ns, %.3f ns short" $label $mean $target $short]
+    if {$short < 0.1} {
+      break
+    }
+    if {$step >= 20} {
+      error "$label: still [format %.3f $short] ns short after 20 delay cells"
+    }
+    set master [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${label}_shift_delay_$step]
+    set net [odb::dbNet_create $block ${label}_shift_delay_$step]
+    $net setSigType CLOCK
+    set previous [$input getNet]
+    $input disconnect
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $cell setLocation {*}[$mux getLocation]
+    $cell setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+write_db $::env(BUILD_DIR)/tree.odb
