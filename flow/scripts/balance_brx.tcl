@@ -42,10 +42,20 @@ proc mean_leaf_latency {net} {
   return [expr {$total / $count * 1e9}]
 }
 
-proc delay_below {driver target label} {
+# a delay cell sized to what is still short, with its output net, at a location
+proc delay_cell {name short location} {
   set block [ord::get_db_block]
+  set master [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return [list $cell $net]
+}
+
+proc delay_below {driver target label} {
   set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
-  set subtree [$output getNet]
   set step 0
   while {1} {
     estimate_parasitics -placement
@@ -55,24 +65,20 @@ proc delay_below {driver target label} {
     if {$short < 0.06 || $step >= 16} {
       break
     }
-    set master [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${label}_delay_$step]
-    set net [odb::dbNet_create $block ${label}_delay_$step]
-    $net setSigType CLOCK
+    lassign [delay_cell ${label}_delay_$step $short [$driver getLocation]] cell net
     set previous [$output getNet]
     $output disconnect
     $output connect $net
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $previous
     set output [$cell findITerm X]
-    $cell setLocation {*}[$driver getLocation]
-    $cell setPlacementStatus PLACED
     incr step
   }
 }
 
-proc balance_taps {} {
-  set block [ord::get_db_block]
+# The partitions' leaves, for a clock: the mean arrival at the four partition clock pins and the
+# partitions' own mean latency from their final views.
+proc partition_target {clock} {
   set latency [open $::env(FINAL_VIEWS)/clock_latency_slow.txt]
   set inside [string trim [read $latency]]
   close $latency
@@ -82,11 +88,51 @@ proc balance_taps {} {
   foreach index {0 1 2 3} {
     set pin [lindex [get_pins clk_core_partition_$index/X] 0]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    lappend arrivals [expr {[dict get $arrival clk_core slow] * 1e9}]
+    lappend arrivals [expr {[dict get $arrival $clock slow] * 1e9}]
   }
   set target [expr {([tcl::mathop::+ {*}$arrivals] / 4.0) + $inside}]
-  puts [format "partition clock pins at %s ns, partition leaves %.3f ns inside, target %.3f ns" \
-    [lmap value $arrivals {format %.3f $value}] $inside $target]
+  puts [format "%s: partition clock pins at %s ns, partition leaves %.3f ns inside, target %.3f ns" \
+    $clock [lmap value $arrivals {format %.3f $value}] $inside $target]
+  return $target
+}
+
+proc balance_taps {} {
+  set block [ord::get_db_block]
+  set target [partition_target clk_core]
   delay_below [$block findInst clk_core_tap_ungated] $target ungated
   delay_below [$block findInst u_clock_reset.u_gate_dispatch.u_cell] $target dispatch
+  balance_register_subtree u_clock_reset.u_mux_chn.u_cell chn
+}
+
+# The builder gives a clock's registers a subtree of their own (its root named clkbuf_regs_*)
+# beside the subtree that feeds the clock gates. Below clk_chn's mux the sixteen word gates' leaves
+# came about 0.45 ns after the other registers (run S3: clk_chn skew 0.530 ns for 0.5), so the
+# register subtree is delayed to the mean of the other branch's leaves.
+proc balance_register_subtree {mux_name label} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst $mux_name] findITerm X] getNet]
+  set roots {}
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_regs_* [$inst getName]]} {
+      lappend roots $inst
+    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      lappend others $inst
+    } else {
+      puts "$label: not balanced, [$inst getName] hangs on the mux output beside the tree's roots"
+      return
+    }
+  }
+  if {[llength $roots] != 1 || [llength $others] != 1} {
+    puts "$label: not balanced, one register subtree and one other branch expected below $mux_name, found [llength $roots] and [llength $others]"
+    return
+  }
+  estimate_parasitics -placement
+  set target [mean_leaf_latency [[[lindex $others 0] findITerm X] getNet]]
+  puts [format "%s: the gated branch's leaves at %.3f ns on average" $label $target]
+  delay_below [lindex $roots 0] $target ${label}_regs
 }

@@ -28,22 +28,8 @@ foreach iterm [$port_net getITerms] {
   }
 }
 
-# the clk_core leaves' latency in shift: the partitions' clock pins, and the partitions' own
-# latency from their final views
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-set latency [open $::env(FINAL_VIEWS)/clock_latency_slow.txt]
-set inside [string trim [read $latency]]
-close $latency
-set arrivals {}
-foreach index {0 1 2 3} {
-  set pin [lindex [get_pins clk_core_partition_$index/X] 0]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  lappend arrivals [expr {[dict get $arrival scan_clk slow] * 1e9}]
-}
-set target [expr {([tcl::mathop::+ {*}$arrivals] / 4.0) + $inside}]
-puts [format "shift: partition clock pins at %s ns, partition leaves %.3f ns inside, target %.3f ns" \
-  [lmap value $arrivals {format %.3f $value}] $inside $target]
+# the clk_core leaves' latency in shift, from the partitions' clock pins
+set target [partition_target scan_clk]
 
 foreach name $::env(SHIFT_BALANCE) {
   set mux [$block findInst $name]
@@ -64,17 +50,12 @@ foreach name $::env(SHIFT_BALANCE) {
     if {$step >= 20} {
       error "$label: still [format %.3f $short] ns short after 20 delay cells"
     }
-    set master [expr {$short > 0.6 ? "sg13g2_dlygate4sd3_1" : ($short > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${label}_shift_delay_$step]
-    set net [odb::dbNet_create $block ${label}_shift_delay_$step]
-    $net setSigType CLOCK
+    lassign [delay_cell ${label}_shift_delay_$step $short [$mux getLocation]] cell net
     set previous [$input getNet]
     $input disconnect
     [$cell findITerm A] connect $previous
     [$cell findITerm X] connect $net
     $input connect $net
-    $cell setLocation {*}[$mux getLocation]
-    $cell setPlacementStatus PLACED
   }
 }
 detailed_placement
