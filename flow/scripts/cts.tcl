@@ -40,10 +40,11 @@ foreach inst [$block getInsts] {
 
 clock_tree_synthesis {*}$tree_args
 
-# The builder can leave a register on a net of the tree's upper levels: in the partition one read
-# register in the pin channel hung 435 um from its driver, among four buffers' inputs, with 459 ps
-# of clock slew. Each such register moves to the nearest leaf buffer's net that has room under the
-# fanout limit of 8.
+# The builder can leave a register on a net of the tree's upper levels, beside the inputs of
+# buffers: in the partition one read register in the pin channel hung 435 um from its driver, with
+# 459 ps of clock slew. Each such register moves to the nearest leaf net of the same tree (the same
+# clock, behind the same gate) that has room under the fanout limit of 8, within 150 um. A leaf
+# net drives registers and no tree buffer.
 proc tree_cell {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]
 }
@@ -56,25 +57,48 @@ proc input_loads {net} {
   }
   return $loads
 }
+proc drives_tree_buffer {net} {
+  foreach iterm [input_loads $net] {
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# the net where the tree starts: up through buffers and delay cells to a mux, a gate or a port
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set upper_nets {}
 set leaf_nets {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf_* $name]} {
+  if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} {
     continue
   }
-  if {[string match clkbuf_leaf_* $name]} {
-    lappend leaf_nets $inst $net
-  } else {
+  if {[drives_tree_buffer $net]} {
     lappend upper_nets $net
+  } else {
+    lappend leaf_nets $inst $net [tree_root $net]
   }
 }
 set moved 0
 foreach net $upper_nets {
+  set root [tree_root $net]
   foreach iterm [input_loads $net] {
     set inst [$iterm getInst]
     if {[tree_cell $inst] || [[$inst getMaster] isBlock]} {
@@ -83,8 +107,8 @@ foreach net $upper_nets {
     lassign [$inst getLocation] x y
     set best NULL
     set best_distance 0
-    foreach {leaf leaf_net} $leaf_nets {
-      if {[llength [input_loads $leaf_net]] >= 8} {
+    foreach {leaf leaf_net leaf_root} $leaf_nets {
+      if {$leaf_root ne $root || [llength [input_loads $leaf_net]] >= 8} {
         continue
       }
       lassign [$leaf getLocation] leaf_x leaf_y
@@ -95,7 +119,15 @@ foreach net $upper_nets {
       }
     }
     if {$best eq "NULL"} {
-      error "no leaf net has room for [$inst getName], left on [$net getName]"
+      puts "register [$inst getName] stays on [$net getName]: no leaf net of its tree has room"
+      continue
+    }
+    # A leaf wire longer than 1.5 times the partition's buffer distance of 100 um would add more
+    # slew than it saves; at the top, whose trees are sparser, such registers stay where they are.
+    if {$best_distance > 150 * $dbu} {
+      puts [format "register %s stays on %s: the nearest leaf with room is %.0f um away" \
+        [$inst getName] [$net getName] [expr {double($best_distance) / $dbu}]]
+      continue
     }
     puts [format "register %s moved from %s to %s (%.0f um from its leaf buffer)" [$inst getName] \
       [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
