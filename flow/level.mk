@@ -111,6 +111,7 @@ check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_ma
 
 # settings of the tree and routing, kept apart so that they do not touch the earlier stages
 -include flow/$(LEVEL)/route.mk
+export ROUTE_REPAIR_MARGIN ?= 30
 export CORNER_SLOW_LIBS ?= $(SLOW_LIB_FILES)
 export CORNER_FAST_LIBS ?= $(FAST_LIB_FILES)
 CORNER_OPENROAD = SLOW_LIB_FILES="$(CORNER_SLOW_LIBS)" FAST_LIB_FILES="$(CORNER_FAST_LIBS)" $(OPENROAD)

@@ -12,3 +12,12 @@ export HOLD_MARGIN = 0.08
 
 # routing
 export ROUTE_HOLD_MARGIN = 0.04
+
+# Slew and capacitance margin of repair at global route, in percent. With 30, four read registers
+# in the pin channel came out of routing 13 to 26 percent over their capacitance limit, and one
+# SRAM address pin 15 percent over its slew limit (run S4).
+export ROUTE_REPAIR_MARGIN = 50
+
+# The tree's nets run on Metal4 and Metal5. On Metal2 and Metal3 the nets that cross the burst
+# buffers to reach the pin channel put its leaves 0.35 ns after the others (run S4).
+export CLOCK_ROUTING_LAYERS = Metal4-Metal5

@@ -6,8 +6,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Metal2 and Metal3 are held back so that detailed routing finds room for pin access
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Metal2 and Metal3 are held back so that detailed routing finds room for pin access. A level may
+# keep its clock nets on the upper layers (CLOCK_ROUTING_LAYERS), whose resistance per micron is a
+# quarter to a half of Metal2's and Metal3's.
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
@@ -30,8 +36,8 @@ proc reroute_moved {} {
 }
 estimate_parasitics -global_routing
 # The margins cover the change from global-route estimates to extracted wires at the maximum RC,
-# which left the burst buffers' read registers 30 percent over their capacitance limit.
-repair_design -slew_margin 30 -cap_margin 30
+# which left the burst buffers' read registers 30 percent over their capacitance limit (run S1).
+repair_design -slew_margin $::env(ROUTE_REPAIR_MARGIN) -cap_margin $::env(ROUTE_REPAIR_MARGIN)
 reroute_moved
 estimate_parasitics -global_routing
 
