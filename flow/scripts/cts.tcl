@@ -43,8 +43,8 @@ clock_tree_synthesis {*}$tree_args
 # The builder can leave a register on a net of the tree's upper levels, beside the inputs of
 # buffers: in the partition one read register in the pin channel hung 435 um from its driver, with
 # 459 ps of clock slew. Each such register moves to the nearest leaf net of the same tree (the same
-# clock, behind the same gate) that has room under the fanout limit of 8, within 150 um. A leaf
-# net drives registers and no tree buffer.
+# clock, behind the same gate) that has room under the fanout limit of 8, within 150 um, or else
+# gets a buffer of its own. A leaf net drives registers and no tree buffer.
 proc tree_cell {inst} {
   return [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]]
 }
@@ -97,6 +97,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+set own_buffers 0
 foreach net $upper_nets {
   set root [tree_root $net]
   foreach iterm [input_loads $net] {
@@ -118,15 +119,44 @@ foreach net $upper_nets {
         set best_distance $distance
       }
     }
-    if {$best eq "NULL"} {
-      puts "register [$inst getName] stays on [$net getName]: no leaf net of its tree has room"
-      continue
-    }
     # A leaf wire longer than 1.5 times the partition's buffer distance of 100 um would add more
-    # slew than it saves; at the top, whose trees are sparser, such registers stay where they are.
-    if {$best_distance > 150 * $dbu} {
-      puts [format "register %s stays on %s: the nearest leaf with room is %.0f um away" \
-        [$inst getName] [$net getName] [expr {double($best_distance) / $dbu}]]
+    # slew than it saves. At the top, whose trees are sparser, such a register gets a buffer of its
+    # own beside it instead, fed from the net above the nearest leaf buffer of its tree, as the SRAM
+    # clocks are, so that it stays at the leaves' depth (in run S3 one left on an upper net had
+    # 218 ps of clock slew for 150).
+    if {$best eq "NULL" || $best_distance > 150 * $dbu} {
+      set parent NULL
+      set parent_distance 0
+      foreach {leaf leaf_net leaf_root} $leaf_nets {
+        set above [[$leaf findITerm A] getNet]
+        if {$leaf_root ne $root || [llength [input_loads $above]] >= 8} {
+          continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$parent eq "NULL" || $distance < $parent_distance} {
+          set parent $above
+          set parent_master [$leaf getMaster]
+          set parent_distance $distance
+        }
+      }
+      if {$parent eq "NULL"} {
+        puts "register [$inst getName] stays on [$net getName]: no leaf of its tree has room, nor the net above one"
+        continue
+      }
+      set buffer [odb::dbInst_create $block $parent_master clkreg_$own_buffers]
+      set own_net [odb::dbNet_create $block clkreg_$own_buffers]
+      $own_net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm X] connect $own_net
+      $iterm disconnect
+      $iterm connect $own_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "register %s moved from %s to a buffer of its own on %s (the nearest leaf with room: %s)" \
+        [$inst getName] [$net getName] [$parent getName] \
+        [expr {$best eq "NULL" ? "none" : [format "%.0f um away" [expr {double($best_distance) / $dbu}]]}]]
+      incr own_buffers
       continue
     }
     puts [format "register %s moved from %s to %s (%.0f um from its leaf buffer)" [$inst getName] \
@@ -136,7 +166,7 @@ foreach net $upper_nets {
     incr moved
   }
 }
-puts "$moved registers moved off the tree's upper levels"
+puts "$moved registers moved off the tree's upper levels, $own_buffers given a buffer of their own"
 
 # Each SRAM clock gets a buffer of its own beside the pin, fed from the net above the nearest leaf
 # buffer whose net still has room under the fanout limit of 8.
