@@ -16,6 +16,7 @@ S1    eq_channel   ``458a8ea`` and fixes   signed    -0.541     -1.63      +0.00
 S2    eq_channel   ``2ba858c``             signed    -0.962     -0.962     -0.002   0       clean       51.8 %
 B2    brx          ``2ba858c`` (b)         routed    -0.074 (c) -0.565 (c) +0.154   0       not run     not read
 S3    brx          ``2ba858c`` (d)         signed    -0.631     -3.049     +0.022   0       not run     78.6 %
+S4    eq_channel   ``dd2af7c``             signed    +0.411     0          +0.040   0       clean       51.8 %
 ===== ============ ======================= ========= ========== ========== ======== ======= =========== ==========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -43,4 +44,9 @@ Records:
   flat timing
 - ``s2_s3_signoff.rst``: S2 and S3, both levels to GDS and sign-off
 - ``design_review_runs.rst``: the runs for design review findings DR-8 to DR-13
+- ``rtl_freeze.rst``: the RTL freeze at ``2ba858c`` and what runs S2 and S3 asked of the RTL
+- ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
+  called for
+- ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
+  ``signoff``, not edited)
 - ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)

@@ -60,3 +60,47 @@ clk_chn's register subtree (``flow/scripts/balance_brx.tcl``)
   word gates, whose leaves came about 0.45 ns later (S3: clk_chn skew 0.530 ns, limit 0.5 ns). The
   register subtree is now delayed to the mean of the gated leaves; on S3's tree three cells took it
   from 1.261 to 1.702 ns against 1.687 ns.
+
+Run S4: the partition
+---------------------
+
+The flow of commit ``dd2af7c`` from synthesis to GDS in 46 minutes on 8 threads, then
+``signoff run signoff/eq_channel.toml -j 6 --record`` (excerpt ``excerpts/s4_eq_channel_signoff.txt``,
+figures in ``signoff.csv``).
+
+- 24 checks pass, among them slack (setup +0.411 ns at the slow corner, hold +0.040 ns at the
+  fast one; S2: -0.962 and -0.002), clocks (S2: the pin-channel register's 459 ps of clock slew),
+  gatesim from every start, DRC (2,316 s), LVS, mutants, crossings, ir and power (43.96 mW).
+- electrical stays open, smaller than in S2: one SRAM address pin over slew (``u_burst_ram1``
+  ``B_ADDR[1]``, 0.684 ns for 0.595 at the slow corner; S2: 5 pins, worst 0.823 ns) and four
+  read registers of ``u_burst_ram1`` over capacitance (worst ``b_read_data[5]``, 379 fF for 300;
+  S2: 2, worst 333 fF). All lie in the pin channel between the burst buffers, where the repair
+  at global route worked with 30 percent margins. Commit ``b6346bd`` gives the partition's repair
+  at global route 50 percent margins for the next run.
+- rtl stays open with S2's figures (393 of 4,177 registers, 22 of 924 SRAM inputs); equiv and
+  the gate-level runs pass.
+- The pending rows for slack and clocks failed as stale (nothing left under them) and went with
+  commit ``b6346bd``; the record row went with commit ``64ca0b8``.
+
+The project's own checks on S4's final netlist: scan shift through all 4 chains passes, and the
+utilization from the final database is 51.8 percent (target met).
+
+The partition's clock tree, read from S4's final database at the slow corner without derate:
+the bulk of the registers is clocked 1.495 to 1.58 ns after the clock pin, but the pin channel's
+read registers 1.86 to 1.91 ns, about 0.35 ns later. The pin channel lies between the burst
+buffers (SRAM rows at x 10 to 712 um: survivor memory 1,182 to 1,319, ``u_burst_ram1`` 1,323 to
+1,460, the channel 1,460 to 1,560, ``u_burst_ram0`` 1,560 to 1,697 um in y), and the tree's
+seventh-level nets, about 0.47 pF each, run round the SRAMs to reach it. This lateness counts
+in the top's clk_core skew. A run with the clock nets on Metal4 and Metal5 and the 50 percent
+margins (the settings of commit ``b6346bd``) gave the same lateness (latest leaf 1.968 ns), so
+routing layers are not its cause; feeding the channel's leaves from a buffer at the channel's
+mouth, three levels higher, has not been tried.
+
+Run S5: the top (lost)
+----------------------
+
+The top's flow from the tree on, with the tree of commit ``1686a47`` and the routing of commit
+``b6346bd``. At global route setup read -0.16 ns. The run stopped in its second antenna round
+when the machine was shut down, and its databases were lost with the machine's build folder; it
+gave no sign-off figures. The shift balance on its tree took clk_chn's leaves from 1.84 to
+4.49 ns (target 4.52 ns) and clk_cfg's from 2.95 to about 4.5 ns.
