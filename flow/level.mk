@@ -119,7 +119,7 @@ CORNER_LOAD = flow/scripts/load_corners.tcl flow/scripts/corner_rc.tcl flow/$(LE
 
 # clock trees, then setup and hold repair at both corners
 $(B)/cts.hash: $(B)/place.odb flow/scripts/cts.tcl flow/scripts/cts_repair.tcl $(wildcard flow/scripts/trunk_$(LEVEL).tcl \
-  flow/scripts/balance_$(LEVEL).tcl) $(TREE_INPUTS) $(if $(SHIFT_BALANCE),flow/scripts/shift_balance.tcl $(SHIFT_SDC)) \
+  flow/scripts/balance_$(LEVEL).tcl) flow/scripts/clock_delay.tcl $(TREE_INPUTS) $(if $(SHIFT_BALANCE),flow/scripts/shift_balance.tcl $(SHIFT_SDC)) \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
@@ -129,15 +129,30 @@ $(B)/cts.odb: $(B)/cts.hash
 	$(CORNER_OPENROAD) flow/scripts/cts_repair.tcl 2>&1 | tee $(B)/cts_repair.log
 
 # global route with repair and antenna diodes, then detailed route
-$(B)/route.hash: $(B)/cts.odb flow/scripts/route.tcl $(wildcard flow/scripts/route_$(LEVEL).tcl) \
+$(B)/route.hash: $(B)/cts.odb flow/scripts/route.tcl flow/scripts/routing.tcl $(wildcard flow/scripts/route_$(LEVEL).tcl) \
   flow/scripts/rebuffer_strings.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
 $(B)/route.odb: $(B)/route.hash
 	$(CORNER_OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(B)/route.log
 
+# repair on the extracted wires of the routed database, and routing of the nets that it touched,
+# for a level that sets ROUTE_ECO
+-include flow/$(LEVEL)/eco.mk
+ifneq ($(ROUTE_ECO),)
+export FINAL_INPUT = $(B)/eco.odb
+$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk \
+  flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/eco.odb: $(B)/eco.hash
+	$(CORNER_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/eco.log
+else
+export FINAL_INPUT = $(B)/route.odb
+endif
+
 # fill, final database, netlist and parasitics
-$(B)/final.hash: $(B)/route.odb flow/scripts/final.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
+$(B)/final.hash: $(FINAL_INPUT) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
 $(B)/final.odb: $(B)/final.hash

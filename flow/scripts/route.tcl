@@ -6,17 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Metal2 and Metal3 are held back so that detailed routing finds room for pin access. A level may
-# keep its clock nets on the upper layers (CLOCK_ROUTING_LAYERS), whose resistance per micron is a
-# quarter to a half of Metal2's and Metal3's.
-if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+source flow/scripts/routing.tcl
+routing_layers
 
 # level's own steps ahead of global routing
 if {[file exists flow/scripts/route_$::env(DESIGN_NAME).tcl]} {
@@ -64,16 +55,5 @@ report_wns
 report_worst_slack -min
 write_db $::env(BUILD_DIR)/global_route.odb
 
-detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-  -or_seed 42 -verbose 1
-
-# Antennas left by detailed routing get diodes and another pass. On the top, one such round
-# mended 18 nets and its rerouting broke 4 others, so up to three rounds are run.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  puts "antenna round $round"
-  repair_antennas -ratio_margin 10
-  detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -output_maze $::env(BUILD_DIR)/route_maze.log \
-    -or_seed 42 -verbose 1
-}
-check_antennas -report_file $::env(BUILD_DIR)/route_antennas.rpt
+detail_route route
 write_db $::env(BUILD_DIR)/route.odb
