@@ -141,12 +141,19 @@ $(B)/route.odb: $(B)/route.hash
 -include flow/$(LEVEL)/eco.mk
 ifneq ($(ROUTE_ECO),)
 export FINAL_INPUT = $(B)/eco.odb
-$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk \
+$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
+# Each round extracts the last round's database in a session of its own, then repairs and routes.
 $(B)/eco.odb: $(B)/eco.hash
-	$(CORNER_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/eco.log
+	input=$(B)/route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(CORNER_OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(B)/eco_extract_$$round.log || exit 1; \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(CORNER_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/eco_$$round.log || exit 1; \
+	  input=$(B)/eco_$$round.odb; \
+	done; \
+	cp $$input $@
 else
 export FINAL_INPUT = $(B)/route.odb
 endif

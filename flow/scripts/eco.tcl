@@ -5,7 +5,7 @@
 # the routed wires are extracted as sign-off extracts them, repair runs on those parasitics, and
 # only the nets that the repair touched are routed again.
 set ::clock_tree_built 1
-set stage_input $::env(BUILD_DIR)/route.odb
+set stage_input $::env(ECO_INPUT)
 source flow/scripts/load_corners.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -14,8 +14,7 @@ source flow/scripts/routing.tcl
 source flow/scripts/extract.tcl
 routing_layers
 
-proc read_extracted {base} {
-  extract_corner_spefs $base
+proc read_corner_spefs {base} {
   foreach corner {slow fast} {
     read_spef -corner $corner ${base}_$corner.spef
   }
@@ -29,8 +28,9 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-read_extracted $::env(BUILD_DIR)/eco_before
-report_state "before the ECO, on extracted wires"
+# extracted by eco_extract.tcl in a session of its own
+read_corner_spefs $::env(BUILD_DIR)/eco_before_$::env(ECO_ROUND)
+report_state "before ECO round $::env(ECO_ROUND), on extracted wires"
 
 # what each instance is and where it stands, and the pins on each net, before the repair
 proc net_pins {net} {
@@ -95,8 +95,13 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires, which go"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
-detail_route eco
-write_db $::env(BUILD_DIR)/eco.odb
+# a round that touched nothing leaves the routing as it is
+if {[dict size $touched]} {
+  detail_route eco_$::env(ECO_ROUND)
+}
+write_db $::env(BUILD_DIR)/eco_$::env(ECO_ROUND).odb
 
-read_extracted $::env(BUILD_DIR)/eco_after
-report_state "after the ECO, on extracted wires"
+# the result on extracted wires, once the database is written
+extract_corner_spefs $::env(BUILD_DIR)/eco_after_$::env(ECO_ROUND)
+read_corner_spefs $::env(BUILD_DIR)/eco_after_$::env(ECO_ROUND)
+report_state "after ECO round $::env(ECO_ROUND), on extracted wires"
