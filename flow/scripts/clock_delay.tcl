@@ -76,27 +76,3 @@ proc delay_below {driver target label} {
     incr step
   }
 }
-
-# Delay cells between an input and the net that fed it, until what the measure returns reaches the
-# target less a tolerance; each cell is sized to what is still short and stands at the pin's cell.
-proc delay_input {input label measure target {tolerance 0.06} {most 8}} {
-  set inst [$input getInst]
-  for {set step 0} {1} {incr step} {
-    estimate_parasitics -placement
-    set value [{*}$measure]
-    set short [expr {$target - $value}]
-    puts [format "%s: %.3f ns, target %.3f ns, %.3f ns short" $label $value $target $short]
-    if {$short < $tolerance} {
-      return
-    }
-    if {$step >= $most} {
-      error "$label: still [format %.3f $short] ns short after $most delay cells"
-    }
-    lassign [delay_cell ${label}_delay_$step $short [$inst getLocation]] cell net
-    set previous [$input getNet]
-    $input disconnect
-    [$cell findITerm A] connect $previous
-    [$cell findITerm X] connect $net
-    $input connect $net
-  }
-}
