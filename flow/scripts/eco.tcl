@@ -54,9 +54,23 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+
+# Only new and resized cells move in legalization; the others are locked for it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # the nets of every new, resized or moved instance, and every net whose pins changed, lose their
