@@ -5,25 +5,27 @@ One row a run that decided something. Timing is setup at the slow corner with 5%
 uncertainty, on estimated wires with ideal clocks, in mode ``func``. Utilization is cells and
 macros over the core. Overflow is that of a global route of the placed database.
 
-===== ============ ======================= ========= ========== ========== ======== ======= =========== ==========
-run   level        commit                  stage     WNS (ns)   TNS (ns)   hold     overflow DRC        utilization
-===== ============ ======================= ========= ========== ========== ======== ======= =========== ==========
-P1    eq_channel   before ``7ca93c7``      placed    -2.558     -972.9     not run  not run not run     50.6 %
-P2    eq_channel   ``7ca93c7`` and edits   placed    +0.017     0          not run  not run not run     50.1 %
-P3    eq_channel   ``ab61205``             placed    +0.039     0          not run  0       not run     49.3 %
-P4    brx          ``ab61205``             placed    +0.039     0          not run  0       not run     78.1 %
-S1    eq_channel   ``458a8ea`` and fixes   signed    -0.541     -1.63      +0.005   494 (a) clean       51.8 %
-S2    eq_channel   ``2ba858c``             signed    -0.962     -0.962     -0.002   0       clean       51.8 %
-B2    brx          ``2ba858c`` (b)         routed    -0.074 (c) -0.565 (c) +0.154   0       not run     not read
-S3    brx          ``2ba858c`` (d)         signed    -0.631     -3.049     +0.022   0       not run     78.6 %
-S4    eq_channel   ``dd2af7c``             signed    +0.411     0          +0.040   0       clean       51.8 %
-===== ============ ======================= ========= ========== ========== ======== ======= =========== ==========
+===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
+run   level        commit                  stage     WNS (ns)   TNS (ns)   hold     overflow DRC         utilization
+===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
+P1    eq_channel   before ``7ca93c7``      placed    -2.558     -972.9     not run  not run  not run     50.6 %
+P2    eq_channel   ``7ca93c7`` and edits   placed    +0.017     0          not run  not run  not run     50.1 %
+P3    eq_channel   ``ab61205``             placed    +0.039     0          not run  0        not run     49.3 %
+P4    brx          ``ab61205``             placed    +0.039     0          not run  0        not run     78.1 %
+S1    eq_channel   ``458a8ea`` and fixes   signed    -0.541     -1.63      +0.005   494 (a)  clean       51.8 %
+S2    eq_channel   ``2ba858c``             signed    -0.962     -0.962     -0.002   0        clean       51.8 %
+B2    brx          ``2ba858c`` (b)         routed    -0.074 (c) -0.565 (c) +0.154   0        not run     not read
+S3    brx          ``2ba858c`` (d)         signed    -0.631     -3.049     +0.022   0        not run     78.6 %
+S4    eq_channel   ``dd2af7c``             signed    +0.411     0          +0.040   0        clean       51.8 %
+S6    eq_channel   ``64ca0b8``             signed    +0.358     0          +0.031   unread   clean       51.9 %
+S7    brx          ``64ca0b8``             signed    -1.664     -54.21     -0.015   unread   not run (e) not read
+===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
 corner, hold at the fast one, mode ``func``), and the top's is timed with the partition's views.
 (a) the first global route, let through; the routes of S2 and later had none. (b) on the partition
 of R1 and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
-``c9f8df9``.
+``c9f8df9``. (e) the deck ran on its own on S7's layout; see ``s4_s5_signoff.rst``.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -46,7 +48,8 @@ Records:
 - ``design_review_runs.rst``: the runs for design review findings DR-8 to DR-13
 - ``rtl_freeze.rst``: the RTL freeze at ``2ba858c`` and what runs S2 and S3 asked of the RTL
 - ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
-  called for
+  called for, the lost run S5, runs S6 and S7 on a rebuilt build folder, the pin channel's clock
+  feed and the top's ECO stage
 - ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
   ``signoff``, not edited)
 - ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)

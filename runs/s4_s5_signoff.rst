@@ -104,3 +104,66 @@ The top's flow from the tree on, with the tree of commit ``1686a47`` and the rou
 when the machine was shut down, and its databases were lost with the machine's build folder; it
 gave no sign-off figures. The shift balance on its tree took clk_chn's leaves from 1.84 to
 4.49 ns (target 4.52 ns) and clk_cfg's from 2.95 to about 4.5 ns.
+
+Runs S6 and S7: both levels on the flow of commit ``64ca0b8``
+-------------------------------------------------------------
+
+The machine's build folder was rebuilt from the committed files with ``make gds-brx`` on 8
+threads: the partition to its final views in 35 minutes, then the top in about 40.
+
+S6, the partition (excerpt ``excerpts/s6_eq_channel_signoff.txt``, recorded in ``signoff.csv``):
+26 checks pass, among them slack (setup +0.358 ns, hold +0.031 ns), electrical (the 50 percent
+margins at global route of commit ``b6346bd``; S4 had one SRAM address pin over slew and four read
+registers over capacitance), clocks, DRC (1,688 s), LVS, gatesim, mutants and power (43.85 mW).
+The pending row for electrical failed as stale and went with commit ``b13c091``. rtl stays open
+with S2's figures. The project's own checks: scan shift 4 of 4 chains, utilization 51.9 percent.
+
+S7, the top on S6's views (excerpt ``excerpts/s7_brx_signoff.txt``, every check but drc):
+
+- antenna, routing, macros, clocks and LVS pass for the first time: the top is now built on the
+  partition's final views from synthesis on (no supply shorts at the partition edges, one abstract
+  in the database), the antenna rounds left no violation, the stray registers have buffers of
+  their own (no clock slew over 150 ps) and the shift balance keeps scan_clk's port registers
+  within the port skew limit. Their rows went with commit ``9cb8a42``.
+- slack is open and worse than S3's: setup -1.664 ns at 91 endpoints, all in the output merge
+  (``grant`` into ``out_tag``). The merge's cells lie along a strip 4.5 mm long under the four
+  partitions, and on the extracted wires single-drive cells drove 90 to 190 fF: ``grant[1]``'s
+  register had 1.2 ns of output slew, one ``a21oi_1`` took 1.86 ns and one ``nor3_1`` 1.86 ns.
+  The flow's last estimate, in the final stage, had shown no setup miss; its repair at global
+  route had seen these wires as shorter and lighter. Hold missed by 0.015 ns at one user-state
+  SRAM input. In shift, ten paths into clk_chn's registers (the ingress Gray-code synchronizers and
+  the ``in_tag`` inputs) missed hold by up to 0.299 ns and ``rst_chn_n`` missed removal at
+  ``u_sync_chn`` by 0.180 ns: the shift balance sets clk_chn's leaves about 3 ns later than in
+  functional mode.
+- electrical: 49 pins over slew (worst 3.209 ns for 2.507) and 24 over capacitance (worst
+  393 fF for 300), on the same output-merge wires.
+- rtl open as in S3; levels open because the partition's sign-off is not a pass.
+
+The project's own checks on S7: the clock report (``excerpts/s7_clock_report.txt``) passes every
+figure but clk_core skew, 0.901 ns for 0.6 (S3: 1.042); clk_chn skew is now 0.183 ns (S3: 0.530,
+after the register subtree's delay), the gate arrivals 1.609 to 1.710 ns and their spread
+0.046 ns. Flat timing (``excerpts/s7_flat_timing.txt``) agrees with sign-off to the picosecond on
+the worst setup path. Scan shift passes on all 24 chains and the four-state reset run on the final
+netlists leaves no control output unknown.
+
+Two causes were read from S6 and S7 and changed for the next runs:
+
+- The partition's pin channel: one seventh-level tree net of 0.47 pF ran from 400 um below the
+  burst buffers round them into the channel, with 0.58 ns of slew at the eight leaf buffers that
+  it fed; 114 registers in the channel were clocked 0.35 to 0.45 ns after the bulk (latest
+  2.297 ns against a median of 1.842 ns at the slow corner, without derate). A step after the
+  tree (``flow/scripts/balance_eq_channel.tcl``) now feeds the channel's 32 tree buffers from the
+  channel's open end: a buffer at the mouth, fed from an upper net of the tree, drives five group
+  buffers along the channel, and delay cells ahead of the mouth and of the early groups bring the
+  channel's registers to the other registers' mean. On S6's placement, routed to the end, the
+  partition's spread fell from 0.498 to 0.203 ns, and sign-off slack read +0.381 ns setup and
+  +0.061 ns hold.
+- The top's estimates: an ECO stage (``flow/scripts/eco.tcl``) extracts the routed database as
+  sign-off does, in a session of its own, repairs slew, capacitance, setup and hold on those
+  parasitics, and routes again only the nets that the repair touched. Extraction and routing in one
+  session failed: extraction changes the router's patches, and detailed routing then stopped on
+  non-orthogonal wires (DRT-1010). On S7's routed database one round took setup from -1.664 to
+  +0.01 ns and hold from -0.015 to +0.03 ns (35 buffers, 53 resized cells, 260 nets routed again,
+  15 minutes on 4 threads), but left two user-state SRAM data inputs at 1.33 ns of slew behind a
+  new buffer, whose net repair had estimated with wire-load models (EST-0027); the top therefore
+  runs two rounds.
