@@ -109,9 +109,23 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires, which go"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
-# a round that touched nothing leaves the routing as it is
+# Read back from a routed database, nets with a non-default rule lost their input pins' access in
+# detailed routing (the clock trunk's six nets were left open at their buffers' A pins in run S9),
+# so the rule is taken off for detailed routing here and given back before the database is written.
+# A round that touched nothing leaves the routing as it is.
 if {[dict size $touched]} {
+  set rule_nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend rule_nets $net [$net getNonDefaultRule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "ECO: [expr {[llength $rule_nets] / 2}] nets routed without their non-default rule"
   detail_route eco_$::env(ECO_ROUND)
+  foreach {net rule} $rule_nets {
+    $net setNonDefaultRule $rule
+  }
 }
 write_db $::env(BUILD_DIR)/eco_$::env(ECO_ROUND).odb
 
