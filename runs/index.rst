@@ -18,14 +18,18 @@ B2    brx          ``2ba858c`` (b)         routed    -0.074 (c) -0.565 (c) +0.15
 S3    brx          ``2ba858c`` (d)         signed    -0.631     -3.049     +0.022   0        not run     78.6 %
 S4    eq_channel   ``dd2af7c``             signed    +0.411     0          +0.040   0        clean       51.8 %
 S6    eq_channel   ``64ca0b8``             signed    +0.358     0          +0.031   unread   clean       51.9 %
-S7    brx          ``64ca0b8``             signed    -1.664     -54.21     -0.015   unread   not run (e) not read
+S7    brx          ``64ca0b8``             signed    -1.664     -54.21     -0.015   unread   clean (e)   not read
+S8    eq_channel   ``d37abba``             signed    +0.381     0          +0.061   0        clean       51.7 %
+S9    brx          ``4c5b7c9``             signed    +0.224     0          +0.014   0        10 min-area not read
+S10   brx          ``b51dbdf`` (f)         signed    +0.151     0          +0.017   0        not run     not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
 corner, hold at the fast one, mode ``func``), and the top's is timed with the partition's views.
 (a) the first global route, let through; the routes of S2 and later had none. (b) on the partition
 of R1 and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
-``c9f8df9``. (e) the deck ran on its own on S7's layout; see ``s4_s5_signoff.rst``.
+``c9f8df9``. (e) the deck ran on its own on S7's layout; see ``s4_s5_signoff.rst``. (f) S9's routed
+database with the ECO and final stages of ``b51dbdf``, on 4 threads.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 

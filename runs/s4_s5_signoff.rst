@@ -167,3 +167,96 @@ Two causes were read from S6 and S7 and changed for the next runs:
   15 minutes on 4 threads), but left two user-state SRAM data inputs at 1.33 ns of slew behind a
   new buffer, whose net repair had estimated with wire-load models (EST-0027); the top therefore
   runs two rounds.
+
+Runs S8 and S9: the pin channel's clock feed and the top's ECO
+--------------------------------------------------------------
+
+S8 is the partition at commit ``d37abba`` (the pin channel's clock feed), rebuilt from its tree
+on. Its sign-off (excerpt ``excerpts/s8_eq_channel_signoff.txt``, recorded) passes every check
+but rtl, which stays open with S2's figures: setup +0.381 ns, hold +0.061 ns, power 43.63 mW,
+DRC, LVS, electrical and clocks pass. The figures equal those of the same change routed on S6's
+placement in a working copy, to the last digit. The project's own checks: scan shift 4 of 4
+chains, utilization 51.7 percent.
+
+S9 is the top on S8's views, from synthesis, with the ECO stage (commit ``4c5b7c9``: one round,
+20 percent slew and capacitance margins, 0.15 ns of setup margin, only new and resized cells
+moving in legalization). Global route had no overflow. On the extracted wires of its routed
+database setup missed by 0.80 ns (TNS -2.69 ns); the ECO inserted and resized cells on 214 nets
+and left setup at +0.38 ns and hold at +0.01 ns in its own session.
+
+Before this, a first S9 ECO with two rounds (10 percent margins, 0.05 ns setup margin) ended its
+first round 0.08 ns short at one endpoint, and its second round, reading the first round's
+database back, stopped in detailed routing on the clock trunk's nets (DRT-0206, "pin not
+visited"). A round in mode shift, tried on S7's database in a working copy, saw hold at -0.68 ns
+where sign-off saw -0.30 ns (several corners in one session), inserted 126 hold buffers, moved
+clock trunk buffers in legalization and stopped the same way; it was not adopted.
+
+S9's sign-off (``signoff run signoff/brx.toml -j 8 --record``, excerpt
+``excerpts/s9_brx_signoff.txt``):
+
+- slack: setup and hold pass in functional mode at every corner. Open in shift only: hold
+  misses on paths into clk_chn's registers (worst -0.758 ns at the slow corner,
+  ``u_ingress/read_gray[3]`` into its synchronizer's first stage, 44 to 60 endpoints by corner),
+  removal at ``u_sync_chn`` from ``rst_chn_n`` (-0.255 ns) and output hold at four ``out_tag``
+  ports by 0.010 ns at the fast corner. These D-pin paths are not used while shifting (scan_en
+  selects the scan input), but the shift constraints carry no exception for them.
+- routing, parasitics and lvs fail on the six clock trunk nets (double width and spacing by
+  their non-default rule): each is open at the input pin of the buffer that it feeds, with
+  Metal2 and Metal3 minimum-area violations there. The ECO's detailed routing, on the database
+  read back from the routing stage, changed those nets although no repair touched them; nets
+  without a non-default rule, and the tree builder's own rule nets, came through whole.
+- electrical: six new ECO buffers (``wire24286`` and others) over the capacitance limit (worst
+  376 fF for 300): repair sized them on wire-load estimates of their new nets (EST-0027).
+- clocks, gatesim, power, ir and the rest pass; rtl open as in S3 and S7; levels open while the
+  partition's sign-off is open. Functional setup +0.224 ns at the slow corner and hold
+  +0.014 ns at the fast one.
+- drc (5,397 s on 8 threads) fails on ten minimum-area violations, two on Metal2 and eight on
+  Metal3, all on the trunk nets beside their buffers; the rest of the layout is clean. The
+  partition is checked in its own run.
+- The run was made with ``--record``; its figures are in ``signoff.csv``.
+
+The project's own checks on S9: clk_core skew 0.698 ns (limit 0.6; S7 0.901), latency 3.535 ns,
+gate arrivals 1.204 to 1.344 ns with a spread of 0.121 ns over the partition gates, clk_chn
+skew 0.196 ns and clk_cfg 0.116 ns (``excerpts/s9_clock_report.txt``). Flat timing
+(``excerpts/s9_flat_timing.txt``): functional setup +0.238 ns and hold +0.014 ns across the
+hierarchy; shift hold -0.758 ns at 56 endpoints and removal -0.323 ns at the slow corner. Both
+scripts also fail, as they must, on the six trunk nets that have only part of their parasitics.
+
+Run S10: the ECO without the trunk's rule in its routing
+--------------------------------------------------------
+
+S9's routed database with the ECO and final stages of commit ``b51dbdf``, run in a separate working
+copy on 4 threads: the nets with a non-default rule (the six trunk nets and 57 nets of the tree
+builder's own rule) are routed without it in the ECO's detailed routing and get it back before the
+database is written. The ECO's repair was the same as S9's (214 nets touched; setup +0.38 ns and
+hold +0.02 ns in its own session).
+
+Sign-off without DRC (excerpt ``excerpts/s10_brx_signoff.txt``): 22 checks pass, among them slack
+in functional mode (setup +0.151 ns at the slow corner, on ``u_channel3/soft_tag[11]`` into
+``out_tag[11]``; hold +0.017 ns at the fast corner), clocks, gatesim, power (219.4 mW), IR
+(0.036 %), coverage (99.3 % of lines, 99.0 % of branches) and mutants (26 of 30, 20 of 20).
+Five of the six trunk nets now come through whole; ``clk_core_trunk_4``, whose buffer is the one
+placed in the other row orientation, is still open at the input of ``clk_core_trunk_5``, with a
+Metal3 minimum-area violation beside its driver, so routing, parasitics and LVS fail on that one
+net. electrical keeps S9's six capacitance misses on new ECO buffers. In shift mode, hold misses
+by 0.435 ns at 12 endpoints and removal by 0.080 ns at ``u_sync_chn``: with the trunk's
+parasitics whole, shift latencies read closer together than in S9.
+
+The project's own checks on S10: clk_core skew 0.701 ns (limit 0.6), latency 3.884 ns, gate
+arrivals 1.483 to 1.685 ns with a spread of 0.143 ns over the partition gates, clk_chn skew
+0.198 ns, clk_cfg skew 0.116 ns (``excerpts/s10_clock_report.txt``, trunk plan
+``s10_trunk_plan.txt``); flat timing in functional mode +0.170 ns setup and +0.017 ns hold, in
+shift mode hold -0.435 ns at 11 endpoints and removal -0.047 ns (``excerpts/s10_flat_timing.txt``);
+scan shift passes on all 24 chains (``excerpts/s10_scan_shift.txt``); the four-state reset run
+leaves no control output unknown (``excerpts/s10_reset_four_state.txt``). Idle power was measured
+on S9's netlists: 4.2 percent of full-load standard-cell power (11.10 mW against 265.48 mW,
+``excerpts/s9_idle_power.txt``).
+
+What the clk_core skew still holds, after three changes (S3 1.042 ns, S7 0.901 ns, S10
+0.701 ns): the H's east branch reaches ``u_gate_channel2`` and ``u_gate_channel3`` about 0.11 ns
+after the west branch reaches ``u_gate_channel0`` and ``u_gate_channel1``, so the east partitions'
+leaves run to 3.884 ns late, while the top's ungated leaves start at 3.062 ns early.
+
+Open after S10, for the next runs: the remaining trunk net through the ECO's routing; the ECO's
+new buffers sized on wire-load estimates; the shift-mode hold and removal misses on clk_chn's
+inputs; the H's east-west imbalance; the formal comparison with the RTL at both levels.

@@ -9,61 +9,77 @@ hardened partition `eq_channel` and 16 SRAM macros, with clk_core at 120 MHz.
 
 ![brx routed](runs/images/brx_final.png)
 
-The picture shows the routed top of run S3: the four partitions along the north edge and the top's
-own logic and the four user-state SRAMs in the south strip.
+The picture shows the routed top of run S9 (run S10 changes only its ECO's cells and wires): the
+four partitions along the north edge and the top's own logic and the four user-state SRAMs in the
+south strip.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken from RTL to GDS once at full size and
-120 MHz, and `signoff` has been run on each: in full on `eq_channel` (run S2) and on `brx` without
-its DRC (run S3). The partition's layout is DRC and LVS clean. What fails is listed with its figure
-in `signoff/pending`, and the runs are recorded in `runs/`. The RTL is **not frozen**: one change is
-still called for (the dispatcher's assertion fires from one of sign-off's random starts, before the
-core reset has acted) and the formal comparison of the partition's RTL with its netlist has a
-mismatch that is not traced.
+The design is **not signed off**. Both levels have been taken from RTL to GDS at full size and
+120 MHz and `signoff` has been run in full on each (the top's last run, S10, without its DRC). The
+partition `eq_channel` (run S8) passes every check but `rtl`, the formal comparison of its netlist
+with the RTL, which is open. The top `brx` (run S10) meets functional setup and hold at every corner
+after an ECO on its extracted wires, but that ECO's routing left one of the six clock trunk nets
+open at the input of the buffer that it feeds, which fails routing, parasitics and LVS; shift-mode
+hold, six capacitance limits and `rtl` are open too. Its DRC was not run on S10; on S9's layout it
+found ten minimum-area violations on the trunk nets and nothing else (S7's layout was clean). What
+fails is listed with its figure in `signoff/pending`, and the runs are recorded in `runs/`
+(`runs/index.rst` is the table of runs).
+
+Surviving mutants, within sign-off's bars but each still wanting a better test (not written
+yet): in `eq_channel` (S8) a constant bit in a branch-metric energy sum, a bit of the saturation
+bound in `brx_pkg`, a branch-metric sign register stuck at 1, the estimator's lag-tap enable stuck
+at 1 and the traceback's `survivor_read` left unreset; in `brx` (S10) a bit of the tap table's
+partial sum, a bit of a branch unit's received sample, the output merge's `last_served` left
+unreset and an ingress word gate's clock inverted.
+
+The RTL is **frozen** at commit `2ba858c` (`runs/rtl_freeze.rst`): a later change needs a reason from
+a report, a review finding or a failing test. Coverage runs in continuous integration.
 
 | item | state |
 |---|---|
 | specification, interface, reference model | written; the model is bit-exact to the RTL on every bench case |
-| RTL, both levels | complete; not frozen |
+| RTL, both levels | complete; frozen at `2ba858c` |
 | testbench (11 runs), coverage, mutants | pass at both levels |
 | constraints, `func` and `shift` | written; `signoff --early` passes at both levels |
 | floorplan, power grid, scan, placement | both levels placed; floorplan and scan check passes |
-| clock trees | the partition's by the stock builder; the top's clk_core trunk and H by script, its taps balanced to the partitions' leaves |
-| routing, GDS, partition views | both levels routed with no router violation; views per corner from the routed partition |
-| sign-off, `eq_channel` | run S2: DRC, LVS, routing, antenna, power, IR, crossings pass; slack, electrical, clock slew, gatesim (one start), rtl open |
-| sign-off, `brx` | run S3 without DRC: bench, coverage, mutants, gatesim, equiv, crossings, power, IR, placement, grid pass; slack, electrical, clocks, antenna (4 nets), routing (2 supply shorts at partition edges), macros, rtl open |
-| own checks | scan shift, four-state reset, idle power and utilization pass; clock skew and flat timing open |
+| clock trees | the partition's by the stock builder, with the pin channel fed from its open end; the top's clk_core trunk and H by script, its taps balanced to the partitions' leaves, scan_clk balanced over the domains in shift |
+| routing, GDS, partition views | both levels routed; views per corner, each in a session of its own; the top's ECO on extracted wires |
+| sign-off, `eq_channel` | run S8: 27 checks pass (slack, electrical, clocks, DRC, LVS, gatesim, power, IR among them); `rtl` open |
+| sign-off, `brx` | run S10 without DRC: functional slack, clocks, gatesim, equiv, crossings, power, IR, macros, antenna, coverage, mutants and 11 more pass; routing, parasitics, LVS (one trunk net open after the ECO), electrical (6 capacitance), shift-mode slack, `rtl` and levels open |
+| own checks | scan shift, four-state reset, idle power and utilization pass; clk_core skew and flat timing (shift mode, trunk parasitics) open |
 
 ## Targets and results
 
-Figures are from the runs in `runs/`, named by run. Runs S2 and S3 were made on the flow of commit
-`2ba858c` (S3 with the layout merge of the commit that records it). Sign-off slack is at the slow
-corner for setup and the fast corner for hold, in mode `func` unless stated.
+Figures are from the runs in `runs/`, named by run. Runs S8 (partition, commit `d37abba`) and S10
+(top: S9's routed database, commit `4c5b7c9`, with the ECO and final stages of commit `b51dbdf`) are
+the latest; `runs/s4_s5_signoff.rst` records them with S6, S7 and S9.
+Sign-off slack is at the slow corner for setup and the fast corner for hold, in mode `func`
+unless stated.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S2, S3 |
-| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30, 20 of 20 | S3 |
-| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 (90 %) | S2 |
-| line and branch coverage | | 99.6 %, 99.2 % (`eq_channel`); 99.3 %, 99.0 % (`brx`) | S2, S3 |
-| power at the typical corner, sustained workload | | 43.9 mW a partition; 220.1 mW for `brx` | S2, S3 |
-| setup, `eq_channel` | no negative slack | -0.962 ns at one endpoint (estimator, behind 20 repair buffers) | S2 |
-| hold, `eq_channel` | no negative slack | -0.002 ns at one SRAM enable | S2 |
-| setup, `brx` (partition by its views) | no negative slack | -0.631 ns, 14 endpoints, partition soft_tag into the output merge | S3 |
-| hold, `brx`, mode `shift` | no negative slack | -2.421 ns, 160 endpoints between domains | S3 |
-| flat timing, `func` slow | no negative slack | setup -0.732 ns (6 endpoints); across the boundary -0.209 ns | S3, `make flat-timing` |
-| clk_core latency, skew | 5.1 ns, 0.6 ns | 4.135 ns, 1.042 ns | S3, `make clock-report` |
-| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.574 to 1.692 ns, 0.083 ns | S3 |
-| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.615 ns, 0.530 ns | S3 |
-| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.259 ns, 0.109 ns | S3 |
-| partition utilization | 52 % at the final database | 51.8 % | S2, `make utilization` |
-| idle power against full-load cell power | at most 15 % | 4.0 % (10.6 mW against 266.6 mW) | S3, `make idle-power` |
-| static IR drop | 1.5 % a level | 0.035 % (`eq_channel`), 0.042 % (`brx`), with ideal supplies at the pins | S2, S3 |
-| DRC and LVS, `eq_channel` | clean | clean | S2 |
-| DRC and LVS, `brx` | clean | LVS: the top's own items pass, the partition counts as clean only once its sign-off passes; DRC not run | S3 |
-| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S3 |
-| four-state reset | no control output unknown | none | S3 |
+| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S8, S10 |
+| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 26 of 30 (86.7 %), 20 of 20 | S10 |
+| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 27 of 30, 18 of 20 (90 %) | S8 |
+| line and branch coverage | 90 % | 99.6 %, 99.2 % (`eq_channel`); 99.3 %, 99.0 % (`brx`) | S8, S10 |
+| power at the typical corner, sustained workload | | 43.63 mW a partition; 219.4 mW for `brx` | S8, S10 |
+| setup, `eq_channel` | no negative slack | +0.381 ns | S8 |
+| hold, `eq_channel` | no negative slack | +0.061 ns | S8 |
+| setup and hold, `brx`, mode `func` | no negative slack | setup +0.151 ns, hold +0.017 ns | S10 |
+| hold and removal, `brx`, mode `shift` | no negative slack | hold -0.435 ns (12 endpoints into clk_chn's registers), removal -0.080 ns at `u_sync_chn` | S10 |
+| flat timing, `func` | no negative slack | setup +0.170 ns (slow), hold +0.017 ns (fast) | S10, `make flat-timing` |
+| clk_core latency, skew | 5.1 ns, 0.6 ns | 3.884 ns, 0.701 ns | S10, `make clock-report` |
+| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.483 to 1.685 ns, 0.143 ns | S10 |
+| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.817 ns, 0.198 ns | S10 |
+| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.303 ns, 0.116 ns | S10 |
+| partition utilization | 52 % at the final database | 51.7 % | S8, `make utilization` |
+| static IR drop | 1.5 % a level | 0.030 % (`eq_channel`), 0.036 % (`brx`), with ideal supplies at the pins | S8, S10 |
+| idle power against full-load cell power | at most 15 % | 4.2 % (11.10 mW against 265.48 mW) | S9, `make idle-power` |
+| DRC and LVS, `eq_channel` | clean | clean | S8 |
+| DRC and LVS, `brx` | clean | DRC: 10 minimum-area violations on the trunk nets (S9; S7 clean; S10 not run); LVS: one trunk net open (S10) | S7, S9, S10 |
+| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S10, S8 |
+| four-state reset | no control output unknown | none | S10 |
 
 ## Size
 
@@ -87,7 +103,9 @@ copy, and the four-state reset check on the synthesized netlists with its spoile
 
 The layout targets are `make gds-brx` (which builds the partition to its final views first),
 `make gds-eq_channel views-eq_channel`, and the stages `synth-`, `floorplan-`, `grid-`,
-`global_place-`, `place-`, `cts-`, `route-`, `final-` for either level. The project's own checks on
+`global_place-`, `place-`, `cts-`, `route-`, `final-` for either level. At the top, the final stage first runs the ECO
+(`flow/scripts/eco.tcl`, settings in `flow/brx/eco.mk`), which repairs the routed database on its
+extracted wires and routes again the nets that it touched. The project's own checks on
 the final netlists and databases are `make scan-shift-eq_channel scan-shift-brx`,
 `make reset-four-state RESET_STAGE=final`, `make clock-report`, `make flat-timing`,
 `make idle-power` and `make utilization`, each with a `-bad` target that passes only when the check
