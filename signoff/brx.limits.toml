@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 95000
 
 [limits]
 ir_drop_pct = 1.5
@@ -54,3 +54,7 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_msym_per_s"
 min = 47.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 11900000

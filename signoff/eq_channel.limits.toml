@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+cells = 82000
 
 [limits]
 ir_drop_pct = 1.5
@@ -20,3 +20,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"
+min = 1900000
+max = 1950000
