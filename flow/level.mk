@@ -81,9 +81,11 @@ define abstract
 	  ABSTRACT_STAGE=$(1) ABSTRACT_DIR=$(2) ABSTRACT_CORNER=$$corner LIB_FILES="$${!libs}" \
 	    $(OPENROAD) flow/scripts/abstract.tcl > $(2)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+	openroad -no_init -exit -python flow/scripts/antenna_pins.py $(B)/$(1).odb $(2)/$(DESIGN_NAME).lef \
+	  2>&1 | tee $(2)/antenna_pins.log
 endef
 
-$(B)/abstract.hash: $(B)/place.odb flow/scripts/abstract.tcl $(LOAD) FORCE
+$(B)/abstract.hash: $(B)/place.odb flow/scripts/abstract.tcl flow/scripts/antenna_pins.py $(LOAD) FORCE
 	$(stamp)
 
 $(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
@@ -141,16 +143,18 @@ $(B)/route.odb: $(B)/route.hash
 -include flow/$(LEVEL)/eco.mk
 ifneq ($(ROUTE_ECO),)
 export FINAL_INPUT = $(B)/eco.odb
-$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk \
+$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_delay.tcl \
+  flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk $(SHIFT_SDC) $(FINAL_VIEWS)/clock_latency_slow.txt \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 
 # Each round extracts the last round's database in a session of its own, then repairs and routes.
 $(B)/eco.odb: $(B)/eco.hash
-	input=$(B)/route.odb; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	input=$(B)/route.odb; round=0; \
+	for mode in $(ECO_MODES); do \
+	  round=$$((round + 1)); \
 	  ECO_INPUT=$$input ECO_ROUND=$$round $(CORNER_OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(B)/eco_extract_$$round.log || exit 1; \
-	  ECO_INPUT=$$input ECO_ROUND=$$round $(CORNER_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/eco_$$round.log || exit 1; \
+	  ECO_INPUT=$$input ECO_ROUND=$$round ECO_MODE=$$mode $(CORNER_OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(B)/eco_$$round.log || exit 1; \
 	  input=$(B)/eco_$$round.odb; \
 	done; \
 	cp $$input $@
@@ -178,6 +182,6 @@ $(B)/final.gds: $(B)/final.odb $(GDS_INPUTS)
 	mv $(B)/final.next.gds $@
 
 # the partition's views from its final database, one session for each corner
-$(B)/final/$(DESIGN_NAME).lef: $(B)/final.odb flow/scripts/abstract.tcl
+$(B)/final/$(DESIGN_NAME).lef: $(B)/final.odb flow/scripts/abstract.tcl flow/scripts/antenna_pins.py
 	mkdir -p $(B)/final
 	$(call abstract,final,$(B)/final)
