@@ -237,9 +237,9 @@ proc balance_taps {} {
 
   # Delay cells go ahead of the mouth until the latest group reaches the rest's mean, then ahead of
   # each earlier group. Ahead of a buffer, a delay cell drives one input and not the channel's wires.
-  delay_input $mouth channel [list latest_group $group_buffers] $bulk
+  delay_ahead [$mouth findITerm A] channel [list latest_group $group_buffers] $bulk
   foreach group $group_buffers {
-    delay_input $group [$group getName] [list mean_leaf_latency [[$group findITerm X] getNet]] $bulk
+    delay_ahead [$group findITerm A] [$group getName] [list mean_leaf_latency [[$group findITerm X] getNet]] $bulk
   }
   estimate_parasitics -placement
   lassign [latency_of $channel_leaves] now bulk
@@ -252,28 +252,4 @@ proc latest_group {groups} {
     set latest [expr {max($latest, [mean_leaf_latency [[$group findITerm X] getNet]])}]
   }
   return $latest
-}
-
-# delay cells between a buffer and the net that fed it, until what the measure returns reaches
-# the target
-proc delay_input {inst label measure target} {
-  set input [$inst findITerm A]
-  for {set step 0} {1} {incr step} {
-    estimate_parasitics -placement
-    set value [{*}$measure]
-    set short [expr {$target - $value}]
-    puts [format "%s: %.3f ns, target %.3f ns, %.3f ns short" $label $value $target $short]
-    if {$short < 0.06} {
-      return
-    }
-    if {$step >= 8} {
-      error "$label: still [format %.3f $short] ns short after 8 delay cells"
-    }
-    lassign [delay_cell ${label}_delay_$step $short [$inst getLocation]] cell net
-    set previous [$input getNet]
-    $input disconnect
-    [$cell findITerm A] connect $previous
-    [$cell findITerm X] connect $net
-    $input connect $net
-  }
 }

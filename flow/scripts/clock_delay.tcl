@@ -55,12 +55,18 @@ proc delay_cell {name short location} {
   return [list $cell $net]
 }
 
-proc delay_below {driver target label} {
+# On a routed database the parasitics are extracted and stay as read (::clock_delay_estimate 0),
+# and a measure other than the leaves' mean can be given as a command prefix that takes the net.
+set ::clock_delay_estimate 1
+
+proc delay_below {driver target label {measure mean_leaf_latency}} {
   set output [$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "X"}]]
   set step 0
   while {1} {
-    estimate_parasitics -placement
-    set mean [mean_leaf_latency [$output getNet]]
+    if {$::clock_delay_estimate} {
+      estimate_parasitics -placement
+    }
+    set mean [{*}$measure [$output getNet]]
     set short [expr {$target - $mean}]
     puts [format "%s: leaf mean %.3f ns, target %.3f ns, %.3f ns short" $label $mean $target $short]
     if {$short < 0.06 || $step >= 16} {
@@ -74,5 +80,31 @@ proc delay_below {driver target label} {
     [$cell findITerm X] connect $previous
     set output [$cell findITerm X]
     incr step
+  }
+}
+
+# delay cells between an input pin and the net that fed it, until what the measure returns
+# reaches the target
+proc delay_ahead {input label measure target {limit 8}} {
+  set inst [$input getInst]
+  for {set step 0} {1} {incr step} {
+    if {$::clock_delay_estimate} {
+      estimate_parasitics -placement
+    }
+    set value [{*}$measure]
+    set short [expr {$target - $value}]
+    puts [format "%s: %.3f ns, target %.3f ns, %.3f ns short" $label $value $target $short]
+    if {$short < 0.06} {
+      return
+    }
+    if {$step >= $limit} {
+      error "$label: still [format %.3f $short] ns short after $limit delay cells"
+    }
+    lassign [delay_cell ${label}_delay_$step $short [$inst getLocation]] cell net
+    set previous [$input getNet]
+    $input disconnect
+    [$cell findITerm A] connect $previous
+    [$cell findITerm X] connect $net
+    $input connect $net
   }
 }

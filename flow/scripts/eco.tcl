@@ -6,7 +6,18 @@
 # only the nets that the repair touched are routed again.
 set ::clock_tree_built 1
 set stage_input $::env(ECO_INPUT)
+set mode $::env(ECO_MODE)
+if {$mode eq "shift"} {
+  set ::other_mode shift
+}
 source flow/scripts/load_corners.tcl
+if {$mode eq "shift"} {
+  utl::teeStringBegin
+  read_sdc $::env(SHIFT_SDC)
+  if {[regexp {not found|no valid objects} [utl::teeStringEnd]]} {
+    error "$::env(SHIFT_SDC) names objects that the netlist does not have"
+  }
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -52,10 +63,103 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# Nets with a non-default rule (the clock trunk and the tree's upper nets) are routed once, in the
+# routing stage. Read back from a routed database, the detailed router rewired them: the trunk's six
+# nets were left open at their buffers' inputs in run S9, and one of them still, routed without
+# its rule, in run S10. Here their wires are taken off the nets and stand in as special wiring,
+# which the router treats as an obstacle and does not route, and are put back unchanged after it.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set item [$shape cget -shape]
+      set box [$item getBox]
+      set point [$shape cget -point]
+      if {[$item isVia]} {
+        set via [expr {[$item getTechVia] ne "NULL" ? [$item getTechVia] : [$item getVia]}]
+        lappend shapes [list via [$via getName] [$point getX] [$point getY] $via]
+      } else {
+        lappend shapes [list wire [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [$shape cget -layer]]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc geometry {nets} {
+  set shapes {}
+  foreach net $nets {
+    dict set shapes [$net getName] [lsort [lmap shape [wire_shapes $net] {lrange $shape 0 end-1}]]
+  }
+  return $shapes
+}
+
+proc protect {nets} {
+  set held {}
+  foreach net $nets {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $net] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape kind name x y via
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape kind name x1 y1 x2 y2 layer
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    set wire [$net getWire]
+    $wire detach
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm
+      $iterm disconnect
+    }
+    $net setSpecial
+    lappend held $net $wire $pins
+  }
+  return $held
+}
+
+proc release {held} {
+  foreach {net wire pins} $held {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    $wire attach $net
+  }
+}
+
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend rule_nets $net
+  }
+}
+set rule_before [geometry $rule_nets]
+
 global_route -start_incremental
+if {$::env(ECO_ROUND) in $::env(ECO_TRIM_ROUNDS)} {
+  source flow/scripts/eco_clock.tcl
+  trim_clocks $mode
+}
 repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
 # Only new and resized cells move in legalization; the others are locked for it.
 set locked {}
@@ -109,24 +213,36 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires, which go"
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
-# Read back from a routed database, nets with a non-default rule lost their input pins' access in
-# detailed routing (the clock trunk's six nets were left open at their buffers' A pins in run S9),
-# so the rule is taken off for detailed routing here and given back before the database is written.
-# A round that touched nothing leaves the routing as it is.
+
 if {[dict size $touched]} {
-  set rule_nets {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend rule_nets $net [$net getNonDefaultRule]
-      $net setNonDefaultRule NULL
+  set held_nets {}
+  foreach net $rule_nets {
+    if {![dict exists $touched [$net getName]]} {
+      lappend held_nets $net
     }
   }
-  puts "ECO: [expr {[llength $rule_nets] / 2}] nets routed without their non-default rule"
+  set held [protect $held_nets]
+  puts "ECO: [llength $held_nets] nets with a non-default rule held as special wiring in detailed routing"
   detail_route eco_$::env(ECO_ROUND)
-  foreach {net rule} $rule_nets {
-    $net setNonDefaultRule $rule
+  release $held
+}
+
+# the trunk and the tree's upper nets that the ECO did not touch must come out as they went in
+set rule_after [geometry $rule_nets]
+set record [open $::env(BUILD_DIR)/eco_$::env(ECO_ROUND)_rule_nets.txt w]
+set changed {}
+dict for {name shapes} $rule_before {
+  set state [expr {[dict exists $touched $name] ? "rerouted" : "kept"}]
+  puts $record "$name $state [llength $shapes] shapes before, [llength [dict get $rule_after $name]] after"
+  if {$state eq "kept" && $shapes ne [dict get $rule_after $name]} {
+    lappend changed $name
   }
 }
+close $record
+if {[llength $changed]} {
+  error "the wires of [llength $changed] untouched nets with a non-default rule differ after ECO round $::env(ECO_ROUND): [lrange $changed 0 4]"
+}
+puts "ECO: [dict size $rule_before] nets with a non-default rule, their wires as they were but for the touched ones"
 write_db $::env(BUILD_DIR)/eco_$::env(ECO_ROUND).odb
 
 # the result on extracted wires, once the database is written

@@ -36,27 +36,9 @@ foreach name $::env(SHIFT_BALANCE) {
   if {$mux eq "NULL"} {
     error "no clock mux $name"
   }
-  set input [$mux findITerm A1]
   set tree [[$mux findITerm X] getNet]
   set label [lindex [split $name .] end-1]
-  for {set step 0} {1} {incr step} {
-    estimate_parasitics -placement
-    set mean [mean_leaf_latency $tree]
-    set short [expr {$target - $mean}]
-    puts [format "shift %s: leaf mean %.3f ns, target %.3f ns, %.3f ns short" $label $mean $target $short]
-    if {$short < 0.1} {
-      break
-    }
-    if {$step >= 20} {
-      error "$label: still [format %.3f $short] ns short after 20 delay cells"
-    }
-    lassign [delay_cell ${label}_shift_delay_$step $short [$mux getLocation]] cell net
-    set previous [$input getNet]
-    $input disconnect
-    [$cell findITerm A] connect $previous
-    [$cell findITerm X] connect $net
-    $input connect $net
-  }
+  delay_ahead [$mux findITerm A1] ${label}_shift [list mean_leaf_latency $tree] $target 20
 }
 detailed_placement
 check_placement -verbose
