@@ -59,6 +59,7 @@ module burst_framer import brx_pkg::*; #(
   logic                     head_match;
   logic [23:0]              record_increment;
   logic [23:0]              record_rate;
+  logic [15:8]              rate_high;
   logic                     head_moves;
   logic                     nothing_waiting;
   logic [15:0]              burst_tag;
@@ -213,20 +214,20 @@ module burst_framer import brx_pkg::*; #(
       start_valid <= 1'b0;
     end
 
+  // the user is the start tag's carrier, which holds from the start until the next one
+  assign record_user = start_tag[15:5];
+
   // user record, held from its arrival until sample 1 has passed the interpolator's window
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       record_request <= 1'b0;
-      record_user <= 11'd0;
       parameters_valid <= 1'b0;
       discard <= 1'b0;
     end else begin
-      if (start) begin
+      if (start)
         record_request <= 1'b1;
-        record_user <= head_tag[15:5];
-      end else if (record_valid) begin
+      else if (record_valid)
         record_request <= 1'b0;
-      end
 
       // A burst aborted before its sample 1 never uses the record that it asked for, so that
       // record is dropped when it arrives.
@@ -248,10 +249,14 @@ module burst_framer import brx_pkg::*; #(
   always_ff @(posedge clk)
     if (record_valid && !discard) begin
       delay <= record_data[15:0];
-      rate <= record_data[47:32];
+      rate_high <= record_data[47:40];
       first_increment <= record_increment;
       second_increment <= record_increment + record_rate;
     end
+
+  // The low byte of the record increment is zero, so the rate's low byte is already held in the
+  // second increment. It is read from there to avoid a duplicate register.
+  assign rate = {rate_high, second_increment[7:0]};
 
   assign busy = head_valid | burst_open | record_request | parameters_valid | discard | start_valid | abort_strobe;
 

@@ -25,7 +25,8 @@ module ingress (
   logic        sample_valid;
   logic [4:0]  write_count;
   logic [4:0]  write_count_next;
-  logic [4:0]  write_gray;
+  logic [3:0]  write_gray;
+  logic [4:0]  write_gray_word;
   logic [4:0]  read_gray_chn;
   logic [4:0]  used;
   logic        room_for_one;
@@ -39,7 +40,8 @@ module ingress (
   logic [4:0]  write_gray_core;
   logic [4:0]  read_count;
   logic [4:0]  read_count_next;
-  logic [4:0]  read_gray;
+  logic [3:0]  read_gray;
+  logic [4:0]  read_gray_word;
   logic [3:0]  settle;
   logic        adopt;
 
@@ -83,20 +85,24 @@ module ingress (
   // write pointer, published in Gray code once the word is written
   assign write_count_next = write_count + 5'(sample_valid);
 
+  // The top bit of a Gray pointer equals that of its count, so it is taken from the count rather
+  // than kept in a second register that synthesis would merge away.
   always_ff @(posedge clk_chn or negedge chn_rst_n)
     if (!chn_rst_n) begin
       write_count <= 5'd0;
-      write_gray <= 5'd0;
+      write_gray <= 4'd0;
     end else begin
       write_count <= write_count_next;
-      write_gray <= to_gray(write_count_next);
+      write_gray <= 4'(to_gray(write_count_next));
     end
+
+  assign write_gray_word = {write_count[4], write_gray};
 
   for (genvar b = 0; b < 5; b++) begin : g_read_sync
     sync_bit u_sync (
       .clk(clk_chn),
       .rst_n(chn_rst_n),
-      .d(read_gray[b]),
+      .d(read_gray_word[b]),
       .q(read_gray_chn[b])
     );
   end
@@ -122,7 +128,7 @@ module ingress (
     sync_bit u_sync (
       .clk(clk_core),
       .rst_n(core_rst_n),
-      .d(write_gray[b]),
+      .d(write_gray_word[b]),
       .q(write_gray_sync[b])
     );
   end
@@ -144,26 +150,28 @@ module ingress (
   always_ff @(posedge clk_core or negedge core_rst_n)
     if (!core_rst_n) begin
       read_count <= 5'd0;
-      read_gray <= 5'd0;
+      read_gray <= 4'd0;
       settle <= 4'hf;
       adopt <= 1'b1;
     end else if (core_clear) begin
       read_count <= 5'd0;
-      read_gray <= 5'd0;
+      read_gray <= 4'd0;
       settle <= 4'hf;
       adopt <= 1'b0;
     end else if (settle != 4'd0) begin
       settle <= settle - 4'd1;
       if (adopt) begin
         read_count <= from_gray(write_gray_core);
-        read_gray <= write_gray_core;
+        read_gray <= write_gray_core[3:0];
       end
     end else if (fifo_read) begin
       read_count <= read_count_next;
-      read_gray <= to_gray(read_count_next);
+      read_gray <= 4'(to_gray(read_count_next));
     end
 
-  assign fifo_valid = (write_gray_core != read_gray) & (settle == 4'd0) & ~core_clear;
+  assign read_gray_word = {read_count[4], read_gray};
+
+  assign fifo_valid = (write_gray_core != read_gray_word) & (settle == 4'd0) & ~core_clear;
   assign fifo_data = word[read_count[3:0]];
   assign fifo_empty_core = ~fifo_valid;
 

@@ -310,12 +310,12 @@ module register_file (
   always_ff @(posedge clk_core)
     if (core_state == CORE_IDLE && core_request_sync && core_ready) begin
       core_is_record <= addr_q[12];
-      core_is_burst <= addr_q[2];
       core_write <= write_q;
       core_offset <= addr_q[11:0];
       core_wdata <= wdata_q;
     end
 
+  assign core_is_burst = core_offset[2];
   assign record_write = core_write;
   assign record_high = core_offset[0];
   assign record_user = core_offset[11:1];

@@ -45,7 +45,7 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.read_count[4]", "u_ingress.read_gray", "u_ingress.write_count[4]", "u_ingress.write_gray", "u_register_file.core_ack", "u_register_file.core_request", "u_register_file.drained", "u_register_file.enable", "u_register_file.sample_accept", "u_user_state.ready"]
-reason = "the ingress FIFO's Gray pointers (synthesis shares the top bit with the binary count) and the level flags of the register port's four-phase handshake, each through two stages"
+reason = "the ingress FIFO's Gray pointers (whose top bit is that of the binary count) and the level flags of the register port's four-phase handshake, each through two stages"
 
 [[crossing]]
 scheme = "reset"
