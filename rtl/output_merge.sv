@@ -18,6 +18,9 @@ module output_merge (
 );
 
   logic [3:0]  grant;
+  // Synthesis is told to keep this state binary. Its one-hot recoding renamed the bits, and the
+  // formal comparison with the RTL then lost track of grant.
+  (* fsm_encoding = "none" *)
   logic [1:0]  last_served;
   logic [7:0]  rotated_valid;
   logic [1:0]  offset;
