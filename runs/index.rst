@@ -51,6 +51,8 @@ Records:
 - ``s2_s3_signoff.rst``: S2 and S3, both levels to GDS and sign-off
 - ``design_review_runs.rst``: the runs for design review findings DR-8 to DR-13
 - ``rtl_freeze.rst``: the RTL freeze at ``2ba858c`` and what runs S2 and S3 asked of the RTL
+- ``rtl_closure_brx.rst``: the causes of the top's open ``rtl`` check in S10, the RTL written
+  once where synthesis merged or recoded registers, and the check on the new synthesis netlist
 - ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
   called for, the lost run S5, runs S6 and S7 on a rebuilt build folder, the pin channel's clock
   feed and the top's ECO stage
