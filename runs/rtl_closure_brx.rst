@@ -121,16 +121,20 @@ The output merge alone, mapped outside the flow with its area script at 8,333 ps
 with the recoding and 1,116 without, so keeping ``last_served`` binary costs no cells here.
 
 The bench (``signoff run signoff/brx.toml --only lock,design,bench -j 4``, 17 of 17 items,
-48.003 Msym/s as before), ``make unit`` and ``make model-test`` pass on the fixed RTL. The
-four-state reset run (``make reset-four-state``) passes on the new synthesis netlist of the top,
-with the partition's present synthesis netlist.
+48.003 Msym/s as before), ``make unit`` and ``make model-test`` pass on the fixed RTL. Coverage
+and mutants (``make function-brx``) pass as in S10, with the same four survivors (26 of 30 mutants
+caught). The four-state reset run (``make reset-four-state``) passes on the new synthesis netlist
+of the top, with the partition's present synthesis netlist.
+
+The crossings were checked on the synthesis netlists too (``--only crossings``). The Gray pointers'
+synchroniser entry passes with 16 crossings, as in S10. The reset entry fails in mode ``shift`` on
+the new netlist and in the same way on the netlist before the fix, because a synthesis netlist has
+no scan yet, so that failure is not one of this change.
 
 Not checked
 -----------
 
 The comparison ran on the synthesis netlist and not on a routed one. Scan insertion, repair and the
 ECO come after synthesis, so the comparison of the final netlist waits for the next full run. In
-S10, ``equiv`` proved that final netlist equal to its synthesis netlist. Coverage, mutants, gatesim
-and crossings were not run on the fixed RTL. The crossing list still names
-``u_ingress.read_gray``, ``read_count[4]``, ``write_gray`` and ``write_count[4]``, which all remain
-registers.
+S10, ``equiv`` proved that final netlist equal to its synthesis netlist. Gatesim and the crossings
+of a final netlist were not run on the fixed RTL.
