@@ -45,3 +45,12 @@ early-brx:
 	mkdir -p build/ci
 	sed -e 's#build/eq_channel/final/#build/eq_channel/#g' -e '/^gds = "build\/eq_channel/d' signoff/brx.toml > build/ci/brx_placed_views.toml
 	signoff run build/ci/brx_placed_views.toml --early build/brx/synth.v -j 4 --out build/ci/early_brx
+
+# wire values fitted to a level's routed wires, and the top's estimates against its extraction
+WIRES_MAKE = $(MAKE) --no-print-directory -f flow/level.mk -f flow/wires.mk
+.PHONY: fit-rc-eq_channel fit-rc-brx wire-compare-brx
+fit-rc-eq_channel fit-rc-brx: fit-rc-%:
+	$(WIRES_MAKE) LEVEL=$* fit-rc
+
+wire-compare-brx:
+	$(WIRES_MAKE) LEVEL=brx wire-compare

@@ -22,8 +22,29 @@ proc platform_rc {} {
   return [list $layers $wires]
 }
 
-proc corner_rc {} {
+# Values fitted to a level's extracted wires replace the platform's on the layers and wire classes
+# that they name (resistance in kohm/um, capacitance in pF/um at nominal, so the corner factors
+# apply to them as to the platform's). The table is written by flow/scripts/fit_rc.py (make fit-rc
+# LEVEL=name) from the level's final database and its nominal SPEF.
+set ::fitted_rc {
+  brx {Metal2 {4.54539e-04 1.32677e-04} Metal3 {4.41901e-04 1.64889e-04} Metal4 {4.38237e-04 1.18275e-04} Metal5 {4.40505e-04 2.00729e-04} signal {1.63809e-03 1.68968e-04} clock {1.97994e-03 1.41155e-04}}
+}
+
+proc corner_rc {{values fitted}} {
   lassign [platform_rc] layers wires
+  if {$values ni {fitted platform}} {
+    error "corner_rc takes fitted or platform, not $values"
+  }
+  if {$values eq "fitted" && [dict exists $::fitted_rc $::env(DESIGN_NAME)]} {
+    dict for {name rc} [dict get $::fitted_rc $::env(DESIGN_NAME)] {
+      if {$name in {signal clock}} {
+        dict set wires $name $rc
+      } else {
+        dict set layers $name $rc
+      }
+    }
+    puts "wire values fitted for $::env(DESIGN_NAME) over the platform's"
+  }
   foreach name [sta::scenes] {
     if {![dict exists $::corner_cap_scale $name]} {
       error "no capacitance factor for corner $name"
