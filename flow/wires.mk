@@ -9,12 +9,14 @@ fit-rc:
 
 # setup slack at the 20 worst endpoints and clock latency, extracted at the slow corner, then estimated
 # with the platform's and the fitted values
-COMPARE_DIR = $(B)/wire_compare
+COMPARE_ODB ?= $(B)/final.odb
+COMPARE_SPEF ?= $(B)/final_slow.spef
+COMPARE_DIR ?= $(B)/wire_compare
 .PHONY: wire-compare
 wire-compare:
 	mkdir -p $(COMPARE_DIR)
-	COMPARE_ODB=$(B)/final.odb COMPARE_SPEF=$(B)/final_slow.spef COMPARE_OUT=$(COMPARE_DIR)/extracted.txt \
+	COMPARE_ODB=$(COMPARE_ODB) COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_OUT=$(COMPARE_DIR)/extracted.txt \
 	  $(OPENROAD) flow/scripts/wire_compare.tcl 2>&1 | tee $(COMPARE_DIR)/extracted.log
 	awk '$$1 == "slack" {print $$3}' $(COMPARE_DIR)/extracted.txt > $(COMPARE_DIR)/endpoints.txt
-	COMPARE_ODB=$(B)/final.odb COMPARE_ENDPOINTS=$(COMPARE_DIR)/endpoints.txt COMPARE_OUT=$(COMPARE_DIR)/estimated.txt \
+	COMPARE_ODB=$(COMPARE_ODB) COMPARE_SPEF= COMPARE_ENDPOINTS=$(COMPARE_DIR)/endpoints.txt COMPARE_OUT=$(COMPARE_DIR)/estimated.txt \
 	  $(OPENROAD) flow/scripts/wire_compare.tcl 2>&1 | tee $(COMPARE_DIR)/estimated.log

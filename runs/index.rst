@@ -54,6 +54,8 @@ Records:
 - ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
   called for, the lost run S5, runs S6 and S7 on a rebuilt build folder, the pin channel's clock
   feed and the top's ECO stage
+- ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
+  the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
   ``signoff``, not edited)
 - ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)

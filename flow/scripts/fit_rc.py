@@ -6,8 +6,6 @@ import sys
 import numpy
 import odb
 
-# Per-layer wire capacitance and resistance fitted to a routed database and its extracted SPEF at
-# nominal capacitance, written as a table that corner_rc.tcl applies over the platform's values.
 level = os.environ["FIT_LEVEL"]
 database_path = os.environ["FIT_ODB"]
 spef_path = os.environ["FIT_SPEF"]
@@ -76,6 +74,7 @@ for net in block.getNets():
     routed[plain(net.getName())] = (net.getSigType(), lengths, via_ohms)
 
 # total capacitance and summed resistance of each net in the SPEF
+number_pattern = r"[0-9.eE+-]+"
 names = {}
 extracted = {}
 cap_unit = None
@@ -94,6 +93,8 @@ with open(spef_path) as spef:
         elif fields[0] == "*NAME_MAP":
             section = "map"
         elif fields[0] == "*D_NET":
+            if len(fields) != 3 or not re.fullmatch(number_pattern, fields[2]):
+                fail("%s line %d not understood: %s" % (spef_path, number, line.strip()))
             if cap_unit is None or res_unit is None:
                 fail("%s has no capacitance or resistance unit ahead of its nets" % spef_path)
             current = [float(fields[2]) * cap_unit, 0.0]
@@ -108,7 +109,7 @@ with open(spef_path) as spef:
             current = None
         elif section == "map" and len(fields) == 2 and fields[0].startswith("*"):
             names[fields[0]] = fields[1]
-        elif section == "res" and len(fields) == 4:
+        elif section == "res" and len(fields) == 4 and re.fullmatch(number_pattern, fields[3]):
             current[1] += float(fields[3]) * res_unit
         elif section == "skip" or (section is None and fields[0].startswith("*")):
             continue
@@ -131,8 +132,6 @@ def fit(kind):
             if sig_type == kind and name in extracted and sum(lengths.values()) >= shortest_net_um]
     totals = {layer: sum(row[0][layer] for row in rows) for layer in layers}
     fitted = [layer for layer in layers if totals[layer] >= least_layer_um]
-    if not set(fitted) <= set(platform):
-        fail("the platform has no values for some of %s" % fitted)
     length = numpy.array([[row[0][layer] for layer in fitted] for row in rows])
     other = numpy.array([sum(row[0].values()) for row in rows]) - length.sum(axis=1)
     via = numpy.array([row[1] for row in rows])
@@ -148,10 +147,14 @@ def fit(kind):
     cap_ratio = (length @ cap_per_um) / cap
     res_ratio = (length @ res_per_um + via) / res
     long_nets = length.sum(axis=1) > 300
-    platform_cap = numpy.array([platform[layer][1] for layer in fitted])
-    platform_res = numpy.array([platform[layer][0] * 1e3 for layer in fitted])
-    platform_cap_ratio = (length @ platform_cap) / cap
-    platform_res_ratio = (length @ platform_res + via) / res
+    ratios = [("capacitance", cap_ratio), ("capacitance over 300 um", cap_ratio[long_nets]), ("resistance", res_ratio)]
+
+    # the platform's values on the same nets, where it has all the fitted layers
+    if set(fitted) <= set(platform):
+        platform_cap = numpy.array([platform[layer][1] for layer in fitted])
+        platform_res = numpy.array([platform[layer][0] * 1e3 for layer in fitted])
+        ratios.append(("capacitance, platform", (length @ platform_cap) / cap))
+        ratios.append(("resistance, platform", (length @ platform_res + via) / res))
 
     # one value per micron for estimates that have no layers and no vias
     wire_length = length.sum()
@@ -159,10 +162,7 @@ def fit(kind):
               float((length.sum(axis=0) @ res_per_um) / wire_length))
     return {
         "nets": len(rows), "totals": totals, "fitted": dict(zip(fitted, zip(res_per_um / 1e3, cap_per_um))),
-        "quality": [(what, numpy.median(ratio), *numpy.percentile(ratio, [10, 90]))
-                    for what, ratio in (("capacitance", cap_ratio), ("capacitance over 300 um", cap_ratio[long_nets]),
-                                        ("resistance", res_ratio), ("capacitance, platform", platform_cap_ratio),
-                                        ("resistance, platform", platform_res_ratio))],
+        "quality": [(what, numpy.median(ratio), *numpy.percentile(ratio, [10, 90])) for what, ratio in ratios],
         "single": single,
     }
 

@@ -1,6 +1,3 @@
-# Setup slack at the worst endpoints and clock latency on a routed database of the top, at the slow
-# corner in mode func: with the extracted SPEF read (COMPARE_SPEF set), else with the flow's
-# estimates on the platform's and on the fitted wire values.
 read_db $::env(COMPARE_ODB)
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -67,8 +64,8 @@ proc summary_lines {label endpoints} {
   return $lines
 }
 
+# extracted wires and the endpoints that the estimates are compared at, or the estimates
 if {[info exists ::env(COMPARE_SPEF)] && $::env(COMPARE_SPEF) ne ""} {
-  # extracted wires, then the endpoints that the others are compared at
   read_spef $::env(COMPARE_SPEF)
   constraints
   report_parasitic_annotation
@@ -100,6 +97,9 @@ if {[info exists ::env(COMPARE_SPEF)] && $::env(COMPARE_SPEF) ne ""} {
   foreach values {platform fitted} {
     corner_rc $values
     estimate_parasitics -global_routing
+
+    # The port budgets choose their reference pin from the clock arrivals when the SDC is read, so
+    # it is read once wires are estimated, as sign-off reads it after extraction.
     if {!$constrained} {
       constraints
       set constrained 1
