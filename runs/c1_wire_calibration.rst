@@ -190,7 +190,9 @@ Where the values apply
 ----------------------
 
 ``corner_rc.tcl`` keeps a table of fitted values by level, and ``corner_rc`` puts a level's values
-over the platform's before the corner factors are applied. Layers and classes that the table does
+over the platform's before the corner factors are applied. ``set_layer_rc`` has one value a layer
+for both classes of net, so the layers take the signal nets' values, which cover 94 percent of the
+top's routed length. The clock nets' values serve ``set_wire_rc -clock``. Layers and classes that the table does
 not name (Metal1, TopMetal1, the via resistances) keep their former values. ``corner_rc platform``
 gives the platform's values alone, which ``wire_compare.tcl`` uses for its first estimate.
 
