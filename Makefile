@@ -4,6 +4,7 @@ include tb/scan/scan.mk
 include tb/reset/reset.mk
 include flow/checks.mk
 include tb/power/power.mk
+include flow/views.mk
 
 SIGNOFF_LEVELS = eq_channel brx
 

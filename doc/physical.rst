@@ -328,10 +328,13 @@ target                       measures
                              the sustained workload, from gate-level activity of the final
                              netlists (idle at most 15 % of full load)
 ``make utilization``         cells and macros over the core of the partition's final database
+``make liberty-budgets``     the top's Liberty model of each corner against the port budgets
+                             of the sign-off configuration and the ``func`` constraints
 ============================ ================================================================
 
 Skew is the latest late leaf arrival less the earliest early one, less the early-late difference
 on the part of the tree that every leaf shares. Each target has a ``-bad`` twin that passes only
 when the check fails on a spoiled input: netlists without a tree, a tightened slack limit, a trace
-cut down to the ports, and a partition grown by a tenth of its core in buffers.
+cut down to the ports, a partition grown by a tenth of its core in buffers, and a model with one
+clock-to-output arc made 5 ns slower.
 
