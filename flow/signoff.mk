@@ -1,0 +1,31 @@
+SIGNOFF_FLAGS = -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
+SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx
+SIGNOFF_STEPS = handoff-eq_channel handoff-brx liberty-budgets liberty-budgets-bad signoff-eq_channel signoff-brx \
+  check-floorplan-eq_channel check-floorplan-bad-eq_channel check-floorplan-brx check-floorplan-bad-brx \
+  scan-shift-eq_channel scan-shift-brx scan-shift-bad reset-four-state reset-four-state-bad \
+  clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad
+
+.PHONY: signoff signoff-eq_channel signoff-brx
+
+# Both levels from this checkout to GDS, the top's ECO included, then every check. It takes hours,
+# so CI never runs it. A failed build stops it; after that every step runs even when one before it
+# failed, so that one run lists all that is left to do.
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	failed=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory HANDOFF_BUILT=1 RESET_STAGE=final $$step || failed="$$failed $$step"; \
+	done; \
+	echo; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  printf '%-12s %s\n' $$level "$$(tail -1 build/signoff/$$level.log 2>/dev/null || echo 'no verdict')"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi; \
+	echo "signed off: SIGNOFF PASS at every level and every own check passes"
+
+# the partition first, since the top's levels check reads its run
+signoff-eq_channel signoff-brx: signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
+	tail -1 build/signoff/$*.log | grep -q '^SIGNOFF PASS'
