@@ -1,0 +1,383 @@
+GIENAH-BRX integration notes
+============================
+
+``brx`` is a hard block of 4872.48 x 2438.10 um in IHP SG13G2. It takes samples on clk_chn at its
+west edge, returns soft values on clk_core at its east edge and is configured through a register
+port on clk_cfg at its south edge. It contains four copies of the hardened partition
+``eq_channel`` and four user-state SRAMs, and it is delivered as the views listed below. The
+function, ports and registers are described in the GIENAH-BRX specification and the GIENAH-BRX
+interface, and the floorplan and clock structure in the GIENAH-BRX physical design document.
+
+The design is not signed off. The figures below are taken from runs S8 (the partition) and S10
+(the top), which are recorded in ``runs/``, and each names the run and the report that gave it.
+They will be replaced by those of the final runs, and the open items are listed at the end.
+
+Views
+-----
+
+``make handoff-LEVEL`` writes the views of a level from its final database into
+``build/views/LEVEL/``, with a ``MANIFEST.txt`` that gives each file's size and SHA-256, the run
+name and the commit. ``make views-commit`` copies the text views (LEF, Liberty and SDC) into
+``views/LEVEL/``, where those of the final runs are to be committed.
+
+============================= ======================================================================
+file                          contents
+============================= ======================================================================
+``brx.gds``                   layout, with the partitions', SRAMs' and standard cells' layouts merged
+``brx.lef``                   abstract: outline, signal pins with antenna areas, supply pins,
+                              obstructions
+``brx_CORNER.lib``            timing model of the functional mode for the slow, typ and fast corners
+``clock_latency_CORNER.txt``  mean arrival of each functional clock at the top's registers, from
+                              the session that wrote the corner's model
+``brx.v``                     final netlist, in which each partition is an instance of
+                              ``eq_channel``
+``brx_CORNER.spef``           parasitics of the top for each corner
+``brx_func.sdc``,             constraints of the two modes, as signed off
+``brx_shift.sdc``
+============================= ======================================================================
+
+The partition's views (``eq_channel.*`` and its own latency files) serve a flat analysis of the
+netlist with each partition's netlist and parasitics in its four instances. The corners are the
+kit's: slow (1.08 V, 125 C, maximum RC), typ (1.20 V, 25 C, nominal RC) and fast (1.32 V, -40 C,
+minimum RC). The SRAM macros have their own views in the kit (``RM_IHPSG13_1P_512x64_c2_bm_bist``
+and ``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+
+Outline and pins
+----------------
+
+The outline is a rectangle with its origin at the south-west corner. No pin is on the north edge.
+Positions are the centres of the pin shapes, measured along their edge from the origin (abstract
+written from S10's database).
+
+=================================== ======= ========= ========================= ===========
+pins                                edge    layer     position (um)             pitch (um)
+=================================== ======= ========= ========================= ===========
+``clk_chn``                         west    Metal3    y 634.20
+``in_valid``, ``in_ready``,         west    Metal3    y 635.46 to 697.20        1.26
+``in_i``, ``in_q``, ``in_tag``
+``out_valid``, ``out_ready``,       east    Metal3    y 595.14 to 697.20        1.26
+``out_tag``, ``out_soft``
+``clk_core``                        south   Metal4    x 30.24
+``scan_clk``                        south   Metal4    x 49.92
+``scan_in``, ``scan_out``,          south   Metal2    x 2246.40 to 2425.92      0.96
+``scan_en``, ``scan_mode``,
+``rst_core_n``, ``rst_chn_n``,
+``rst_cfg_n``
+``clk_cfg``                         south   Metal4    x 2436.48
+``cfg_*``                           south   Metal2    x 2447.04 to 2525.76      0.96
+=================================== ======= ========= ========================= ===========
+
+Signal pins are 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um on Metal3, and the clock pins are
+0.30 x 2.00 um on Metal4. Every signal pin meets a buffer of the top (sign-off's electrical check,
+run S10). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
+antenna check.
+
+Layers and blockages
+--------------------
+
+The block uses Metal1 to TopMetal1 for its cells and signals, and TopMetal2 carries only the
+supply straps. The
+abstract obstructs every layer from Metal1 to TopMetal2 over the whole block up to 10.71 um below
+its north edge (y 0 to 2427.39 um), so no chip wire may cross the block. The strip along the north
+edge above the obstruction is the top's core margin.
+
+Power grid
+----------
+
+The supply pins are 48 VDD and 48 VSS straps on TopMetal2, horizontal, 5.0 um wide and running
+from x 10.08 to 4862.40 um. VDD and VSS alternate 25.2 um apart, so each net has a strap every
+50.4 um. The chip feeds the block through these straps only. Inside, the top's TopMetal2 straps
+join TopMetal1 straps, the partitions' TopMetal1 supply pins and the Metal1 rails, and Metal5 straps
+cross each SRAM.
+
+Clocks
+------
+
+The three functional clocks are asynchronous to each other and may have any phase relation.
+scan_clk is used only in shift mode. Each functional clock enters through a clock mux that selects
+scan_clk when ``scan_mode`` is 1.
+
+========== ========== ======= ====================================================
+clock      period     pin     contents
+========== ========== ======= ====================================================
+clk_core   8.333 ns   south   everything not listed below, through five regional
+                              gates (one for each partition and one for the
+                              dispatcher, tracking and user-state region)
+clk_chn    10.416 ns  west    write side of the ingress FIFO
+clk_cfg    20 ns      south   register port and configuration
+scan_clk   40 ns      south   every register, in shift mode only
+========== ========== ======= ====================================================
+
+The port budgets count from the mean clock arrival at the block's registers, so the chip's
+registers that exchange data with the block must be balanced against the clock pin plus this mean
+arrival. The figures are sign-off's mean arrivals at the top's registers (run S10,
+``clock_arrival_CLOCK_MODE_CORNER_ns`` in its report).
+
+========== ============ ============ ============
+clock      slow (ns)    typ (ns)     fast (ns)
+========== ============ ============ ============
+clk_core   3.421        2.174        1.481
+clk_chn    1.677        1.053        0.689
+clk_cfg    1.215        0.769        0.509
+scan_clk   3.858        2.440        1.655
+========== ============ ============ ============
+
+The views' ``clock_latency_CORNER.txt`` files hold the same mean, written with each corner's model
+from the flow's own extraction. On S10's database they read clk_core 3.326, 2.122 and 1.454 ns,
+up to 0.095 ns below sign-off's figures. Budgets checked against the Liberty model should count
+from the file that was written with it.
+
+Latency and skew at the slow corner with the 5 % derate, from the clock report of run S10 (``make
+clock-report``, trunk plan ``runs/s10_trunk_plan.txt``):
+
+=============================================== ============= ========= ================
+point                                           late (ns)     limit     result
+=============================================== ============= ========= ================
+clk_core pin to ``u_gate_channel0``, ``1``      1.575, 1.573  2.2       met
+clk_core pin to ``u_gate_channel2``, ``3``      1.680, 1.685  2.2       met
+clk_core pin to ``u_gate_dispatch``             1.483         2.2       met
+spread over the four partition gates            0.143         0.15      met
+clk_core latency, every flop and SRAM           3.884         5.1       met
+clk_core skew, top and partitions               0.701         0.6       missed, open
+clk_chn latency, skew                           1.817, 0.198  2.7, 0.5  met
+clk_cfg latency, skew                           1.303, 0.116  2.7, 0.5  met
+=============================================== ============= ========= ================
+
+The typical and fast corners were not measured by the clock report. Inside a partition, sign-off
+gives a mean arrival of 1.771 ns (slow), 1.135 ns (typ) and 0.787 ns (fast) from its own
+``clk_core`` pin (run S8).
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1. Each clock mux passes scan_clk, so the
+functional clock pins reach no register, every regional gate and ingress word gate is held open by
+its test enable, and every reset synchronizer passes its pin. Delay cells on the scan_clk inputs of
+the clk_chn and clk_cfg muxes bring those domains to the clk_core leaves. Sign-off's port skew in
+shift mode is 0.406 ns at the slow corner against its limit of 1.2 ns (run S10).
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block, counted from the mean clock arrival in the
+table above. The minimum delay is 0 ns for every port, which is the hold requirement at the
+boundary. Inputs are constrained as driven by an ``sg13g2_buf_4`` and outputs with a load of
+20 fF, so the chip's drivers must give transitions no slower than that buffer's and its loads must
+stay within 20 fF.
+
+======================= ================================== ========== ============ ============
+mode                    ports                              clock      input (ns)   output (ns)
+======================= ================================== ========== ============ ============
+``func``                ``in_*``                           clk_chn    4.2          4.2
+``func``                ``out_*``                          clk_core   4.2          4.2
+``func``                ``cfg_*``                          clk_cfg    9.0          9.0
+``func``                ``scan_in[20:0]``,                 clk_core   4.2          4.2
+                        ``scan_out[20:0]``
+``func``                ``scan_in[21]``, ``scan_out[21]``  clk_chn    4.2          4.2
+``func``                ``scan_in[23:22]``,                clk_cfg    9.0          9.0
+                        ``scan_out[23:22]``
+``shift``               every port but the clocks          scan_clk   20.0         20.0
+======================= ================================== ========== ============ ============
+
+In ``func`` each reset pin is timed on the clock of its own synchronizer, from 0 ns at the clock
+pin and within 8.333 ns of it, with no removal requirement, because it is asserted asynchronously
+and released through a synchronizer. The sign-off configuration's default budget of 4.2 ns from
+the mean arrival applies to them as well. ``scan_mode`` and ``scan_en`` are held at 0 by case
+analysis.
+In ``shift`` the reset pins reach the registers directly and carry the 20 ns budget of scan_clk in
+both directions.
+
+Sign-off times the block with ``views/brx/brx_func.sdc`` and ``views/brx/brx_shift.sdc``. They set
+the budgets against the mean arrival with the ``at_mean_arrival`` procedure of the sign-off
+command's helper, which measures the block's own registers, so they serve timing of the netlist
+and parasitics. At the chip level the Liberty model stands for the block, and the chip's
+constraints apply the budgets above.
+
+``make liberty-budgets`` holds the Liberty model of each corner to these budgets, with the SDC's
+5 % derates applied to the model's clock-to-output arcs and to the mean arrival, as a chip's timing
+with the same derates would apply them. On the views written from S10's database every port group
+meets its budget at every corner. The model leaves out the derates inside the block (a model
+written without them is identical), and a setup or hold arc takes no cell derate at the chip, so
+at the inputs the model reads more slack than sign-off. At the slow corner it gives the following
+worst slack against sign-off's at the same ports (run S10). The chip should keep 0.31 ns of
+margin on the setup of ``out_ready`` and ``in_*``.
+
+========== ========= ==================== ============ =======================
+group      check     worst port           model (ns)   sign-off (ns)
+========== ========= ==================== ============ =======================
+``in_*``   setup     ``in_valid``         4.153        3.959
+``in_*``   hold      ``in_q[10]``         0.307        0.229
+``out_*``  setup     ``out_ready``        0.772        0.458
+``out_*``  hold      ``out_tag[2]``       0.065        0.329
+``cfg_*``  setup     ``cfg_addr[1]``      9.177        9.037
+``cfg_*``  hold      ``cfg_rdata[16]``    0.488        0.531
+scan       setup     ``scan_out[13]``     0.319        0.738
+scan       hold      ``scan_out[16]``     0.532        0.521 (``scan_in[0]``)
+========== ========= ==================== ============ =======================
+
+The worst output hold of the model is 0.005 ns at the fast corner (``out_tag[2]``, sign-off
+0.121 ns). The model describes ``func`` alone. Its clock tree arcs on clk_core are not usable at
+the top (``min_clock_tree_path`` 3.129 ns above ``max_clock_tree_path`` 1.938 ns at the slow corner
+on S10's database), so the chip balances against the mean arrival above and not against those
+arcs.
+
+Crossings
+---------
+
+Every port is on one clock, so the chip needs no crossing of its own at the boundary. Inside, the
+crossings are bounded by ``set_max_delay 8.333 -ignore_clock_latency`` with the hold check left to
+the synchronizers.
+
+=============== =====================================================================================
+scheme          where
+=============== =====================================================================================
+synchronizer    Gray pointers of the ingress FIFO between clk_chn and clk_core, and the level flags
+                of the register port's four-phase handshake between clk_cfg and clk_core, each
+                through two stages
+reset           every reset, and every synchronized reset taken into another domain, through a
+                two-stage reset synchronizer
+qualified       FIFO words, read only where the synchronized write pointer shows them written, and
+                the register port's direction, address and data, held from request to acknowledge
+static          configuration registers, written only while the block is disabled and drained
+=============== =====================================================================================
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a
+two-stage synchronizer in the domain that uses it. The resets may be asserted and released in any
+order. Each must be held low for at least eight clk_cfg cycles (160 ns) with all three functional
+clocks running, because the synchronizers that carry a reset into the other domains clear on clock
+edges. No port accepts a transfer while the logic behind it is in reset.
+
+=============== ===========================================================================
+reset alone     effect
+=============== ===========================================================================
+``rst_chn_n``   The ingress FIFO is emptied on both sides. A burst that is partly read is
+                aborted and counted, and its channel frees the buffer. ``in_ready`` is 0 until
+                both FIFO sides are out of reset.
+``rst_core_n``  Every clk_core register is reset, the four channels included, and an open burst
+                is dropped without being counted. ``in_ready`` is 0. After release the
+                user records are cleared in 512 clk_core cycles (4.3 us), and ``in_ready``
+                then rises if the enable bit is 1. The configuration survives. A register access
+                that needs the core waits until the clear has ended.
+``rst_cfg_n``   The configuration returns to its reset values (enable 0) and an access in
+                flight is abandoned. The core domain is reset as for ``rst_core_n``.
+=============== ===========================================================================
+
+At power-on all three resets are asserted with the clocks running, then released. The core is
+ready when STATUS bit 2 (``core_ready``) is 1, and samples are taken once the configuration is
+written and the enable bit is set. During shift every reset pin must be held at 1, because the
+synchronizers pass the pins straight to the registers.
+
+Configuration
+-------------
+
+The configuration (enable, 32 burst formats, 8 training cores and the loop gains) is written
+through the register port while the enable bit is 0, and is static while it is 1. A configuration
+write while enabled is acknowledged without effect and sets ``write_ignored``. A configuration write
+while disabled waits until the core reports that it is drained, then takes effect. A write to
+CONTROL takes effect at once. The host holds ``cfg_req`` with its fields until ``cfg_ack`` and then
+lowers ``cfg_req`` for at least one cycle. Two rules are not checked by the block: a format is
+valid only when its training position P and length L give P + 26 at most L, and a training core
+must have zero periodic autocorrelation at lags 1 to 4. The registers are listed in the GIENAH-BRX
+interface.
+
+Scan
+----
+
+Every flop is a scan flop on one of 24 chains, and no chain crosses a clock domain. Shifting runs
+at 25 MHz on scan_clk with ``scan_mode`` and ``scan_en`` at 1. Chain lengths are those of the scan
+shift simulation of run S10 (``make scan-shift-brx``).
+
+=========== ====================================== ============ ============
+chains      registers                              domain       length
+=========== ====================================== ============ ============
+0 to 15     ``u_channel0`` to ``u_channel3``,      clk_core     1018, 1018,
+            chains 4k to 4k+3 in channel k                      1018, 1016
+                                                                each channel
+16 to 19    the top's clk_core registers           clk_core     604
+20          the top's clk_core registers           clk_core     600
+21          the top's clk_chn registers            clk_chn      843
+22, 23      the top's clk_cfg registers            clk_cfg      530
+=========== ====================================== ============ ============
+
+A full load takes 1018 shift cycles (40.7 us). Capture, with ``scan_mode`` at 1 and ``scan_en`` at
+0, is timed by neither mode's constraints.
+
+What the block needs from the chip
+----------------------------------
+
+============= ============ ========== ===================================== =========================
+mode          scan_mode    scan_en    clocks                                resets
+============= ============ ========== ===================================== =========================
+``func``      0            0          clk_core 120 MHz, clk_chn up to       as described under Resets
+                                      96 MHz, clk_cfg up to 50 MHz;
+                                      scan_clk may be stopped
+``shift``     1            1          scan_clk at 25 MHz; the functional    held at 1
+                                      clocks reach no register
+============= ============ ========== ===================================== =========================
+
+The supply is 1.2 V nominal on the TopMetal2 straps, and the block is timed from 1.08 V (slow
+corner) to 1.32 V (fast corner).
+
+Power
+-----
+
+Power is that of the sustained workload (pi/4-QPSK bursts of the longest format at one sample every
+clk_chn cycle) at the typical corner, from gate-level activity of runs without cell delays, so
+glitch power is left out.
+
+=================================================== ============= ======================================
+figure                                              value         source
+=================================================== ============= ======================================
+``brx`` at full load, partitions and SRAMs included 219.4 mW      sign-off power, run S10
+each ``eq_channel`` at full load                    43.63 mW      sign-off power, run S8
+leakage, the top's own cells                        0.013 mW      sign-off power, run S10
+leakage, each ``eq_channel``                        0.0097 mW     sign-off power, run S8
+standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S9
+running)
+standard-cell power, full load                      265.48 mW     ``make idle-power``, run S9
+=================================================== ============= ======================================
+
+While idle, each partition's regional gate stops its clock and the partition draws leakage only.
+The two full-load figures come from different analyses and are not to be added: sign-off counts
+each partition with the power of its own run, and ``make idle-power`` measures every partition in
+the top's gate-level run, on S9's netlists. Leakage is given at the typical corner only.
+
+Static IR drop
+--------------
+
+Each level was analysed on its own with ideal supplies at its own supply pins: the partition at
+its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S8) and the top at its TopMetal2 straps
+(48 shapes a net, run S10). The drops add, because the top feeds each partition at those pins.
+
+======= ======================= ======================= ======================= =========
+rail    eq_channel (S8)         brx (S10)               sum                     limit
+======= ======================= ======================= ======================= =========
+VDD     0.028 % (0.338 mV)      0.036 % (0.433 mV)      0.064 % (0.771 mV)      3 %
+VSS     0.030 % (0.355 mV)      0.036 % (0.434 mV)      0.066 % (0.789 mV)      3 %
+======= ======================= ======================= ======================= =========
+
+The chip's own drop to the straps is not included.
+
+Known limits and open items
+---------------------------
+
+The open items are those of ``signoff/pending`` after runs S8 and S10.
+
+- One clock trunk net (``clk_core_trunk_4``) is open at the input of the buffer that it feeds after
+  the top's ECO routing, which fails routing, parasitics and LVS, and leaves a Metal3 minimum-area
+  violation beside it. DRC was not run on S10's layout, and on S9's it found ten minimum-area
+  violations on the trunk nets.
+- Six buffers that the ECO inserted are over the capacitance limit (worst 376 fF for 300 fF at the
+  slow corner).
+- In shift mode, hold misses by 0.435 ns at 12 endpoints into clk_chn's registers and removal by
+  0.080 ns at the clk_chn reset synchronizer (sign-off, run S10).
+- clk_core skew is 0.701 ns against 0.6 ns (run S10).
+- The formal comparison of each level's netlist with its RTL is open at both levels, while the
+  gate-level simulations pass. The top's sign-off is open while the partition's is.
+- The block is about 210,900 cells at synthesis against the plan's 84,000.
+- The partition's abstract of run S8 carries no antenna areas on its pins, so sign-off's antenna
+  check at the top skipped the partition inputs.
+- The Liberty model leaves out the derates inside the block and reads up to 0.31 ns more input
+  setup slack than sign-off at the slow corner, and its clock tree arcs at the top are not usable
+  (see Port budgets).
+- Capture in scan mode is not timed, and glitch power is not counted.

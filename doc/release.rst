@@ -1,0 +1,89 @@
+GIENAH-BRX release 1.0
+======================
+
+Release 1.0 hands the block ``brx`` and its partition ``eq_channel`` to chip integration as
+layouts, abstracts, timing models, netlists, parasitics and constraints, together with the source
+that rebuilds them. The views are written from the final database of each level by
+``make handoff-LEVEL`` and are listed, with their sizes and SHA-256, in the level's
+``MANIFEST.txt``. How the chip uses them is described in the GIENAH-BRX integration notes.
+
+Contents
+--------
+
+======================================= ===================================================================
+item                                    files
+======================================= ===================================================================
+layout                                  ``brx.gds``, ``eq_channel.gds``
+abstract                                ``brx.lef``, ``eq_channel.lef``
+timing models (slow, typ, fast)         ``brx_CORNER.lib``, ``eq_channel_CORNER.lib``
+mean clock arrival (slow, typ, fast)    ``clock_latency_CORNER.txt`` of each level
+netlists                                ``brx.v``, ``eq_channel.v``
+parasitics (slow, typ, fast)            ``brx_CORNER.spef``, ``eq_channel_CORNER.spef``
+constraints                             ``brx_func.sdc``, ``brx_shift.sdc``, ``eq_channel_func.sdc``,
+                                        ``eq_channel_shift.sdc``
+committed text views                    ``views/brx/`` and ``views/eq_channel/`` (LEF, Liberty, SDC)
+source                                  ``rtl/``, ``flow/``, ``signoff/``, ``designs/``, ``tb/``,
+                                        ``model/``, ``tests/``
+documents                               ``doc/``, ``runs/``, ``README.md``
+======================================= ===================================================================
+
+GDS, netlists, parasitics and the manifests are not committed. They are delivered from
+``build/views/LEVEL/`` of the release run and identified by the SHA-256 in its manifest.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from a clean checkout of the release commit with the tools named in the
+README (OpenROAD-flow-scripts, OpenROAD, OpenSTA, Yosys, KLayout, Verilator, Icarus Verilog, the
+``signoff`` command and the IHP SG13G2 kit)::
+
+    make handoff RUN=NAME
+
+This builds the partition from synthesis to its final database, GDS and views, then the top on
+the partition's views to its final database and GDS, the ECO on its extracted wires included, and
+writes both levels' views and manifests. ``make views-commit`` copies the LEF, Liberty and SDC of
+both levels into ``views/``, and sign-off's rebuilt check then holds the committed files to those
+just built (Liberty figures within 1 %). ``make liberty-budgets`` holds the top's Liberty model to
+its port budgets, and ``make liberty-budgets-bad`` shows that the check fails on a model with one
+arc made 5 ns slower.
+
+The whole sign-off, with the build, the views, ``signoff run`` at both levels and the project's
+own checks, is::
+
+    make signoff RELEASE=1
+
+which passes ``--release`` to ``signoff run``, and ``RECORD=1`` records the run's figures in
+``runs/signoff.csv``. It takes hours and is not part of continuous integration.
+
+Release record
+--------------
+
+The table is filled from the final runs. A figure that does not exist yet reads "not yet run".
+
+======================================== ================ ================
+item                                     eq_channel       brx
+======================================== ================ ================
+run                                      not yet run      not yet run
+commit                                   not yet run      not yet run
+``signoff run`` verdict                  not yet run      not yet run
+own checks (``make signoff``)            not yet run      not yet run
+setup slack, slow, ``func``              not yet run      not yet run
+hold slack, fast, ``func``               not yet run      not yet run
+hold slack, ``shift``                    not yet run      not yet run
+clk_core skew (``make clock-report``)    not applicable   not yet run
+power, typ, sustained workload           not yet run      not yet run
+static IR drop, VDD and VSS              not yet run      not yet run
+DRC, LVS                                 not yet run      not yet run
+``make liberty-budgets``                 not applicable   not yet run
+SHA-256 of the GDS (manifest)            not yet run      not yet run
+======================================== ================ ================
+
+Known limits
+------------
+
+The limits that stand at the release are those of ``signoff/pending`` at the release commit,
+restated for the chip in the GIENAH-BRX integration notes. The timing models describe the
+functional mode only and leave out the derates inside each level, so the top's model reads up to
+0.31 ns more setup slack than sign-off at its inputs (views written from run S10's database). Capture in scan mode is timed by neither mode,
+and power leaves out glitches. Until both levels give SIGNOFF PASS in one ``make signoff`` run, the
+release is not signed off and the README says so.
