@@ -70,7 +70,9 @@ module estimator import brx_pkg::*; (
   logic [2:0]  op_valid;
   logic [2:0]  drain_count;
   op_t         op_decode;
-  op_t         op_stage [3];
+  op_t         op_operand;
+  op_t         op_partial;
+  op_t         op_product;
   logic [2:0]  op_lag;
   logic        op_part_q;
   logic        op_square;
@@ -78,7 +80,7 @@ module estimator import brx_pkg::*; (
 
   logic signed [15:0] operand_a;
   logic signed [15:0] operand_b;
-  logic signed [24:0] product_low;
+  logic signed [23:0] product_low;
   logic signed [23:0] product_high;
   logic signed [31:0] product;
   logic signed [33:0] sum_real;
@@ -257,40 +259,41 @@ module estimator import brx_pkg::*; (
         operand_b <= op_coefficient;
       end
     end
-    op_stage[0] <= op_decode;
-    op_stage[1] <= op_stage[0];
-    op_stage[2] <= op_stage[1];
+    op_operand <= op_decode;
+    op_partial <= op_operand;
+    op_product <= op_partial;
   end
 
-  // two-stage multiply, split on the low byte of operand b
+  // Two-stage multiply, split on the low byte of operand b. The low product is kept at 24 bits,
+  // its exact range, because a 25th bit would only repeat the sign and synthesis merges the two.
   always_ff @(posedge clk_core) begin
-    product_low <= operand_a * $signed({1'b0, operand_b[7:0]});
+    product_low <= 24'(operand_a * $signed({1'b0, operand_b[7:0]}));
     product_high <= operand_a * $signed(operand_b[15:8]);
     product <= 32'(product_low) + (32'(product_high) <<< 8);
   end
 
-  assign next_real = op_stage[2].real_subtract ? sum_real - 34'(product) : sum_real + 34'(product);
-  assign next_imag = op_stage[2].imag_subtract ? sum_imag - 34'(product) : sum_imag + 34'(product);
+  assign next_real = op_product.real_subtract ? sum_real - 34'(product) : sum_real + 34'(product);
+  assign next_imag = op_product.imag_subtract ? sum_imag - 34'(product) : sum_imag + 34'(product);
 
   always_ff @(posedge clk_core) begin
     logic signed [33:0] row_real;
     logic signed [33:0] row_imag;
-    row_real = op_stage[2].real_enable ? next_real : sum_real;
-    row_imag = op_stage[2].imag_enable ? next_imag : sum_imag;
+    row_real = op_product.real_enable ? next_real : sum_real;
+    row_imag = op_product.imag_enable ? next_imag : sum_imag;
 
     if (scale_valid && modulation == MOD_PI4QPSK)
       tap[scale_lag[1:0]] <= scaled;
 
-    if (start || (op_valid[2] && op_stage[2].close)) begin
+    if (start || (op_valid[2] && op_product.close)) begin
       sum_real <= '0;
       sum_imag <= '0;
     end else if (op_valid[2]) begin
       sum_real <= row_real;
       sum_imag <= row_imag;
     end
-    if (op_valid[2] && op_stage[2].close) begin
-      tap[op_stage[2].row].i <= sat16(40'(row_real >>> 12));
-      tap[op_stage[2].row].q <= sat16(40'(row_imag >>> 12));
+    if (op_valid[2] && op_product.close) begin
+      tap[op_product.row].i <= sat16(40'(row_real >>> 12));
+      tap[op_product.row].q <= sat16(40'(row_imag >>> 12));
     end
 
     if (phase == FINISH) begin

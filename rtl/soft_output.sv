@@ -54,12 +54,10 @@ module soft_output import brx_pkg::*; (
     if (!rst_core_n) begin
       active <= 1'b0;
       index <= 8'd0;
-      read_enable <= 1'b0;
       request_tag <= '0;
       return_tag[0] <= '0;
       return_tag[1] <= '0;
     end else begin
-      read_enable <= issue;
       request_tag <= '{valid: issue, slot: slot, word_end: word_end, burst_end: burst_end};
       return_tag[0] <= request_tag;
       return_tag[1] <= return_tag[0];
@@ -78,6 +76,9 @@ module soft_output import brx_pkg::*; (
     if (issue)
       read_address <= index;
   end
+
+  // the request tag's valid bit is the read strobe
+  assign read_enable = request_tag.valid;
 
   // packing, unused values of the last word stay 0
   always_comb begin

@@ -54,14 +54,15 @@ module traceback import brx_pkg::*; (
 
   logic [3:0]  state;
   logic [5:0]  hypothesis;
+  logic        centre_high;
   cplx16_t     received;
 
   logic [2:0]  sum_stage;
   logic [1:0]  sum_cycle;
   logic signed [19:0] terms_i;
   logic signed [19:0] terms_q;
-  logic signed [19:0] term_sum_i;
-  logic signed [19:0] term_sum_q;
+  logic signed [17:0] term_sum_i;
+  logic signed [17:0] term_sum_q;
   logic signed [19:0] partial_sum_i;
   logic signed [19:0] partial_sum_q;
   logic signed [19:0] accumulated_i;
@@ -137,21 +138,17 @@ module traceback import brx_pkg::*; (
       step <= 8'd0;
       phase <= 2'd0;
       survivor_read <= 1'b0;
-      symbol_read <= 1'b0;
       request_valid <= 2'b00;
     end else begin
       survivor_read <= 1'b0;
-      symbol_read <= 1'b0;
       request_valid <= {request_valid[0], survivor_read};
       if (start) begin
         active <= 1'b1;
         step <= length_m1;
         phase <= 2'd0;
       end else if (active) begin
-        if (phase == 2'd0) begin
+        if (phase == 2'd0)
           survivor_read <= 1'b1;
-          symbol_read <= 1'b1;
-        end
         if (phase == 2'd3) begin
           phase <= 2'd0;
           step <= step - 8'd1;
@@ -163,6 +160,9 @@ module traceback import brx_pkg::*; (
       end
     end
   end
+
+  // the survivor word and the symbol of a step are read together from one strobe
+  assign symbol_read = survivor_read;
 
   always_ff @(posedge clk_core) begin
     if (active && phase == 2'd0) begin
@@ -183,18 +183,21 @@ module traceback import brx_pkg::*; (
       if (gmsk) begin
         hypothesis <= {1'b0, choice[0], state[0], state[1], state[2], state[3]};
         state <= {state[2:0], choice[0]};
-        decision_centre <= {state[1], state[1]};
       end else begin
         hypothesis <= {choice, state[1:0], state[3:2]};
         state <= {state[1:0], choice};
-        decision_centre <= state[1:0];
       end
+      centre_high <= state[1];
       received <= symbol_data;
       decision_step <= request_step[1];
     end
   end
 
   assign decision_symbol = received;
+
+  // The centre pair is state bits 1 and 1 for GMSK and 1 and 0 for pi/4-QPSK. Its low bit is
+  // hypothesis bit 2 in both, so it is taken from there rather than held twice.
+  assign decision_centre = {centre_high, hypothesis[2]};
 
   // decided sum before saturation, two terms a part in each of three cycles. An inverted term is
   // added as its complement plus one.
@@ -235,12 +238,13 @@ module traceback import brx_pkg::*; (
             + 20'({1'b0, sign_first} + {1'b0, sign_second_q});
   end
 
-  assign accumulated_i = (sum_stage[0] ? 20'sd0 : partial_sum_i) + term_sum_i;
-  assign accumulated_q = (sum_stage[0] ? 20'sd0 : partial_sum_q) + term_sum_q;
+  assign accumulated_i = (sum_stage[0] ? 20'sd0 : partial_sum_i) + 20'(term_sum_i);
+  assign accumulated_q = (sum_stage[0] ? 20'sd0 : partial_sum_q) + 20'(term_sum_q);
 
   always_ff @(posedge clk_core) begin
-    term_sum_i <= terms_i;
-    term_sum_q <= terms_q;
+    // two 16-bit terms and their carries fit 18 bits
+    term_sum_i <= 18'(terms_i);
+    term_sum_q <= 18'(terms_q);
     partial_sum_i <= accumulated_i;
     partial_sum_q <= accumulated_q;
     if (sum_stage[2]) begin
