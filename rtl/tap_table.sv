@@ -61,7 +61,9 @@ module tap_table
   cplx16_t  [4:0]                coefficient;
   logic                          gmsk_mode;
   logic                          combine;
-  operand_t [4:0]                operand;
+  operand_t [1:0]                operand;
+  cplx16_t                       middle;
+  operand_t [4:3]                tail;
   sum_t     [ACS_UNITS-1:0]      partial;
   logic     [2:0]                partial_cycle;
   cplx16_t  [BRANCH_UNITS-1:0]   entry;
@@ -80,28 +82,30 @@ module tap_table
       combine <= load;
     end
 
-  // Operands are loaded once a burst: 0 to 2 feed the partial sums, 3 and 4 the last term of
-  // each entry. For GMSK the last two become g'3 + g'4 and g'3 - g'4 in the cycle after the
-  // load, which keeps the coefficient sums and their combination in separate cycles.
+  // Operands are loaded once a burst: 0, 1 and the middle coefficient feed the partial sums, tail
+  // 3 and 4 the last term of each entry. For GMSK the tail becomes g'3 + g'4 and g'3 - g'4 in the
+  // cycle after the load, which keeps the coefficient sums and their combination in separate
+  // cycles. The middle coefficient is held at 16 bits, since it only ever takes a 16-bit value and
+  // a 17th bit would repeat the sign.
   always_ff @(posedge clk)
     if (load) begin
       if (modulation == MOD_GMSK) begin
         operand[0] <= gmsk_operand(coefficient[0]);
         operand[1] <= gmsk_operand(coefficient[1]);
-        operand[2] <= gmsk_operand(coefficient[2]);
-        operand[3] <= gmsk_operand(coefficient[3]);
+        middle <= coefficient[2];
+        tail[3] <= gmsk_operand(coefficient[3]);
       end else begin
         operand[0] <= qpsk_operand(tap0);
         operand[1] <= qpsk_operand(tap1);
-        operand[2] <= '0;
-        operand[3] <= qpsk_operand(tap2);
+        middle <= '0;
+        tail[3] <= qpsk_operand(tap2);
       end
-      operand[4] <= gmsk_operand(coefficient[4]);
+      tail[4] <= gmsk_operand(coefficient[4]);
     end else if (combine && gmsk_mode) begin
-      operand[3].x <= operand[3].x + operand[4].x;
-      operand[3].y <= operand[3].y + operand[4].y;
-      operand[4].x <= operand[3].x - operand[4].x;
-      operand[4].y <= operand[3].y - operand[4].y;
+      tail[3].x <= tail[3].x + tail[4].x;
+      tail[3].y <= tail[3].y + tail[4].y;
+      tail[4].x <= tail[3].x - tail[4].x;
+      tail[4].y <= tail[3].y - tail[4].y;
     end
 
   always_ff @(posedge clk)
@@ -119,7 +123,7 @@ module tap_table
     assign code = gmsk_mode ? {{2{state[1]}}, {2{state[2]}}, {2{state[3]}}} : {2'd0, state[1:0], state[3:2]};
     assign term0 = rotate(operand[0], code[0]);
     assign term1 = rotate(operand[1], code[1]);
-    assign term2 = rotate(operand[2], code[2]);
+    assign term2 = rotate(gmsk_operand(middle), code[2]);
 
     always_ff @(posedge clk) begin
       partial[a].i <= term0.i + term1.i + term2.i + 19'(term0.negative_i) + 19'(term1.negative_i) + 19'(term2.negative_i);
@@ -136,7 +140,7 @@ module tap_table
 
     assign state = 5'(ACS_UNITS * partial_cycle + j / 4);
     assign x = 2'(j % 4);
-    assign last = gmsk_mode ? rotate((state[0] ^ x[0]) ? operand[4] : operand[3], {2{state[0]}}) : rotate(operand[3], x);
+    assign last = gmsk_mode ? rotate((state[0] ^ x[0]) ? tail[4] : tail[3], {2{state[0]}}) : rotate(tail[3], x);
     assign total.i = partial[j / 4].i + last.i + 19'(last.negative_i);
     assign total.q = partial[j / 4].q + last.q + 19'(last.negative_q);
     assign entry[j].i = sat16(40'(total.i));

@@ -93,8 +93,10 @@ module traceback import brx_pkg::*; (
   logic signed [10:0] delta_odd;
   logic signed [10:0] delta [6];
 
-  logic signed [13:0] partial [4];
-  logic signed [13:0] next_partial [4];
+  logic signed [12:0] partial_first;
+  logic signed [12:0] partial_second;
+  logic signed [11:0] partial_third;
+  logic signed [10:0] partial_fourth;
   logic signed [13:0] total_i;
   logic signed [13:0] total_q;
 
@@ -400,23 +402,8 @@ module traceback import brx_pkg::*; (
   end
 
   // sums over the steps that hold each symbol, complete for the symbol of this step
-  assign total_i = partial[0] + 14'(delta[0]);
-  assign total_q = partial[1] + 14'(delta[1]);
-
-  // pi/4-QPSK moves the sums by two bits a step, GMSK by one
-  always_comb begin
-    if (gmsk) begin
-      next_partial[0] = partial[1] + 14'(delta[1]);
-      next_partial[1] = partial[2] + 14'(delta[2]);
-      next_partial[2] = partial[3] + 14'(delta[3]);
-      next_partial[3] = 14'(delta[4]);
-    end else begin
-      next_partial[0] = partial[2] + 14'(delta[2]);
-      next_partial[1] = partial[3] + 14'(delta[3]);
-      next_partial[2] = 14'(delta[4]);
-      next_partial[3] = 14'(delta[5]);
-    end
-  end
+  assign total_i = 14'(partial_first) + 14'(delta[0]);
+  assign total_q = 14'(partial_second) + 14'(delta[1]);
 
   function automatic logic [3:0] soft_value(input logic signed [13:0] total, input logic decided_bit);
     logic signed [7:0] shifted;
@@ -426,12 +413,27 @@ module traceback import brx_pkg::*; (
     return decided_bit ? 4'd0 - magnitude : magnitude;
   endfunction
 
+  // Pi/4-QPSK moves the sums by two bits a step, GMSK by one. A sum holds at most four, three, two
+  // and one deltas, and each register is as wide as that range, because wider ones only repeat
+  // the sign and synthesis merges those bits.
   always_ff @(posedge clk_core) begin
     if (start) begin
-      for (int index = 0; index < 4; index++)
-        partial[index] <= '0;
+      partial_first <= '0;
+      partial_second <= '0;
+      partial_third <= '0;
+      partial_fourth <= '0;
     end else if (tag[3].valid) begin
-      partial <= next_partial;
+      if (gmsk) begin
+        partial_first <= 13'(partial_second) + 13'(delta[1]);
+        partial_second <= 13'(partial_third) + 13'(delta[2]);
+        partial_third <= 12'(partial_fourth) + 12'(delta[3]);
+        partial_fourth <= delta[4];
+      end else begin
+        partial_first <= 13'(partial_third) + 13'(delta[2]);
+        partial_second <= 13'(partial_fourth) + 13'(delta[3]);
+        partial_third <= 12'(delta[4]);
+        partial_fourth <= delta[5];
+      end
     end
   end
 

@@ -49,6 +49,100 @@ module trellis
     return mask;
   endfunction
 
+  // pick bits: old bank, new bank, result registers
+  localparam int PICK_BANK = ACS_UNITS * 4 * 16;
+  localparam int PICK_BITS = 2 * PICK_BANK + ACS_UNITS * 4 * ACS_UNITS;
+
+  typedef logic [PICK_BITS-1:0][31:0] pick_table_t;
+
+  // decode of pick bit k over every cycle, modulation and first-step flag
+  function automatic logic [31:0] pick_decode(input int k);
+    logic [31:0] decode;
+    decode = '0;
+    for (int key = 0; key < 32; key++) begin
+      logic [2:0]  cycle;
+      logic [15:0] mask;
+      int          a;
+      int          x;
+      int          s;
+      cycle = 3'(key / 4);
+      if (k < 2 * PICK_BANK) begin
+        a = (k % PICK_BANK) / 64;
+        x = (k % 64) / 16;
+        s = k % 16;
+        mask = pick_mask(cycle, 1'(key / 2), 1'(key), a, x);
+        if (k < PICK_BANK)
+          decode[key] = mask[s] && cycle >= 3'd2;
+        else
+          decode[key] = mask[s] && cycle < 3'd2 && s / ACS_UNITS < CYCLES - 1;
+      end else begin
+        a = (k - 2 * PICK_BANK) / (4 * ACS_UNITS);
+        x = (k - 2 * PICK_BANK) / ACS_UNITS % 4;
+        s = (CYCLES - 1) * ACS_UNITS + (k - 2 * PICK_BANK) % ACS_UNITS;
+        mask = pick_mask(cycle, 1'(key / 2), 1'(key), a, x);
+        if (s < 16)
+          decode[key] = mask[s] && cycle == 3'd1;
+      end
+    end
+    return decode;
+  endfunction
+
+  function automatic pick_table_t pick_table();
+    pick_table_t decodes;
+    for (int k = 0; k < PICK_BITS; k++)
+      decodes[k] = pick_decode(k);
+    return decodes;
+  endfunction
+
+  localparam pick_table_t PICK_TABLE = pick_table();
+
+  typedef logic [PICK_BITS-1:0][8:0] pick_index_t;
+
+  // held register of each pick bit, shared by all bits of one decode
+  function automatic pick_index_t pick_slots();
+    pick_index_t slots;
+    int          held;
+    held = 0;
+    for (int k = 0; k < PICK_BITS; k++) begin
+      logic found;
+      found = 1'b0;
+      for (int j = 0; j < k; j++)
+        if (!found && PICK_TABLE[j] == PICK_TABLE[k]) begin
+          slots[k] = slots[j];
+          found = 1'b1;
+        end
+      if (!found) begin
+        slots[k] = 9'(held);
+        held++;
+      end
+    end
+    return slots;
+  endfunction
+
+  localparam pick_index_t PICK_SLOTS = pick_slots();
+
+  function automatic int pick_count();
+    int count;
+    count = 0;
+    for (int k = 0; k < PICK_BITS; k++)
+      if (int'(PICK_SLOTS[k]) == count)
+        count++;
+    return count;
+  endfunction
+
+  localparam int PICK_HELD = pick_count();
+
+  // first pick bit of each held register
+  function automatic pick_index_t pick_firsts();
+    pick_index_t firsts;
+    firsts = '0;
+    for (int k = PICK_BITS - 1; k >= 0; k--)
+      firsts[PICK_SLOTS[k]] = 9'(k);
+    return firsts;
+  endfunction
+
+  localparam pick_index_t PICK_FIRSTS = pick_firsts();
+
   logic                             gmsk_mode;
   logic                             fetch_valid;
   logic [7:0]                       fetch_step;
@@ -64,6 +158,12 @@ module trellis
   logic [ACS_UNITS-1:0][3:0][15:0]        pick_old;
   logic [ACS_UNITS-1:0][3:0][15:0]        pick_new;
   logic [ACS_UNITS-1:0][3:0][ACS_UNITS-1:0] pick_result;
+  logic [ACS_UNITS-1:0][3:0][15:0]        pick_old_next;
+  logic [ACS_UNITS-1:0][3:0][15:0]        pick_new_next;
+  logic [ACS_UNITS-1:0][3:0][ACS_UNITS-1:0] pick_result_next;
+  logic [PICK_BITS-1:0]                   pick_next;
+  logic [PICK_BITS-1:0]                   pick;
+  logic [PICK_HELD-1:0]                   pick_held;
   logic [CYCLES-1:0]                slot;
   logic [CYCLES-1:0]                slot_late;
   logic                             step_end;
@@ -159,23 +259,34 @@ module trellis
       for (int x = 0; x < 4; x++)
         candidate_states[a][x] = pick_mask(tag_cycle[DEPTH-1], gmsk_mode, tag_first[DEPTH-1], a, x);
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      pick_old <= '0;
-      pick_new <= '0;
-      pick_result <= '0;
-    end else begin
-      for (int a = 0; a < ACS_UNITS; a++)
-        for (int x = 0; x < 4; x++) begin
-          pick_result[a][x] <= '0;
-          for (int s = 0; s < 16; s++) begin
-            pick_old[a][x][s] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] >= 3'd2;
-            pick_new[a][x][s] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] < 3'd2 && s / ACS_UNITS < CYCLES - 1;
-            if (s / ACS_UNITS == CYCLES - 1)
-              pick_result[a][x][s % ACS_UNITS] <= candidate_states[a][x][s] && tag_cycle[DEPTH-1] == 3'd1;
-          end
+  always_comb
+    for (int a = 0; a < ACS_UNITS; a++)
+      for (int x = 0; x < 4; x++) begin
+        pick_result_next[a][x] = '0;
+        for (int s = 0; s < 16; s++) begin
+          pick_old_next[a][x][s] = candidate_states[a][x][s] && tag_cycle[DEPTH-1] >= 3'd2;
+          pick_new_next[a][x][s] = candidate_states[a][x][s] && tag_cycle[DEPTH-1] < 3'd2 && s / ACS_UNITS < CYCLES - 1;
+          if (s / ACS_UNITS == CYCLES - 1)
+            pick_result_next[a][x][s % ACS_UNITS] = candidate_states[a][x][s] && tag_cycle[DEPTH-1] == 3'd1;
         end
-    end
+      end
+
+  assign pick_next = {pick_result_next, pick_new_next, pick_old_next};
+
+  // Pick bits of one decode share one register. Synthesis would merge such twins under one
+  // name, and the formal comparison with the RTL could not pair the others.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pick_held <= '0;
+    else
+      for (int h = 0; h < PICK_HELD; h++)
+        pick_held[h] <= pick_next[PICK_FIRSTS[h]];
+
+  always_comb
+    for (int k = 0; k < PICK_BITS; k++)
+      pick[k] = pick_held[PICK_SLOTS[k]];
+
+  assign {pick_result, pick_new, pick_old} = pick;
 
   // operand fetch, a cycle ahead to keep the read mux out of the loop
   always_ff @(posedge clk)
