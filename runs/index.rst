@@ -54,6 +54,8 @@ Records:
 - ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
   called for, the lost run S5, runs S6 and S7 on a rebuilt build folder, the pin channel's clock
   feed and the top's ECO stage
+- ``rtl_closure.rst``: the partition's RTL comparison, the causes of S8's unpaired registers and
+  the registers written once in the RTL
 - ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
   ``signoff``, not edited)
 - ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)
