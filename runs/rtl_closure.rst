@@ -112,20 +112,20 @@ build/rtl_closure/eq_channel_synth.toml --only rtl -j 4 --out build/rtl_closure/
 
 Cells are from ``make synth-eq_channel`` in this build folder.
 
-======================================== ======================= ============================
-figure                                   before (S8, ``d37abba``) after (``8458d1d``)
-======================================== ======================= ============================
-netlist compared                         final layout             synthesis
-registers differing                      393 of 4,177             0 of 3,969
-SRAM inputs differing                    22 of 924                0 of 924
-RTL registers without a partner          65                       0
-netlist registers without a partner      2                        0
-points resting on random runs            163                      80 (branch metrics)
-check time                               2,205 s                  160 s
-synthesis cells                          40,795                   41,036
-flip-flops                               4,070                    4,068
-synthesis area (um2)                     826,485                  823,057
-======================================== ======================= ============================
+=================================== ======================== ===================
+figure                              before (S8, ``d37abba``) after (``8458d1d``)
+=================================== ======================== ===================
+netlist compared                    final layout             synthesis
+registers differing                 393 of 4,177             0 of 3,969
+SRAM inputs differing               22 of 924                0 of 924
+RTL registers without a partner     65                       0
+netlist registers without a partner 2                        0
+points the proof left undecided     163                      80 (branch metrics)
+check time                          2,205 s                  160 s
+synthesis cells                     40,795                   41,036
+flip-flops                          4,070                    4,068
+synthesis area (um2)                826,485                  823,057
+=================================== ======================== ===================
 
 The cell count rises by 0.6 percent and the area falls by 0.4 percent. Most of the added cells
 are in the trellis (3,191 to 3,415 of its own, at the same area), where the pick decode now
@@ -137,15 +137,19 @@ slack of +1.90 ns before and +2.02 ns after, both at the estimator's taps. The w
 ``path_metric`` has +6.53 ns before and +6.50 ns after.
 
 Also run on ``8458d1d``: ``make unit`` (every unit bench passes, the trellis bench with 71 runs
-and no mismatch against the model), ``make model-test`` (13 passed) and ``signoff run
-signoff/eq_channel.toml --only lock,design,bench`` (14 of 14 items, 48.003 Msym/s as before).
+and no mismatch against the model), ``make model-test`` (13 passed), ``signoff run
+signoff/eq_channel.toml --only lock,design,bench`` (14 of 14 items, 48.003 Msym/s as before) and
+``--only coverage,mutants`` (lines 99.57 percent, branches 99.22 percent, mutants 27 of 30 and 18 of
+20 in control logic, with the same five survivors as S8). Sign-off's gate-level runs passed on the
+new synthesis netlist through the same configuration copy (``--only gatesim``, 22 of 22 items, the
+eleven runs twice because both netlist entries name that netlist).
 
 Not run
 -------
 
 The final netlist of the new RTL is not compared yet, because the partition has not been rebuilt
 through layout. The row ``eq_channel:rtl`` stays in ``signoff/pending`` until a full run passes.
-Gate-level simulation and ``equiv`` were not run on the new netlist. The 80 branch-metric points
+``equiv`` was not run, since it needs the final netlist. The 80 branch-metric points
 are squared distances that the proof leaves open; they rest on the random runs, which found no
 difference, and no pending row is needed for them because the check passes. No point was found
 that the tool calls different while it is equal.
