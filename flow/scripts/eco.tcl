@@ -5,7 +5,7 @@
 # the routed wires are extracted as sign-off extracts them, repair runs on those parasitics, and
 # only the nets that the repair touched are routed again.
 set ::clock_tree_built 1
-set stage_input $::env(ECO_INPUT)
+set stage_input $::env(BUILD_DIR)/eco_input_$::env(ECO_ROUND).odb
 set mode $::env(ECO_MODE)
 if {$mode eq "shift"} {
   set ::other_mode shift
@@ -142,6 +142,91 @@ proc release {held} {
   }
 }
 
+# Drivers over their slew or capacitance limit on the extracted wires, with a tenth more
+# capacitance at the slow corner, go up a size at a time, and one size more for what their new
+# routing adds. repair_design alone leaves them: it judges its
+# own repairs on wire-load models here (EST-0027), so that in run E1 it counted 24 such nets as
+# mended in the shift round and changed none.
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set pins {}
+  foreach line [split [utl::teeStringEnd] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return NULL
+  }
+  set best NULL
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" [$other getName] -> other_size] && $other_size > $size &&
+          [$other getName] ni $::env(DONT_USE_CELLS) && ($best eq "NULL" || $other_size < $best_size)} {
+        set best $other
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+proc driver_of_pin {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc upsize_overloaded {} {
+  set sized {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    foreach pin [limit_violators] {
+      set inst [driver_of_pin $pin]
+      if {$inst ne "NULL"} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {name inst} $drivers {
+      set master [larger_master [$inst getMaster]]
+      if {$master eq "NULL"} {
+        puts "ECO: $name ([[$inst getMaster] getName]) is over a limit and has no larger size"
+        continue
+      }
+      puts "ECO: $name from [[$inst getMaster] getName] to [$master getName]"
+      $inst swapMaster $master
+      dict set sized $name $inst
+    }
+  }
+  dict for {name inst} $sized {
+    set master [larger_master [$inst getMaster]]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+  puts "ECO: [dict size $sized] drivers sized up on extracted wires"
+}
+
 set rule_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
@@ -151,6 +236,11 @@ foreach net [$block getNets] {
 set rule_before [geometry $rule_nets]
 
 global_route -start_incremental
+
+# sizing first, while every net is still the one that was extracted
+read_spef -corner slow $::env(BUILD_DIR)/eco_before_$::env(ECO_ROUND)_margin.spef
+upsize_overloaded
+read_spef -corner slow $::env(BUILD_DIR)/eco_before_$::env(ECO_ROUND)_slow.spef
 if {$::env(ECO_ROUND) in $::env(ECO_TRIM_ROUNDS)} {
   source flow/scripts/eco_clock.tcl
   trim_clocks $mode
