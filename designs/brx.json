@@ -93,7 +93,8 @@
       "+test=abort",
       "+test=registers",
       "+test=idle",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=lone_carrier"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,7 +67,8 @@
       "+test=abort",
       "+test=registers",
       "+test=idle",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=lone_carrier"
     ]
   },
   "spec": "doc/specification.rst",

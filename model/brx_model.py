@@ -125,23 +125,26 @@ def process_burst(burst, config, records):
     return equalize(burst.samples, fmt, config.cores[fmt.train_sel], record)
 
 
-def run_stream(config, stream, reset_index=None, reset_domain=None):
+def run_stream(config, stream, resets=None):
     """Frame and equalize a stream in input order, updating the records as tracking would."""
-    bursts, aborts = dispatcher.frame_bursts(stream, config.lengths, reset_index, reset_domain)
+    resets = resets or {}
+    bursts, aborts = dispatcher.frame_bursts(stream, config.lengths, resets)
+    clears = sorted(index for index, domain in resets.items() if domain in ("core", "cfg"))
     records = dict(config.records)
     results = []
-    cleared = False
     for burst in bursts:
         # a core or configuration reset clears every record
-        if reset_domain in ("core", "cfg") and not cleared and burst.start >= reset_index:
+        while clears and clears[0] <= burst.start:
             records = {}
-            cleared = True
+            clears.pop(0)
         if burst.status != "complete":
             results.append((burst, None))
             continue
         result = process_burst(burst, config, records)
         records[burst.user] = update_record(result.record, result.measurement, config.gains)
         results.append((burst, result))
+    if clears:
+        records = {}
     return results, aborts, records
 
 
@@ -149,6 +152,9 @@ def run_stream(config, stream, reset_index=None, reset_domain=None):
 
 def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
+
+
+EVENT_DOMAINS = {1: "chn", 2: "core", 3: "cfg"}
 
 
 def load_case(folder):
@@ -161,6 +167,14 @@ def load_case(folder):
         stream.append((entry >> 48, entry >> 32 & 0xFFFF,
                        dispatcher.sign_extend16(entry), dispatcher.sign_extend16(entry >> 16)))
     return config, stream
+
+
+def load_resets(folder):
+    """The resets that events.hex lists, by the sample that follows each."""
+    path = Path(folder) / "events.hex"
+    if not path.exists():
+        return {}
+    return {entry & 0xFFFFFF: EVENT_DOMAINS[entry >> 24] for entry in read_hex(path)}
 
 
 # dump
@@ -241,7 +255,8 @@ def main():
     args = parser.parse_args()
 
     config, stream = load_case(args.case)
-    bursts, aborts = dispatcher.frame_bursts(stream, config.lengths)
+    resets = load_resets(args.case)
+    bursts, aborts = dispatcher.frame_bursts(stream, config.lengths, resets)
 
     if args.burst is None:
         print(f"{len(bursts)} bursts, {aborts} aborted")
@@ -261,7 +276,7 @@ def main():
         return 0
 
     # records as the dispatcher reads them, after every earlier update in input order
-    results, _, _ = run_stream(config, stream[:burst.start + len(burst.samples)])
+    results, _, _ = run_stream(config, stream[:burst.start + len(burst.samples)], resets)
     result = results[args.burst][1]
 
     print(f"burst {args.burst} of {args.case}")

@@ -27,25 +27,28 @@ class Burst:
         return self.tag & 31
 
 
-def frame_bursts(stream, lengths, reset_index=None, reset_domain=None):
+def frame_bursts(stream, lengths, resets=None):
     """Cut a stream of (gap, tag, i, q) into bursts.
 
-    lengths gives L for each of the 32 slots. reset_domain "chn" aborts an open
-    burst at reset_index, "core" and "cfg" drop it and restart the abort count.
+    lengths gives L for each of the 32 slots. resets maps a sample index to the domain whose reset
+    acts just before that sample: "chn" aborts an open burst, "core" and "cfg" drop it and restart
+    the abort count.
     """
+    resets = resets or {}
     bursts = []
     aborts = 0
     current = None
 
     for index, (gap, tag, sample_i, sample_q) in enumerate(stream):
-        if index == reset_index and current is not None:
-            if reset_domain == "chn":
+        domain = resets.get(index)
+        if domain is not None and current is not None:
+            if domain == "chn":
                 current.status = "aborted"
                 aborts += 1
             else:
                 current.status = "reset"
             current = None
-        if index == reset_index and reset_domain in ("core", "cfg"):
+        if domain in ("core", "cfg"):
             aborts = 0
 
         if gap != IDLE_GAP and gap >= IDLE_LIMIT_CHN:

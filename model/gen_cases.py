@@ -7,6 +7,7 @@ from pathlib import Path
 
 import numpy as np
 
+import directed
 import synthesis
 from brx_model import (REG_CONTROL, REG_FORMAT, REG_GAIN_TRACK0, REG_GAIN_TRACK1, REG_RECORD, REG_TRAIN,
                        Configuration, Format, run_stream)
@@ -41,6 +42,18 @@ MIXED_FORMATS = {
 # a burst of three words whose last word holds a single value
 SHORT_GMSK = Format(33, 4, 6, MOD_GMSK)
 
+DIRECTED_SLOT = 3
+DIRECTED_FORMAT = Format(directed.LENGTH, directed.POSITION, directed.TRAIN_SEL, MOD_PI4QPSK)
+
+# With out_ready held at 0, each channel takes two bursts and then reports no free buffer. A pause
+# before each burst lets the one before it finish loading, so that its channel is free again, and
+# the first eight bursts then fill channels 0 to 3 in pairs.
+FILL_BURSTS = 8
+FILL_PAUSE = 200
+
+# codes of the reset domains in events.hex
+EVENT_CODES = {"chn": 1, "core": 2, "cfg": 3}
+
 
 @dataclass
 class Case:
@@ -50,9 +63,11 @@ class Case:
     written: dict = field(default_factory=dict)
     cuts: dict = field(default_factory=dict)
     idle_after: set = field(default_factory=set)
+    pauses: dict = field(default_factory=dict)
     event_burst: int = None
     reset_domain: str = None
     repeat_config: bool = False
+    splits: dict = field(default_factory=dict)
     rng: np.random.RandomState = None
 
 
@@ -160,6 +175,46 @@ def case_abort():
     return case
 
 
+def case_backpressure():
+    rng = np.random.RandomState(109)
+    case = Case(MIXED_FORMATS | {7: SHORT_GMSK, DIRECTED_SLOT: DIRECTED_FORMAT}, Gains(4096, 4096, -4096, 4096),
+                rng=rng)
+
+    # The fill puts the directed bursts in channel 0 and noisy bursts in channel 3. Burst 2, in channel
+    # 1, is a short GMSK burst whose last word meets the stall of the testbench.
+    users = [int(user) for user in rng.choice(2048, size=2, replace=False)]
+    for user, build in zip(users, (directed.near_tie_burst, directed.saturation_burst)):
+        burst = build(user, DIRECTED_SLOT)
+        case.plans.append(burst)
+        case.written[user] = burst.record
+    add_bursts(case, rng, [7] + mixed_slots(rng, 3), snr_db=18, tracked=True)
+    add_bursts(case, rng, [1, 17], snr_db=NOISY_SNR_DB, tracked=True)
+    assert len(case.plans) == FILL_BURSTS
+    case.pauses = {number: FILL_PAUSE for number in range(1, FILL_BURSTS + 1)}
+
+    add_bursts(case, rng, mixed_slots(rng, 20), snr_db=18, tracked=True, flat=lambda number: number % 5 == 0)
+    add_bursts(case, rng, [22], snr_db=18, tracked=True, amplitude=LOUD_AMPLITUDE, at=12)
+    add_bursts(case, rng, [17, 1], snr_db=NOISY_SNR_DB, tracked=True, at=20)
+    add_bursts(case, rng, [7], snr_db=18, tracked=True, at=16)
+    return case
+
+
+def case_lone_carrier():
+    rng = np.random.RandomState(110)
+    case = Case(MIXED_FORMATS, repeat_config=True, rng=rng)
+    user = int(rng.randint(2048))
+    slot = 5
+    for _ in range(7):
+        plan, _ = plan_burst(rng, user, slot, case.formats[slot], snr_db=20, tracked=False)
+        case.plans.append(plan)
+
+    # a reset of each domain in the middle of bursts 1, 3 and 5, whose second halves still arrive,
+    # and the carrier's usual silence before every burst
+    case.splits = {1: "chn", 3: "core", 5: "cfg"}
+    case.idle_after = set(range(6))
+    return case
+
+
 def case_idle():
     rng = np.random.RandomState(108)
     case = Case(MIXED_FORMATS, Gains(4096, 8192, 4096, 4096), event_burst=2, rng=rng)
@@ -176,6 +231,8 @@ CASE_BUILDERS = {
     "reset_cfg": lambda: case_reset("cfg", 106),
     "abort": case_abort,
     "idle": case_idle,
+    "backpressure": case_backpressure,
+    "lone_carrier": case_lone_carrier,
 }
 
 
@@ -198,17 +255,25 @@ def config_writes(case):
 def sample_stream(case):
     stream = []
     event_index = 0
+    events = {}
+    starts = {}
     for number, plan in enumerate(case.plans):
-        samples = synthesis.synthesize(case.rng, plan)
+        if isinstance(plan, directed.DirectedBurst):
+            samples = plan.samples
+        else:
+            samples = synthesis.synthesize(case.rng, plan)
         if number in case.cuts:
             samples = samples[:case.cuts[number]]
         if number == case.event_burst:
             event_index = len(stream)
-        gap = IDLE_GAP if number - 1 in case.idle_after else 0
-        for sample_i, sample_q in samples:
+        starts[len(stream)] = plan
+        gap = IDLE_GAP if number - 1 in case.idle_after else case.pauses.get(number, 0)
+        for position, (sample_i, sample_q) in enumerate(samples):
+            if number in case.splits and position == len(samples) // 2:
+                events[len(stream)] = case.splits[number]
             stream.append((gap, plan.tag, sample_i, sample_q))
             gap = 0
-    return stream, event_index
+    return stream, event_index, events, starts
 
 
 def hex_lines(values, digits):
@@ -232,38 +297,44 @@ def generate(name):
     for address, data in writes:
         config.write(address, data)
 
-    stream, event_index = sample_stream(case)
-    results, aborts, records = run_stream(config, stream, event_index if case.reset_domain else None,
-                                          case.reset_domain)
+    stream, event_index, events, starts = sample_stream(case)
+    resets = dict(events)
+    if case.reset_domain:
+        resets[event_index] = case.reset_domain
+    results, aborts, records = run_stream(config, stream, resets)
 
     burst_entries = []
     soft_words = []
     errors = 0
     decisions = 0
     soft_magnitudes = Counter()
-    plans = {plan.tag: plan for plan in case.plans}
     for burst, result in results:
         if result is None:
             continue
         optional = case.reset_domain in ("core", "cfg") and burst.start < event_index
         burst_entries.append((1 if optional else 0) << 24 | len(result.words) << 16 | burst.tag)
         soft_words += result.words
+        soft_magnitudes.update(abs(v) for v in result.soft)
 
         # decisions against the symbols sent, leaving out the last symbol, which only the early tap sees
-        plan = plans[burst.tag]
+        plan = starts[burst.start]
+        if isinstance(plan, directed.DirectedBurst):
+            continue
         sent = synthesis.transmitted(plan)
         memory = memory_of(plan.modulation)
         decided = result.decided[memory:]
         errors += sum(1 for k in range(plan.length - 1) if decided[k] != sent[k])
         decisions += plan.length - 1
-        soft_magnitudes.update(abs(v) for v in result.soft)
 
-    users = sorted(plan.user for plan in case.plans)
+    users = sorted({plan.user for plan in case.plans})
     record_entries = [user << 64 | records.get(user, Record()).pack() for user in users]
 
+    # the configuration written again after rst_cfg_n holds no records, which the reset has cleared
     repeat = len(writes) if case.repeat_config else 0
+    if repeat:
+        assert not case.written, "a case with a configuration reset writes no records"
     sizes = [len(writes), len(stream), len(burst_entries), len(soft_words), len(record_entries), aborts,
-             event_index, repeat]
+             event_index, repeat, len(events)]
 
     files = {
         "sizes.hex": hex_lines(sizes, 8),
@@ -274,6 +345,9 @@ def generate(name):
         "soft.hex": hex_lines(soft_words, 16),
         "records.hex": hex_lines(record_entries, 20),
     }
+    if events:
+        files["events.hex"] = hex_lines([EVENT_CODES[domain] << 24 | index for index, domain in sorted(events.items())],
+                                        8)
     return Generated(files, sizes, errors, decisions, soft_magnitudes)
 
 

@@ -7,6 +7,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import channel
+import directed
 import dispatcher
 import gen_cases
 import synthesis
@@ -237,10 +238,44 @@ def test_framing_aborts():
         (0xA0, "aborted", 1), (0xA0, "aborted", 1), (0xA0, "open", 1)]
     assert aborts == 7
 
-    bursts, aborts = dispatcher.frame_bursts(stream[:6], lengths, reset_index=5, reset_domain="chn")
+    bursts, aborts = dispatcher.frame_bursts(stream[:6], lengths, {5: "chn"})
     assert aborts == 1 and bursts[1].status == "aborted" and len(bursts) == 3
-    bursts, aborts = dispatcher.frame_bursts(stream[:6], lengths, reset_index=5, reset_domain="core")
+    bursts, aborts = dispatcher.frame_bursts(stream[:6], lengths, {5: "core"})
     assert aborts == 0 and bursts[1].status == "reset"
+
+    # a lone carrier: the second half of a burst cut by a reset is framed as a burst of its own, which
+    # the silence before the carrier's next burst aborts
+    lone = [(0, 0x20, 1, 1)] * 4 + [(dispatcher.IDLE_GAP, 0x20, 2, 2)] + [(0, 0x20, 2, 2)] * 3
+    lone += [(dispatcher.IDLE_GAP, 0x20, 3, 3)] + [(0, 0x20, 3, 3)] * 3
+    bursts, aborts = dispatcher.frame_bursts(lone, lengths, {6: "chn"})
+    assert [(b.status, len(b.samples)) for b in bursts] == [("complete", 4), ("aborted", 2), ("aborted", 2),
+                                                            ("complete", 4)]
+    assert aborts == 2
+    bursts, aborts = dispatcher.frame_bursts(lone, lengths, {2: "chn", 6: "core"})
+    assert [b.status for b in bursts] == ["aborted", "aborted", "reset", "aborted", "complete"]
+    assert aborts == 1
+
+
+# directed bursts
+
+def test_directed_bursts_are_exact():
+    fmt = Format(directed.LENGTH, directed.POSITION, directed.TRAIN_SEL, MOD_PI4QPSK)
+    core = synthesis.TRAIN_CORES[directed.TRAIN_SEL]
+    for build in (directed.near_tie_burst, directed.saturation_burst):
+        burst = build(1, 3)
+        result = equalize(burst.samples, fmt, core, burst.record)
+        assert result.received == burst.received, build.__name__
+        assert tuple(result.estimate.taps) == burst.taps, build.__name__
+
+
+def test_near_ties_are_one_unit():
+    burst = directed.near_tie_burst(1, 3)
+    for step, winner, other in ((31, 3, 1), (39, 2, 0)):
+        received = burst.received[step]
+        assert branch_metric(received, directed.centre(other)) - branch_metric(received, directed.centre(winner)) == 1
+    for step in (50, 56):
+        received = burst.received[step]
+        assert abs(branch_metric(received, directed.centre(0)) - branch_metric(received, directed.centre(1))) <= 1
 
 
 # case files

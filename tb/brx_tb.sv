@@ -8,6 +8,7 @@ module brx_tb;
   localparam int MAX_BURSTS = 256;
   localparam int MAX_WORDS = 8192;
   localparam int MAX_RECORDS = 256;
+  localparam int MAX_EVENTS = 16;
   localparam int MAX_PRINTED = 25;
 
   // register map
@@ -44,6 +45,11 @@ module brx_tb;
   localparam real IDLE_STRETCH_NS = 20000.0;
   localparam int STEADY_FIRST_BURST = 7;
   localparam int STEADY_LAST_BURST = 39;
+
+  // out_ready is held at 0 over the first eight bursts, which the case spaces so that they fill the
+  // channels in pairs
+  localparam int FILL_BURSTS = 8;
+  localparam int FILL_MARGIN = 500;
 
   // inputs change this long after an edge, because Verilator lets flops take a value that a process
   // waiting on the same edge assigns, even with a non-blocking assignment
@@ -117,12 +123,13 @@ module brx_tb;
   // case data
   string test_name = "workload";
   string case_name = "workload";
-  logic [31:0] sizes [8];
+  logic [31:0] sizes [9];
   logic [47:0] config_entry [MAX_CONFIG];
   logic [63:0] sample_entry [MAX_SAMPLES];
   logic [31:0] burst_entry [MAX_BURSTS];
   logic [63:0] soft_entry [MAX_WORDS];
   logic [79:0] record_entry [MAX_RECORDS];
+  logic [31:0] event_entry [MAX_EVENTS];
   int config_count = 0;
   int sample_count = 0;
   int burst_count = 0;
@@ -131,10 +138,15 @@ module brx_tb;
   int expected_aborts = 0;
   int event_index = 0;
   int replay_count = 0;
+  int event_count = 0;
   bit case_ready = 1'b0;
 
-  // expected bursts
-  int burst_of_tag [int];
+  // resets listed in events.hex, by the sample that follows them
+  string event_domain [int];
+  int event_sample = 0;
+
+  // expected bursts, several of one tag where a carrier sends more than one
+  bit tag_listed [int];
   logic [15:0] expect_tag [MAX_BURSTS];
   int expect_words [MAX_BURSTS];
   int expect_offset [MAX_BURSTS];
@@ -169,6 +181,8 @@ module brx_tb;
   int open_burst = -1;
   int open_position = 0;
   int done_count = 0;
+  int leave_order [MAX_BURSTS];
+  int leave_count = 0;
   int required_done = 0;
   int completed_since_reset = 0;
   int unexpected_words = 0;
@@ -292,7 +306,7 @@ module brx_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
-      "backpressure", "registers", "scan_mode": case_name = "mixed";
+      "registers", "scan_mode": case_name = "mixed";
       default: case_name = test_name;
     endcase
     folder = {"tests/cases/", case_name, "/"};
@@ -306,8 +320,9 @@ module brx_tb;
     expected_aborts = int'(sizes[5]);
     event_index = int'(sizes[6]);
     replay_count = int'(sizes[7]);
+    event_count = int'(sizes[8]);
     if (config_count > MAX_CONFIG || sample_count > MAX_SAMPLES || burst_count > MAX_BURSTS
-        || word_count > MAX_WORDS || record_count > MAX_RECORDS || sample_count == 0) begin
+        || word_count > MAX_WORDS || record_count > MAX_RECORDS || event_count > MAX_EVENTS || sample_count == 0) begin
       fail($sformatf("case %s does not fit the bench: sizes %p", case_name, sizes));
       finish_run();
     end
@@ -320,6 +335,17 @@ module brx_tb;
       $readmemh({folder, "soft.hex"}, soft_entry, 0, word_count - 1);
     if (record_count > 0)
       $readmemh({folder, "records.hex"}, record_entry, 0, record_count - 1);
+    if (event_count > 0)
+      $readmemh({folder, "events.hex"}, event_entry, 0, event_count - 1);
+    for (int k = 0; k < event_count; k++) begin
+      int index = int'(event_entry[k][23:0]);
+      case (event_entry[k][31:24])
+        8'd1: event_domain[index] = "chn";
+        8'd2: event_domain[index] = "core";
+        8'd3: event_domain[index] = "cfg";
+        default: fail($sformatf("case error: event %0d has domain code %0d", k, event_entry[k][31:24]));
+      endcase
+    end
     $display("test %s on case %s: %0d writes, %0d samples, %0d bursts, %0d words, %0d records, event at %0d",
              test_name, case_name, config_count, sample_count, burst_count, word_count, record_count, event_index);
   endtask
@@ -337,22 +363,34 @@ module brx_tb;
       burst_state[b] = NOT_SEEN;
       if (!expect_optional[b])
         required_count++;
-      if (burst_of_tag.exists(int'(expect_tag[b])))
-        fail($sformatf("case error: tag %04h listed twice in bursts.hex", expect_tag[b]));
-      burst_of_tag[int'(expect_tag[b])] = b;
+      tag_listed[int'(expect_tag[b])] = 1'b1;
     end
     if (offset != word_count)
       fail($sformatf("case error: bursts.hex gives %0d words, sizes.hex %0d", offset, word_count));
-    for (int n = 0; n < sample_count; n++) begin
-      int tag = int'(sample_entry[n][47:32]);
-      if (burst_of_tag.exists(tag)) begin
-        int b = burst_of_tag[tag];
-        if (first_sample[b] < 0)
-          first_sample[b] = n;
-        last_sample[b] = n;
-      end
+  endtask
+
+  // bursts.hex lists the bursts that give soft values in input order, which are the bursts that the
+  // framing completes
+  task automatic place_bursts();
+    if (frame_count != burst_count) begin
+      fail($sformatf("case error: the stream frames to %0d whole bursts, bursts.hex lists %0d", frame_count, burst_count));
+      return;
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      first_sample[b] = frame_first[b];
+      last_sample[b] = frame_last[b];
+      if (sample_entry[frame_first[b]][47:32] != expect_tag[b])
+        fail($sformatf("case error: whole burst %0d has tag %04h, bursts.hex %04h", b, sample_entry[frame_first[b]][47:32],
+                       expect_tag[b]));
     end
   endtask
+
+  function automatic int next_burst_of(logic [15:0] tag);
+    for (int b = 0; b < burst_count; b++)
+      if (expect_tag[b] == tag && burst_state[b] == NOT_SEEN)
+        return b;
+    return -1;
+  endfunction
 
   task automatic shadow_configuration();
     for (int k = 0; k < 32; k++)
@@ -380,6 +418,13 @@ module brx_tb;
       logic [15:0] tag = sample_entry[n][47:32];
       if (n > 0 && n == event_index) begin
         if (test_name == "reset_core" || test_name == "reset_cfg")
+          aborts = 0;
+        else if (position != 0)
+          aborts++;
+        position = 0;
+      end
+      if (event_domain.exists(n)) begin
+        if (event_domain[n] != "chn")
           aborts = 0;
         else if (position != 0)
           aborts++;
@@ -568,6 +613,8 @@ module brx_tb;
     if (gap == 16'hffff) begin
       in_valid = 1'b0;
       repeat (IDLE_GAP_CYCLES) @(posedge clk_core);
+      while (host_jobs > 0)
+        @(posedge clk_cfg);
       expect_register(ADDR_ABORT_COUNT, 32'(aborts_after_gap[n]), '1, $sformatf("ABORT_COUNT after the idle gap before sample %0d", n));
       @(posedge clk_chn);
       #(DRIVE_DELAY);
@@ -584,7 +631,7 @@ module brx_tb;
     for (int n = 0; n < sample_count; n++) begin
       if (n > 0)
         wait_gap(n);
-      if (n > 0 && n == event_index)
+      if ((n > 0 && n == event_index) || event_domain.exists(n))
         run_event(n);
       if (test_name == "registers" && n == sample_count / 2)
         fork
@@ -639,16 +686,16 @@ module brx_tb;
       open_burst = -1;
     end
     if (open_burst < 0) begin
-      if (!burst_of_tag.exists(int'(tag))) begin
+      if (!tag_listed.exists(int'(tag))) begin
         unexpected_words++;
         if (!printed_unexpected.exists(int'(tag)))
           fail($sformatf("unexpected word with tag %04h: %016h", tag, word));
         printed_unexpected[int'(tag)] = 1'b1;
         return;
       end
-      b = burst_of_tag[int'(tag)];
-      if (burst_state[b] != NOT_SEEN) begin
-        fail($sformatf("burst %04h left a second time", tag));
+      b = next_burst_of(tag);
+      if (b < 0) begin
+        fail($sformatf("burst %04h left more often than it was sent", tag));
         return;
       end
       if (taken_count <= last_sample[b])
@@ -656,6 +703,8 @@ module brx_tb;
       burst_state[b] = OPEN;
       open_burst = b;
       open_position = 0;
+      leave_order[leave_count] = b;
+      leave_count++;
       if (b == collision_burst)
         -> collision_start;
       if (b == stall_burst)
@@ -690,6 +739,15 @@ module brx_tb;
   // events in the stream
 
   task automatic run_event(input int n);
+    event_sample = n;
+    if (event_domain.exists(n)) begin
+      case (event_domain[n])
+        "chn": reset_chn_event(n);
+        "core": reset_core_event(n);
+        default: reset_cfg_event(n);
+      endcase
+      return;
+    end
     case (test_name)
       "reset_chn": reset_chn_event(n);
       "reset_core": reset_core_event(n);
@@ -763,7 +821,7 @@ module brx_tb;
   endtask
 
   task automatic after_core_reset();
-    int slot = int'(sample_entry[event_index][36:32]);
+    int slot = int'(sample_entry[event_sample][36:32]);
     expect_record(spare_user, '0, '0, "first access after rst_core_n");
     expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after rst_core_n");
     expect_register(ADDR_FORMAT + 16'(slot), format_value[slot], '1, "FORMAT after rst_core_n");
@@ -818,7 +876,7 @@ module brx_tb;
   endtask
 
   task automatic after_cfg_reset();
-    int slot = int'(sample_entry[event_index][36:32]);
+    int slot = int'(sample_entry[event_sample][36:32]);
     expect_register(ADDR_CONTROL, '0, '1, "first access after rst_cfg_n");
     expect_register(ADDR_STATUS, '0, STATUS_ENABLE | STATUS_WRITE_IGNORED, "STATUS after rst_cfg_n");
     expect_register(ADDR_FORMAT + 16'(slot), '0, '1, "FORMAT after rst_cfg_n");
@@ -872,6 +930,27 @@ module brx_tb;
       host_jobs--;
     end
   end
+
+  // The output is held from the start until the last burst of the fill has been taken, so bursts 0
+  // and 1 are placed in channel 0 and bursts 6 and 7 in channel 3.
+  task automatic release_fill();
+    while (taken_count <= last_sample[FILL_BURSTS - 1])
+      @(posedge clk_core);
+    repeat (FILL_MARGIN) @(posedge clk_core);
+    ready_hold = 1'b0;
+  endtask
+
+  // Burst 0 is the only one ready while the output is held, and the merge then serves the other
+  // channels in turn, each of which holds a finished burst.
+  function automatic void check_round_robin();
+    bit in_turn = leave_count >= 4;
+    for (int k = 0; k < 4 && in_turn; k++)
+      if (leave_order[k] != 2 * k)
+        in_turn = 1'b0;
+    if (!in_turn)
+      fail($sformatf("the first bursts left in the order %0d, %0d, %0d, %0d, expected 0, 2, 4, 6 (channels 0 to 3 in turn)",
+                     leave_order[0], leave_order[1], leave_order[2], leave_order[3]));
+  endfunction
 
   task automatic choose_collision_burst();
     bit gains_zero = 1'b1;
@@ -1119,6 +1198,9 @@ module brx_tb;
       expect_record(third_user, '0, '0, "record never written, at the end");
     end
 
+    if (test_name == "backpressure")
+      check_round_robin();
+
     if (test_name == "registers") begin
       write_register(ADDR_FORMAT + 16'd31, 32'h0000_1234);
       expect_register(ADDR_FORMAT + 16'd31, 32'h0000_1234, '1, "FORMAT written while disabled and drained");
@@ -1176,10 +1258,13 @@ module brx_tb;
     load_case();
     index_bursts();
     frame_stream();
+    place_bursts();
     if (test_name == "idle" && event_index == 0 && frame_count > 2)
       event_index = frame_first[2];
     if ((test_name == "reset_chn" || test_name == "reset_core" || test_name == "reset_cfg" || test_name == "idle") && event_index == 0)
       fail($sformatf("case error: test %s needs an event index", test_name));
+    if (test_name == "lone_carrier" && event_count == 0)
+      fail("case error: test lone_carrier needs its resets in events.hex");
     if (framed_aborts != expected_aborts)
       fail($sformatf("case error: the stream frames to %0d aborts, sizes.hex expects %0d", framed_aborts, expected_aborts));
     choose_spare_users();
@@ -1192,6 +1277,14 @@ module brx_tb;
     if (test_name == "backpressure") begin
       ready_random = 1'b1;
       stall_burst = burst_count > 2 ? 2 : 0;
+      if (burst_count < FILL_BURSTS) begin
+        fail($sformatf("case error: the backpressure run needs %0d bursts to fill the channels", FILL_BURSTS));
+      end else begin
+        ready_hold = 1'b1;
+        fork
+          release_fill();
+        join_none
+      end
     end
 
     // power-on reset, asserted by an edge so that no flop keeps its start value. The ports are judged

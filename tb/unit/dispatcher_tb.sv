@@ -326,7 +326,7 @@ module dispatcher_tb;
   task automatic load_case(input string folder);
     logic [47:0] config_words [4096];
     logic [63:0] sample_words [MAX_SAMPLES];
-    logic [31:0] sizes [8];
+    logic [31:0] sizes [9];
     string       expect_file;
     for (int s = 0; s < 32; s++)
       formats[s] = 25'd0;
