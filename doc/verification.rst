@@ -49,12 +49,16 @@ The sample driver offers the samples of ``samples.hex`` with their gaps and hold
 is taken. A gap of 0xFFFF is a wait of 10,000 clk_core cycles, at whose end ABORT_COUNT is read and
 compared with the testbench's own framing of the stream (by format length, tag change, idle gap and
 event). Sample 0 is offered from time 0, so that every run checks that neither a reset nor a clear
-enable bit lets a sample in.
+enable bit lets a sample in. A case can list resets in ``events.hex``, each of which the testbench
+applies before it offers the sample that the entry names, in the same way as the reset run of that
+domain.
 
 The output monitor takes a word at every rising clk_core edge with ``out_valid`` and
 ``out_ready`` both 1. ``out_ready`` is held at 1, except in the ``backpressure`` run and around
-the core resets of the reset runs. The scoreboard matches each burst to ``bursts.hex`` by the tag of
-its first word and then compares every word with ``soft.hex`` in order.
+the core resets of the reset runs. The scoreboard matches each burst to the first burst of
+``bursts.hex`` with the tag of its first word that has not left yet, and then compares every word
+with ``soft.hex`` in order. The bursts of one carrier share a tag, and they are far enough apart in
+every case to leave in the order in which they were sent.
 
 At the end of a case the testbench waits for every required burst, clears the enable bit and polls
 STATUS until drained is 1. It then reads ABORT_COUNT, BURST_COUNT, both halves of every record in
@@ -72,7 +76,8 @@ check                               failure
 samples held back                   a sample is taken while the enable bit is 0 or while the logic behind
                                     ``in_ready`` is in reset (see the reset runs for the windows)
 soft values                         a word differs from ``soft.hex``, or its tag is in no burst of the case
-bursts whole and in order           a word of another tag arrives inside a burst, or a burst leaves twice
+bursts whole and in order           a word of another tag arrives inside a burst, or the bursts of a tag
+                                    leave more often than they were sent
 burst after its input               the first word of a burst leaves before its last sample was taken
 required and optional bursts        a required burst is missing, or an optional one leaves incomplete
                                     outside a core reset
@@ -88,17 +93,17 @@ drained                             STATUS does not show drained with enable 0 o
 Runs
 ----
 
-Each run is chosen by ``+test=NAME``. The ``backpressure`` and ``registers`` runs use the ``mixed``
-case, the ``scan_mode`` run reads the ``mixed`` case only to choose unused users and offers no
+Each run is chosen by ``+test=NAME``. The ``registers`` run uses the ``mixed`` case, the
+``scan_mode`` run reads the ``mixed`` case only to choose unused users and offers no
 sample, and every other run uses the case of its own name.
 
 The cases with records have loop gains of 4096 (1.0 in Q12) or more on timing and frequency, so
 every unit of a measured timing or frequency error changes a record that the testbench reads back.
-The ``gmsk`` and ``mixed`` cases also hold loud bursts (centre tap of twice the nominal magnitude),
-whose received values come near full scale so that expected values, branch-metric differences and
-their squares saturate, and noisy bursts at 2 dB, whose soft values are mostly 0 to 3 and whose
-decisions contain errors. Both add GMSK bursts of 33 symbols, whose last soft-value word holds a
-single value.
+The ``gmsk``, ``mixed`` and ``backpressure`` cases also hold loud bursts (centre tap of twice the
+nominal magnitude), whose received values come near full scale so that expected values, branch-
+metric differences and their squares saturate, and noisy bursts at 2 dB, whose soft values are
+mostly 0 to 3 and whose decisions contain errors. All three add GMSK bursts of 33 symbols, whose
+last soft-value word holds a single value.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +125,13 @@ single value.
        records and loop gains. Three bursts are loud and six of 256 symbols are noisy.
      - DR-1, DR-3, DR-14
    * - backpressure
-     - The ``mixed`` case with ``out_ready`` at 1 in 70% of cycles, chosen at random, and held at 0
-       for 3,000 cycles from the first word of the third burst in ``bursts.hex``.
+     - 32 bursts of both modulations and every length of ``mixed``, two of them directed (see
+       below). ``out_ready`` is held at 0 from the start until the eighth burst has been taken, and
+       the case pauses for 200 clk_chn cycles before each of bursts 1 to 8, so that channel
+       0 takes bursts 0 and 1, channel 1 bursts 2 and 3, channel 2 bursts 4 and 5 and channel 3
+       bursts 6 and 7. The first four bursts to leave must then be 0, 2, 4 and 6, one from each
+       channel in turn. After that ``out_ready`` is 1 in 70% of cycles, chosen at random, and held at
+       0 for 3,000 cycles from the first word of burst 2, a GMSK burst of 33 symbols.
      - DR-1
    * - reset_chn
      - rst_chn_n for 8 cycles in the middle of burst 6, after a pause of 200 clk_chn cycles. The
@@ -169,10 +179,69 @@ single value.
        After rst_cfg_n, the first access must find CONTROL at 0 within four cycles, because no
        synchronizer delays the release, and TRAIN must read 0.
      - DR-8
+   * - lone_carrier
+     - Seven pi/4-QPSK bursts of 100 symbols from one carrier, all with one tag and each after an
+       idle gap. Bursts 1, 3 and 5 are cut in their middle by rst_chn_n, rst_core_n and rst_cfg_n
+       alone, applied as in the reset run of each domain, and the carrier still sends their second
+       halves. Each second half is framed as a burst of its own, which the idle timeout must abort
+       before the next burst. ABORT_COUNT at the end of every gap and the soft values of bursts 2, 4
+       and 6 show it.
+     - DR-5, DR-7, DR-18
 
 The findings DR-4 and DR-9 to DR-13 are covered by model tests, the crossing check and the
 physical checks, not by this testbench. DR-8 is covered by the scan shift simulation, and the
 ``scan_mode`` run checks only that the reset synchronizers pass their pins.
+
+Directed bursts
+---------------
+
+The branch metrics of the trellis reach the ports only through its decisions, because the
+traceback forms its own metrics for the soft values. An error of one unit in one metric changes a
+decision only where two paths are within one unit, and the expected values of the traceback
+saturate at -32768 only near full scale. Neither happens reliably in synthesized bursts, so the
+``backpressure`` case starts with two directed pi/4-QPSK bursts of 64 symbols (training at 2),
+which ``model/directed.py`` builds and the fill places in channel 0.
+
+The records of both users hold a delay of 0 and a Doppler of -4096, which holds the NCO at phase 0.
+The interpolator then returns every even sample, and the derotation turns an input x into
+(x * 32767) >> 15, so each received symbol is set exactly by one input sample. The training
+symbols are received without noise, and the estimator returns the taps that built them.
+
+The near-tie burst has only a centre tap, of (2,568, 0), so that each decision rests on one received
+symbol. The tap's real part, 40 steps of 64 and 8 more, puts two codes whose imaginary parts differ
+one metric unit apart when the received symbol lies on the real axis between them. The
+add-compare-select takes that decision at the next step, where the received symbol selects the state
+that the traced path runs through and the distance of the winning candidate from its expected value.
+A one-unit error in the winning candidate reverses the decision, and the decided path then has a
+soft-value sum of -1 in one bit, which gives a soft value of 15 or 1 where the model has 0. The
+changed decision also changes the frequency measurement and so the user's record.
+
+=========== ============================================================ ==========================
+steps       received symbols                                             aimed at
+=========== ============================================================ ==========================
+31 and 32   codes 3 and 1 one unit apart, then an odd state whose        branch-metric unit 7
+            candidate 3 has differences of 8 and 6 steps (energy 100)    (odd states, candidate 3)
+39 and 40   codes 2 and 0 one unit apart, then an even state whose       branch-metric unit 2
+            candidate 2 has a Q difference of 11 steps and 56            (even states, candidate 2)
+50          codes 0 and 1 level on the real part (8, 2,568)              tap-table partial sum of
+                                                                         even states
+56          codes 0 and 1 level on the real part, with an imaginary part tap-table partial sum of
+            8 steps off (-10, 3,080)                                     odd states
+=========== ============================================================ ==========================
+
+The saturation burst has taps of (-16,384, 0), (-16,382, 0) and (-1, 0). Every hypothesis whose
+three symbols have positive real parts, or positive imaginary parts, then has an expected part of
+exactly -32,767, one above the saturation limit. At steps 34, 40, 45 and 51 a received part lies 12
+steps of 64 above -32,768, so that an expected part taken as -32,768 moves the difference by one
+step and the branch metric by one unit. The real parts of the two steps before each site are moved
+by whole steps until the soft-value sum of a nearby bit lies next to a multiple of 256, and the soft
+value then changes by one. The four sites cover the decided and the inverted hypotheses of the
+traceback's two lanes, on the real and on the imaginary part.
+
+Bursts 6 and 7 of the fill are noisy bursts of 256 symbols (pi/4-QPSK and GMSK) in channel 3, whose
+many near decisions catch a large change of one branch metric there. The model tests
+``directed_bursts_are_exact`` and ``near_ties_are_one_unit`` check the construction of the directed
+bursts.
 
 Figures
 -------
@@ -191,90 +260,118 @@ idle_end_ns       idle     end of the quiet stretch, 20 us later
 Results
 -------
 
-The runs below are from ``signoff run --only lock,design,bench,mutants`` on the RTL as it stood
-when this plan was last updated, and they took 6.1 s of CPU time together. The CPU time is the one
-that Verilator reports for each run.
+The runs below are from ``signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants``
+on the RTL as it stood when this plan was last updated, and they took 5.1 s of CPU time together.
+The CPU time is the one that Verilator reports for each run.
 
 ============ ============== ======== ======
 run          simulated time CPU time result
 ============ ============== ======== ======
-workload     344 us         1.4 s    pass
-gmsk         186 us         0.6 s    pass
-mixed        193 us         1.0 s    pass
-backpressure 209 us         1.0 s    pass
-reset_chn    79 us          0.2 s    pass
-reset_core   74 us          0.2 s    pass
-reset_cfg    91 us          0.3 s    pass
-abort        162 us         0.4 s    pass
-registers    204 us         0.7 s    pass
-idle         119 us         0.3 s    pass
-scan_mode    25 us          0.04 s   pass
+workload     344 us         0.87 s   pass
+gmsk         186 us         0.44 s   pass
+mixed        193 us         0.44 s   pass
+backpressure 232 us         0.62 s   pass
+reset_chn    79 us          0.15 s   pass
+reset_core   74 us          0.19 s   pass
+reset_cfg    91 us          0.19 s   pass
+abort        162 us         0.32 s   pass
+registers    204 us         0.72 s   pass
+idle         119 us         0.21 s   pass
+scan_mode    25 us          0.05 s   pass
+lone_carrier 563 us         0.86 s   pass
 ============ ============== ======== ======
 
 The workload run measured 48.003 Msym/s, so the sample stream was never held back in the window. Of
 the six optional bursts, two left before rst_core_n and one before rst_cfg_n, and the others were
-lost in the reset as the specification allows. Every run also passes from an all-ones start and
-from random starts of the design's registers.
+lost in the reset as the specification allows. Every run also passes on the RTL from an all-ones
+start and from three random starts of the design's registers. The gate-level runs of sign-off have
+not been repeated since the ``backpressure`` case and the ``lone_carrier`` run were added.
 
-The runs cover 99.2% of the top's RTL lines and 98.7% of its branches, and 99.6% of the partition's
-lines and 98.7% of its branches. These figures were taken before the ``scan_mode`` run and the
-loud, noisy and short bursts were added, and coverage has not been run again since.
+The runs cover 99.4% of the top's RTL lines (2,125 of 2,138) and 99.1% of its branches (1,009 of
+1,018), and 99.6% of the partition's lines (921 of 925) and 99.2% of its branches (382 of 385).
 
-The mutant check draws 30 mutants over all modules and 20 in control logic for each level. The
-partition's mutants sit in ``u_channel0``. The table gives the mutants caught (failed or hung runs)
-before and after the loop gains were raised, the loud, noisy and short bursts were added and the
-``scan_mode`` run was written.
+The mutant check draws 30 mutants over all modules and 20 in control logic for each level. At the
+top a mutant sits in one instance, such as ``u_channel0`` or ``u_channel3``. At the partition level
+the check builds the top with the mutated partition in place of ``eq_channel``, so the mutant
+stands in all four channels. The table gives the mutants caught (failed or hung runs) before and
+after the directed bursts, the channel fill and the ``lone_carrier`` run were added. Both columns
+come from ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 2`` on the
+same RTL, with the out folders ``m_base_LEVEL`` (before) and ``m_LEVEL`` (after) in the build
+folder.
 
 ========== ======= ======== ======== =====
 level      draw    before   after    bar
 ========== ======= ======== ======== =====
-brx        all     23 of 30 26 of 30 85%
+brx        all     26 of 30 28 of 30 85%
 brx        control 20 of 20 20 of 20 70%
-eq_channel all     26 of 30 27 of 30 85%
-eq_channel control 17 of 20 18 of 20 70%
+eq_channel all     27 of 30 30 of 30 85%
+eq_channel control 18 of 20 18 of 20 70%
 ========== ======= ======== ======== =====
 
-The ``scan_mode`` run now catches the inverted bypass of the configuration reset synchronizer.
-The loop gains bring a changed bit of the frequency correlation and of the estimator's accumulator
-into the records, and the loud and noisy bursts catch a changed saturation value in the tap table.
-A GMSK burst of 33 symbols that waits at the output merge catches a last-word flag that is loaded
-while no value returns. The square of a branch-metric difference in ``u_channel3`` is caught only
-because a noisy burst of the ``gmsk`` case is assigned to that channel, so a change of the channel
-assignment can lose it. The partition's draw changed between the two checks because the RTL changed, and its
-survivors are matched by their text. The survivors are listed below.
+The near-tie burst catches the top's mutants 14 (bit 1 of a tap-table partial sum) and 19 (bit 3 of
+the received Q part in branch-metric unit 2) in ``u_channel0``, and the partition's mutants 4 (32
+added to the energy of branch-metric unit 7) and 27 (the sign register of unit 2's Q difference
+stuck at 1). The saturation burst catches the partition's mutant 8 (the lower bound of ``sat16`` in
+the traceback's expected values taken as -32,766). The top's mutant 20 (a row of the square in
+branch-metric unit 1 of ``u_channel3``) is caught by the ``gmsk`` run, whose noisy bursts reach that
+channel by the timing of the stream, and now also by burst 7, which the fill places in channel 3.
+The ``backpressure`` run alone, built as the mutant check builds it with only that mutant on, fails
+on the words and the record of burst 7. The partition's mutant 99 (the last-word flag of the
+soft-value assembly loaded on every cycle) was caught by the old ``backpressure`` run on the
+``mixed`` case, and the new case keeps it caught by making burst 2, whose first word starts the
+stall, a GMSK burst of 33 symbols. Its last word then finds the output taken and waits in the
+assembly register.
 
-===== ======================================================== ===============================================
-level mutant                                                   reason no run catches it
-===== ======================================================== ===============================================
-brx   tap table partial sum, bit 1 inverted (u_channel0)       moves half the expected values of the trellis
-                                                               by 2, which changes a decision only where two
-                                                               paths on the traced path are within one metric
-                                                               unit. The model shows such a change in a few
-                                                               percent of noisy bursts, and no burst that
-                                                               reaches u_channel0 is among them.
-brx   received Q bit 3 inverted in branch unit 2 (u_channel0)  the same, for one unit of eight
-brx   output_merge last_served never reset                     changes only which channel the merge serves
-                                                               first after a reset, which the specification
-                                                               leaves free
-brx   clock of the gate of FIFO word 1 inverted                the word is written half a clk_chn cycle early
-                                                               with the same data. This is a timing effect,
-                                                               and zero-delay simulation shows no difference.
-eq    energy adder constant bit 5 in branch unit 7             adds 32 to one unit's squared distance, the
-                                                               same near-tie case as the tap table bit
-eq    negative[1] stuck at 1 in branch unit 2                  adds 2m + 1 to one unit's squared distance for
-                                                               positive Q differences, the same near-tie case
-eq    sat16 lower bound in the traceback's expected value      changes only a sum of exactly -32767 into
-                                                               -32768, and that changes a metric only when the
-                                                               received value lies on a multiple of 64
-eq    lag_tap written for pi/4-QPSK bursts                     no effect, because the GMSK map reads lag_tap
-                                                               only after all five lags of its own burst are
-                                                               written
-eq    traceback survivor_read never reset                      keeps its value through a core reset, so one
-                                                               survivor read may follow the release. It
-                                                               reaches the ports only when the reset falls on
-                                                               the read of step 0, a single cycle of a burst
-                                                               that no port-level test can aim at.
-===== ======================================================== ===============================================
+The survivors are listed below. Each passed every run of the mutant check whose out folder the last
+column names.
+
+===== ======================================= ================================================ ==============
+level mutant                                  reason no run catches it                         run
+===== ======================================= ================================================ ==============
+brx   21: ``last_served`` of the output       Changes only which channel the merge serves      m_brx, and
+      merge never reset                       first after a reset, which the specification     ``backpressure``
+                                              leaves free. The round-robin check holds,        on this mutant
+                                              because burst 0 is the only one ready when the   from random
+                                              merge first chooses.                             starts 2 to 5
+brx   25: clock of the gate of FIFO word 1    Word 1 is written at the falling clk_chn edge    m_brx
+      inverted                                half a cycle before the rising edge that writes
+                                              it otherwise. Its data (the port register) and
+                                              its enable (the write pointer) change only at
+                                              rising edges, and the read side reads the word
+                                              only after the write pointer has crossed two
+                                              synchronizer stages, so the same word is read.
+                                              It is a timing fault (a half-cycle path into
+                                              word 1), which zero-delay simulation cannot
+                                              show.
+eq    90: the estimator's ``lag_tap`` write   A stray write goes to the lag in ``scale_lag``,  m_eq_channel
+      enable stuck at 1                       which is either the lag being summed, whose own
+                                              write comes later, or between bursts a lag that
+                                              the next GMSK burst writes again before its map
+                                              reads it. During the map the correlation no
+                                              longer changes, so the write repeats the last
+                                              lag's value. Equivalent in function.
+eq    93: ``survivor_read`` of the traceback  The flag is set only while the traceback is      m_eq_channel,
+      never reset                             active. The channel's clock gate is open during  and the probe
+                                              a core reset, because its enable resets to 1,    run below
+                                              and the reset synchronizer holds the reset for
+                                              at least two clk_core edges, so the flag is
+                                              cleared in reset as its reset would clear it.
+                                              Only a reset with no clock edge, which the
+                                              partition never gets inside ``brx``, tells them
+                                              apart. Equivalent in function inside ``brx``.
+===== ======================================= ================================================ ==============
+
+Probe runs on copies of the RTL, which are not part of the testbench, show the new checks failing
+on a faulty design. With an idle timeout that never fires, the ``lone_carrier`` run fails with 44
+errors: ABORT_COUNT is one short after the gap behind each cut burst, and bursts 2 and 4 leave with
+wrong soft values, because each is framed together with the second half of the burst before it.
+With a merge that always serves the lowest-numbered channel, the ``backpressure`` run fails because
+the first bursts leave in the order 0, 2, 1, 3.
+
+For mutant 93 a probe run copied the RTL with the reset of ``survivor_read`` removed (the flag then
+takes its next value at every clock edge, as the mutant has it) and moved rst_core_n of the
+``reset_core`` run to the cycle in which channel 0 reads the survivor word of step 0. The flag was 0
+when the reset was released, and the run passed.
 
 Gate-level checks
 -----------------
@@ -312,19 +409,17 @@ the reset check on the synthesized netlists of both levels.
 Limits
 ------
 
-The ``abort`` case starts burst 8 with a new tag, which would end burst 7 by itself. The misframing
-of a lone carrier is therefore not shown at the output, and the idle abort is seen only through
-ABORT_COUNT at the end of the gap.
-
 The record writes of the ``reset_chn`` run meet the tracking update of their user by timing, and
 no run forces the write between tracking's read and its write-back.
 
-The order in which the output merge serves the channels after a core reset is free, because the
-specification does not say which channel counts as served last after a reset. No run checks it.
+The order in which the output merge serves the channels after a reset is free, because the
+specification does not say which channel counts as served last after a reset. The round-robin check
+of the ``backpressure`` run starts from a burst that is the only one ready.
 
-The branch metrics of the trellis reach the ports only through its decisions, because the
-traceback forms its own metrics for the soft values. A small change of one metric is therefore
-seen only where two paths are nearly equal, which the noisy bursts make likely but not certain.
+The directed bursts reach channel 0 only, and they aim only at branch-metric units 2 and 7, the
+tap-table partial sums and the traceback's saturation on pi/4-QPSK hypotheses. A small error in
+another branch-metric unit, in the trellis of channels 1 to 3 or on a GMSK path is caught only
+where a synthesized burst happens to bring two paths within one unit.
 
 The ``scan_mode`` run uses ``scan_en`` at 0 only. Shifting with ``scan_en`` at 1 is left to the
 scan shift simulation.
