@@ -49,3 +49,16 @@ load_ff = 10
 what = "unread_input"
 names = ["burst_header"]
 reason = "the channel counts the three header words by position, so burst_header is read only by the assertion that checks both agree"
+
+# the views that the top and the chip read, committed, against those that the run builds
+[[rebuilt]]
+committed = "views/eq_channel/*.lef"
+built = "build/views/eq_channel/*.lef"
+
+[[rebuilt]]
+committed = "views/eq_channel/*.lib"
+built = "build/views/eq_channel/*.lib"
+
+[[rebuilt]]
+committed = "views/eq_channel/*.sdc"
+built = "build/views/eq_channel/*.sdc"

@@ -238,6 +238,9 @@ proc extreme {function pins index} {
 if {[llength $leaves(clk_core)]} {
   figure "clk_core latency, late, every flop and SRAM" [extreme max $leaves(clk_core) 1] $::env(CLOCK_CORE_LATENCY)
   figure "clk_core skew, top and partitions" [spread clk_core $leaves(clk_core)] $::env(CLOCK_CORE_SKEW)
+  # the same without the 5% derates, for reference: each arrival back to its nominal value
+  figure "clk_core skew without the derates" \
+    [expr {[extreme max $leaves(clk_core) 1] / 1.05 - [extreme min $leaves(clk_core) 0] / 0.95}] {} none
 }
 foreach {label instance} $regional {
   figure "gate arrival, late, u_gate_$label" [lindex $times($gate_clock($label)) 1] $::env(CLOCK_GATE_ARRIVAL)
@@ -381,6 +384,10 @@ set failed 0
 set table [list [format "%-56s %9s %12s  %s" "figure (ns)" measured limit result]]
 foreach entry $figures {
   lassign $entry label value limit bound
+  if {$bound eq "none"} {
+    lappend table [format "%-56s %9.3f %12s  %s" $label $value "" "reported"]
+    continue
+  }
   set met [expr {$bound eq "max" ? $value <= $limit : $value >= $limit}]
   if {!$met} {
     set failed 1
