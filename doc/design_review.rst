@@ -139,7 +139,9 @@ showed in the run that the README names.
      - serious
      - An open burst is aborted after 8,192 clk_core cycles with no sample while the ingress FIFO
        is empty.
-     - Bench run ``abort`` (idle-gap abort followed by correctly framed bursts).
+     - Bench runs ``abort`` (idle-gap abort followed by correctly framed bursts) and
+       ``lone_carrier`` (one carrier, one tag, a reset of each domain in mid-burst, each half cleared
+       by the idle abort before the next burst).
    * - DR-19
      - The stored tap table (64 entries in flops, banked by branch-metric unit) took 11,300 cells and
        2,300 flops, and its 8:1 read selects fanned out to about 768 loads, which gave the worst

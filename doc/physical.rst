@@ -298,9 +298,12 @@ routing finds room for pin access. Repair on global-route wires uses slew and ca
 their capacitance limit once extracted at the maximum RC. Antenna diodes are added after global
 routing, and again after detailed routing where it leaves a violation.
 
-The partition's abstract has no antenna values, so at the top a ``sg13g2_antennanp`` stands beside
-each partition input pin and beside each gate that a partition output drives
-(``flow/scripts/route_brx.tcl``). Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because decap
+The partition's abstract carries antenna values on each signal pin, written from its final
+database by ``flow/scripts/antenna_pins.py``: ``ANTENNAGATEAREA`` sums the gate area of the loads
+inside the partition and ``ANTENNADIFFAREA`` the diffusion area of its drivers and diodes, so that
+the top's antenna check and repair cover the wires into every partition pin. A
+``sg13g2_antennanp`` also stands beside each partition input pin and beside each gate that a
+partition output drives (``flow/scripts/route_brx.tcl``). Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, because decap
 cells break Metal1 spacing. Nets that share a name with an instance, as the tree's own buffers do,
 are renamed, because Verilog has one name space for both. The layout is merged by KLayout from the
 final DEF with the standard cells', SRAMs' and, at the top, the partition's layouts.

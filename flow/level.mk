@@ -144,7 +144,7 @@ $(B)/route.odb: $(B)/route.hash
 ifneq ($(ROUTE_ECO),)
 export FINAL_INPUT = $(B)/eco.odb
 $(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_delay.tcl \
-  flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk $(SHIFT_SDC) $(FINAL_VIEWS)/clock_latency_slow.txt \
+  flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk $(SHIFT_SDC) $(if $(FINAL_VIEWS),$(FINAL_VIEWS)/clock_latency_slow.txt) \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
 

@@ -11,6 +11,7 @@ export ROUTE_ECO = 1
 # (run S10).
 export ECO_MODES = func func shift
 export ECO_TRIM_ROUNDS = 1 3
+export ECO_REPAIR_DESIGN = 1
 
 # The margins cover what a round's own routing and antenna diodes add: in S9, with 10 percent and
 # 0.05 ns, one endpoint ended 0.08 ns short, one SRAM data input 0.03 ns over its slew limit and

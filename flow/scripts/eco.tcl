@@ -245,7 +245,9 @@ if {$::env(ECO_ROUND) in $::env(ECO_TRIM_ROUNDS)} {
   source flow/scripts/eco_clock.tcl
   trim_clocks $mode
 }
-repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
+}
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
@@ -306,8 +308,10 @@ source flow/scripts/check_supplies.tcl
 
 if {[dict size $touched]} {
   set held_nets {}
+  # A port's net stays as it is: the router stops on a port whose net it cannot route (DRT-0222), and
+  # crashes on a port without a net. The geometry check below still covers it.
   foreach net $rule_nets {
-    if {![dict exists $touched [$net getName]]} {
+    if {![dict exists $touched [$net getName]] && ![llength [$net getBTerms]]} {
       lappend held_nets $net
     }
   }
