@@ -34,8 +34,11 @@ proc trim_core_regions {clock} {
   }
   set target [tcl::mathfunc::max {*}$means]
   puts [format "clock trim %s: partitions' leaves at %s ns, target %.3f ns" $clock [lmap mean $means {format %.3f $mean}] $target]
+  # ahead of the buffer that drives the partition's pin, where a delay cell sees a light load (one
+  # behind it, on the pin itself, added 0.28 ns for 0.06 in run E2)
   foreach index {0 1 2 3} {
-    delay_below [$block findInst clk_core_partition_$index] $target partition${index}_trim [list partition_latency $clock $index]
+    set port_buffer [$block findInst clk_core_partition_$index]
+    delay_ahead [$port_buffer findITerm A] partition${index}_trim [list partition_latency $clock $index {}] $target
   }
   delay_below [$block findInst clk_core_tap_ungated] $target ungated_trim
   delay_below [$block findInst u_clock_reset.u_gate_dispatch.u_cell] $target dispatch_trim
