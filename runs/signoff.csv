@@ -23,15 +23,15 @@ eq_channel,bench_idle_start_ns,51508.3
 eq_channel,bench_msym_per_s,48.003
 eq_channel,bench_steady_end_ns,240720
 eq_channel,bench_steady_start_ns,64741.9
-eq_channel,cell_area_um2,686032
-eq_channel,core_area_um2,1.88468e+06
-eq_channel,die_area_um2,1.94448e+06
+eq_channel,cell_area_um2,689826
+eq_channel,core_area_um2,1.87884e+06
+eq_channel,die_area_um2,1.93854e+06
 eq_channel,excepted_endpoints,0
 eq_channel,exceptions,2
-eq_channel,hold_slack_ns,0.060804
+eq_channel,hold_slack_ns,0.061521
 eq_channel,period_ns,8.333
-eq_channel,power_mw,43.6289
-eq_channel,setup_slack_ns,0.381267
-eq_channel,synth_cells,40792
-eq_channel,timed_endpoints,17494
-eq_channel,wire_length_um,2.22025e+06
+eq_channel,power_mw,43.4973
+eq_channel,setup_slack_ns,0.45943
+eq_channel,synth_cells,41033
+eq_channel,timed_endpoints,17486
+eq_channel,wire_length_um,2.27861e+06
