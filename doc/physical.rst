@@ -213,6 +213,8 @@ target                      database                              contents
 ``route-LEVEL``             ``build/LEVEL/route.odb``             global route, repair on its wires,
                                                                   antenna diodes (``global_route.odb``),
                                                                   detailed route
+(ECO, ahead of ``final``)   ``build/LEVEL/eco.odb``               repair on the routed database's extracted
+                                                                  wires, rounds as ``ECO_MODES`` names
 ``final-LEVEL``             ``build/LEVEL/final.odb``             fill, DEF, netlist, extracted parasitics
 ``gds-LEVEL``               ``build/LEVEL/final.gds``             layout merged from the DEF and the cells'
                                                                   and macros' layouts
@@ -287,6 +289,28 @@ database (``flow/scripts/balance_brx.tcl``), because timing read in the session 
 did not match a fresh one. The target is the mean arrival at the four partition clock pins plus the
 partition's own mean leaf latency. Delay cells go below the ungated tap and below the dispatch gate,
 never ahead of a gate, one at a time until the mean leaf latency is within 60 ps of the target.
+
+ECO on extracted wires
+----------------------
+
+The routing stage's estimates do not bound what extraction finds, so at both levels a scripted ECO
+repairs the routed database on its extracted wires (``flow/scripts/eco.tcl``, settings in
+``flow/LEVEL/eco.mk``). Each round extracts the last round's database in a session of its own, as
+sign-off extracts, after renaming every net that shares a name with an instance, since such a net's
+parasitics are not found when the SPEF is read back. The round then sizes up every driver over a
+slew or capacitance limit with a tenth more capacitance at the slow corner, and at the top trims
+the clock regions (``flow/scripts/eco_clock.tcl``) and runs ``repair_design``. Setup repair with a
+margin and hold repair follow. Unchanged cells are locked while the new and resized ones are
+legalized, the touched nets lose their wires, and global and detailed routing run incrementally.
+
+Nets with a non-default rule are routed once, in the routing stage. During the ECO's detailed
+routing their wires stand as special wiring, without their instance pins, so that the router
+treats them as an obstacle, and afterwards the nets get their pins and their own wires back. Their
+geometry is compared with that of the round's input, and a change on an untouched net stops the
+stage. The top runs three rounds: ``func`` with the clk_core trim, ``func`` again to size what the
+first round added on its real wires, and ``shift``, which trims the delay ahead of clk_chn's and
+clk_cfg's muxes to the partitions' leaves and repairs shift-mode hold. The partition runs one
+``func`` round without ``repair_design``.
 
 Routing and layout
 ------------------

@@ -25,6 +25,14 @@ source flow/scripts/routing.tcl
 source flow/scripts/extract.tcl
 routing_layers
 
+# The ECO's detailed routing stops after 20 passes. On the rebuilt top's first round it was down
+# to three Metal2 spacing violations by the fourth pass and spent another forty-odd without
+# changing them (run S13).
+rename detailed_route detailed_route_full
+proc detailed_route {args} {
+  detailed_route_full {*}$args -droute_end_iter 20
+}
+
 proc read_corner_spefs {base} {
   foreach corner {slow fast} {
     read_spef -corner $corner ${base}_$corner.spef
