@@ -25,12 +25,12 @@ source flow/scripts/routing.tcl
 source flow/scripts/extract.tcl
 routing_layers
 
-# The ECO's detailed routing stops after 20 passes. On the rebuilt top's first round it was down
+# The ECO's detailed routing stops after 8 passes. On the rebuilt top's first round it was down
 # to three Metal2 spacing violations by the fourth pass and spent another forty-odd without
 # changing them (run S13).
 rename detailed_route detailed_route_full
 proc detailed_route {args} {
-  detailed_route_full {*}$args -droute_end_iter 20
+  detailed_route_full {*}$args -droute_end_iter 8
 }
 
 proc read_corner_spefs {base} {
