@@ -322,12 +322,23 @@ soft-value assembly loaded on every cycle) was caught by the old ``backpressure`
 stall, a GMSK burst of 33 symbols. Its last word then finds the output taken and waits in the
 assembly register.
 
+The RTL of commit ``a1b16cc`` writes once the registers that synthesis had merged, which changed
+the draw. On it the top catches 27 of 30 and 20 of 20 (out folder ``build/ci/mut_brx`` on commit
+``79ad108``), and the partition 30 of 30 and 18 of 20 (run S12). The top's mutant 9 is new, and the
+other survivors keep their numbers.
+
 The survivors are listed below. Each passed every run of the mutant check whose out folder the last
 column names.
 
 ===== ======================================= ================================================ ==============
 level mutant                                  reason no run catches it                         run
 ===== ======================================= ================================================ ==============
+brx   9: bit 4 of the estimator's             ``op_count`` takes this value only in the        mut_brx
+      ``op_count`` stuck at 1 while the       correlation phase, where ``op_issue`` is low, so
+      estimator correlates (in                no operation is decoded or issued from it, and
+      ``u_channel3``)                         the phase's last cycle loads ``op_count`` with 0
+                                              or ``MAC_OPS`` before the map or square phase
+                                              reads it. Equivalent in function.
 brx   21: ``last_served`` of the output       Changes only which channel the merge serves      m_brx, and
       merge never reset                       first after a reset, which the specification     ``backpressure``
                                               leaves free. The round-robin check holds,        on this mutant

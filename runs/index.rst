@@ -22,6 +22,10 @@ S7    brx          ``64ca0b8``             signed    -1.664     -54.21     -0.01
 S8    eq_channel   ``d37abba``             signed    +0.381     0          +0.061   0        clean       51.7 %
 S9    brx          ``4c5b7c9``             signed    +0.224     0          +0.014   0        10 min-area not read
 S10   brx          ``b51dbdf`` (f)         signed    +0.151     0          +0.017   0        not run     not read
+E1    brx          ``ac19adb`` (g)         eco trial +0.38 (h)  0          +0.04    unread   not run     not read
+S11   eq_channel   ``2dd5ede``             signed    +0.459     0          -0.030   0        clean       52.1 %
+S12   eq_channel   ``560628c``             signed    +0.459     0          +0.062   0        clean       52.1 %
+E2    brx          ``1953ad6`` (i)         eco trial -0.000     -0.000     +0.029   unread   not run     not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -29,7 +33,12 @@ corner, hold at the fast one, mode ``func``), and the top's is timed with the pa
 (a) the first global route, let through; the routes of S2 and later had none. (b) on the partition
 of R1 and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
 ``c9f8df9``. (e) the deck ran on its own on S7's layout; see ``s4_s5_signoff.rst``. (f) S9's routed
-database with the ECO and final stages of ``b51dbdf``, on 4 threads.
+database with the ECO and final stages of ``b51dbdf``, on 4 threads. (g) S9's routed database through the ECO of
+``ac19adb`` (three rounds) and the final stage, on 6 threads; sign-off ran its layout and timing
+checks only. (h) the ECO's own figure after its third round; sign-off's setup and hold on E1 were
+not read, and its shift-mode hold failed by 0.151 ns. (i) the top built on S11's partition through
+its routing stage, then the ECO of ``1953ad6``; setup is sign-off's, and the one failing path comes
+from a partition trim that overshot by 0.21 ns.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -58,6 +67,9 @@ Records:
 - ``s4_s5_signoff.rst``: S4 and later, the second full pass with the flow changes that S2 and S3
   called for, the lost run S5, runs S6 and S7 on a rebuilt build folder, the pin channel's clock
   feed and the top's ECO stage
+- ``s11_s13_closure.rst``: E1, E2 and S11 to S13, the closure of both levels by violation class:
+  the RTL written once, the trunk out of the ECO's reach, sizing on extracted wires, the ECO's
+  renamed nets, shift-mode hold, the clock trim and the partition's own ECO
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
