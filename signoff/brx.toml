@@ -66,3 +66,16 @@ reason = "FIFO words, read only where the synchronized write pointer shows them 
 scheme = "static"
 from = ["u_register_file.gain_track0", "u_register_file.gain_track1", "u_register_file.formats", "u_register_file.train_cores"]
 reason = "configuration registers, which are written only while the block is disabled and drained, so they do not change while the core reads them"
+
+# the views that the chip reads, committed, against those that the run builds
+[[rebuilt]]
+committed = "views/brx/*.lef"
+built = "build/views/brx/*.lef"
+
+[[rebuilt]]
+committed = "views/brx/*.lib"
+built = "build/views/brx/*.lib"
+
+[[rebuilt]]
+committed = "views/brx/*.sdc"
+built = "build/views/brx/*.sdc"
