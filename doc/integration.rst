@@ -1,16 +1,20 @@
 GIENAH-BRX integration notes
 ============================
 
-``brx`` is a hard block of 4872.48 x 2438.10 um in IHP SG13G2. It takes samples on clk_chn at its
+``brx`` is a hard block of 4868.64 x 2434.32 um in IHP SG13G2. It takes samples on clk_chn at its
 west edge, returns soft values on clk_core at its east edge and is configured through a register
 port on clk_cfg at its south edge. It contains four copies of the hardened partition
 ``eq_channel`` and four user-state SRAMs, and it is delivered as the views listed below. The
 function, ports and registers are described in the GIENAH-BRX specification and the GIENAH-BRX
 interface, and the floorplan and clock structure in the GIENAH-BRX physical design document.
 
-The design is not signed off. The figures below are taken from runs S8 (the partition) and S10
-(the top), which are recorded in ``runs/``, and each names the run and the report that gave it.
-They will be replaced by those of the final runs, and the open items are listed at the end.
+The partition is signed off by run S12 (commit ``560628c``, SIGNOFF PASS). The top's sign-off run
+S13 (commit ``7af2ae7``) had not ended when these notes were written, so the top is not yet signed
+off. The figures below are taken from S12 and from S13's final database, and each names the run
+and the report that gave it. Where S13's report was not yet written, the top's timing and clock
+figures come from sign-off's timing, clocks and electrical checks run alone (``--only``) on the same
+database. A figure that S12 and S13 do not give keeps the older run's name. The open items are
+listed at the end.
 
 Views
 -----
@@ -18,7 +22,7 @@ Views
 ``make handoff-LEVEL`` writes the views of a level from its final database into
 ``build/views/LEVEL/``, with a ``MANIFEST.txt`` that gives each file's size and SHA-256, the run
 name and the commit. ``make views-commit`` copies the text views (LEF, Liberty and SDC) into
-``views/LEVEL/``, where those of the final runs are to be committed.
+``views/LEVEL/``, where those of runs S12 and S13 are committed.
 
 ============================= ======================================================================
 file                          contents
@@ -47,7 +51,7 @@ Outline and pins
 
 The outline is a rectangle with its origin at the south-west corner. No pin is on the north edge.
 Positions are the centres of the pin shapes, measured along their edge from the origin (abstract
-written from S10's database).
+written from S13's database).
 
 =================================== ======= ========= ========================= ===========
 pins                                edge    layer     position (um)             pitch (um)
@@ -59,17 +63,17 @@ pins                                edge    layer     position (um)             
 ``out_tag``, ``out_soft``
 ``clk_core``                        south   Metal4    x 30.24
 ``scan_clk``                        south   Metal4    x 49.92
-``scan_in``, ``scan_out``,          south   Metal2    x 2246.40 to 2425.92      0.96
+``scan_in``, ``scan_out``,          south   Metal2    x 2244.48 to 2424.00      0.96
 ``scan_en``, ``scan_mode``,
 ``rst_core_n``, ``rst_chn_n``,
 ``rst_cfg_n``
-``clk_cfg``                         south   Metal4    x 2436.48
-``cfg_*``                           south   Metal2    x 2447.04 to 2525.76      0.96
+``clk_cfg``                         south   Metal4    x 2434.56
+``cfg_*``                           south   Metal2    x 2445.12 to 2523.84      0.96
 =================================== ======= ========= ========================= ===========
 
 Signal pins are 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um on Metal3, and the clock pins are
 0.30 x 2.00 um on Metal4. Every signal pin meets a buffer of the top (sign-off's electrical check,
-run S10). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
+run S13). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
 antenna check.
 
 Layers and blockages
@@ -78,14 +82,14 @@ Layers and blockages
 The block uses Metal1 to TopMetal1 for its cells and signals, and TopMetal2 carries only the
 supply straps. The
 abstract obstructs every layer from Metal1 to TopMetal2 over the whole block up to 10.71 um below
-its north edge (y 0 to 2427.39 um), so no chip wire may cross the block. The strip along the north
+its north edge (y 0 to 2423.61 um), so no chip wire may cross the block. The strip along the north
 edge above the obstruction is the top's core margin.
 
 Power grid
 ----------
 
 The supply pins are 48 VDD and 48 VSS straps on TopMetal2, horizontal, 5.0 um wide and running
-from x 10.08 to 4862.40 um. VDD and VSS alternate 25.2 um apart, so each net has a strap every
+from x 10.08 to 4858.56 um. VDD and VSS alternate 25.2 um apart, so each net has a strap every
 50.4 um. The chip feeds the block through these straps only. Inside, the top's TopMetal2 straps
 join TopMetal1 straps, the partitions' TopMetal1 supply pins and the Metal1 rails, and Metal5 straps
 cross each SRAM.
@@ -110,48 +114,50 @@ scan_clk   40 ns      south   every register, in shift mode only
 
 The port budgets count from the mean clock arrival at the block's registers, so the chip's
 registers that exchange data with the block must be balanced against the clock pin plus this mean
-arrival. The figures are sign-off's mean arrivals at the top's registers (run S10,
-``clock_arrival_CLOCK_MODE_CORNER_ns`` in its report).
+arrival. The figures are sign-off's mean arrivals at the top's registers
+(``clock_arrival_CLOCK_MODE_CORNER_ns``), from its clocks check on S13's database.
 
 ========== ============ ============ ============
 clock      slow (ns)    typ (ns)     fast (ns)
 ========== ============ ============ ============
-clk_core   3.421        2.174        1.481
-clk_chn    1.677        1.053        0.689
-clk_cfg    1.215        0.769        0.509
-scan_clk   3.858        2.440        1.655
+clk_core   3.505        2.237        1.531
+clk_chn    1.622        1.020        0.670
+clk_cfg    1.222        0.775        0.515
+scan_clk   3.873        2.455        1.675
 ========== ============ ============ ============
 
 The views' ``clock_latency_CORNER.txt`` files hold the same mean, written with each corner's model
-from the flow's own extraction. On S10's database they read clk_core 3.326, 2.122 and 1.454 ns,
-up to 0.095 ns below sign-off's figures. Budgets checked against the Liberty model should count
-from the file that was written with it.
+from the flow's own extraction. On S13's database they read clk_core 3.410, 2.185 and 1.504 ns, up
+to 0.095 ns below sign-off's figures. For clk_chn and clk_cfg they are up to 0.118 and 0.222 ns
+below (slow corner). Budgets checked against the Liberty model should count from the file that was
+written with it.
 
-Latency and skew at the slow corner with the 5 % derate, from the clock report of run S10 (``make
-clock-report``, trunk plan ``runs/s10_trunk_plan.txt``):
+Latency and skew at the slow corner with the 5 % derate, from the clock report on S13's final
+netlists (``make clock-report``, trunk plan ``runs/s13_trunk_plan.txt``):
 
 =============================================== ============= ========= ================
 point                                           late (ns)     limit     result
 =============================================== ============= ========= ================
-clk_core pin to ``u_gate_channel0``, ``1``      1.575, 1.573  2.2       met
-clk_core pin to ``u_gate_channel2``, ``3``      1.680, 1.685  2.2       met
-clk_core pin to ``u_gate_dispatch``             1.483         2.2       met
-spread over the four partition gates            0.143         0.15      met
-clk_core latency, every flop and SRAM           3.884         5.1       met
-clk_core skew, top and partitions               0.701         0.6       missed, open
-clk_chn latency, skew                           1.817, 0.198  2.7, 0.5  met
-clk_cfg latency, skew                           1.303, 0.116  2.7, 0.5  met
+clk_core pin to ``u_gate_channel0``, ``1``      1.690, 1.693  2.2       met
+clk_core pin to ``u_gate_channel2``, ``3``      1.696, 1.695  2.2       met
+clk_core pin to ``u_gate_dispatch``             1.584         2.2       met
+spread over the four partition gates            0.040         0.15      met
+clk_core latency, every flop and SRAM           3.899         5.1       met
+clk_core skew, top and partitions               0.510         0.6       met
+clk_core skew without the derates               0.281                   reported
+clk_chn latency, skew                           1.767, 0.195  2.7, 0.5  met
+clk_cfg latency, skew                           1.324, 0.125  2.7, 0.5  met
 =============================================== ============= ========= ================
 
 The typical and fast corners were not measured by the clock report. Inside a partition, sign-off
-gives a mean arrival of 1.771 ns (slow), 1.135 ns (typ) and 0.787 ns (fast) from its own
-``clk_core`` pin (run S8).
+gives a mean arrival of 1.770 ns (slow), 1.133 ns (typ) and 0.785 ns (fast) from its own
+``clk_core`` pin (run S12).
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1. Each clock mux passes scan_clk, so the
 functional clock pins reach no register, every regional gate and ingress word gate is held open by
 its test enable, and every reset synchronizer passes its pin. Delay cells on the scan_clk inputs of
 the clk_chn and clk_cfg muxes bring those domains to the clk_core leaves. Sign-off's port skew in
-shift mode is 0.406 ns at the slow corner against its limit of 1.2 ns (run S10).
+shift mode is 0.211 ns at the slow corner against its limit of 1.2 ns (run S13).
 
 Port budgets
 ------------
@@ -192,31 +198,32 @@ constraints apply the budgets above.
 
 ``make liberty-budgets`` holds the Liberty model of each corner to these budgets, with the SDC's
 5 % derates applied to the model's clock-to-output arcs and to the mean arrival, as a chip's timing
-with the same derates would apply them. On the views written from S10's database every port group
+with the same derates would apply them. On the views written from S13's database every port group
 meets its budget at every corner. The model leaves out the derates inside the block (a model
 written without them is identical), and a setup or hold arc takes no cell derate at the chip, so
 at the inputs the model reads more slack than sign-off. At the slow corner it gives the following
-worst slack against sign-off's at the same ports (run S10). The chip should keep 0.31 ns of
-margin on the setup of ``out_ready`` and ``in_*``.
+worst slack against that of sign-off's timing check at the same ports, both on S13's database. The
+chip should keep 0.33 ns of margin on the setup of ``out_ready`` and ``in_*``, and 0.18 ns on the
+hold of the inputs.
 
 ========== ========= ==================== ============ =======================
 group      check     worst port           model (ns)   sign-off (ns)
 ========== ========= ==================== ============ =======================
-``in_*``   setup     ``in_valid``         4.153        3.959
-``in_*``   hold      ``in_q[10]``         0.307        0.229
-``out_*``  setup     ``out_ready``        0.772        0.458
-``out_*``  hold      ``out_tag[2]``       0.065        0.329
-``cfg_*``  setup     ``cfg_addr[1]``      9.177        9.037
-``cfg_*``  hold      ``cfg_rdata[16]``    0.488        0.531
-scan       setup     ``scan_out[13]``     0.319        0.738
-scan       hold      ``scan_out[16]``     0.532        0.521 (``scan_in[0]``)
+``in_*``   setup     ``in_valid``         3.926        3.728
+``in_*``   hold      ``in_tag[5]``        0.337        0.266
+``out_*``  setup     ``out_ready``        0.880        0.556
+``out_*``  hold      ``out_tag[14]``      0.193        0.466
+``cfg_*``  setup     ``cfg_addr[8]``      9.172        9.022
+``cfg_*``  hold      ``cfg_rdata[10]``    0.476        0.505
+scan       setup     ``scan_out[14]``     0.586        1.012
+scan       hold      ``scan_in[18]``      0.558        0.382
 ========== ========= ==================== ============ =======================
 
-The worst output hold of the model is 0.005 ns at the fast corner (``out_tag[2]``, sign-off
-0.121 ns). The model describes ``func`` alone. Its clock tree arcs on clk_core are not usable at
-the top (``min_clock_tree_path`` 3.129 ns above ``max_clock_tree_path`` 1.938 ns at the slow corner
-on S10's database), so the chip balances against the mean arrival above and not against those
-arcs.
+The worst output hold of the model is 0.063 ns at the fast corner (``out_tag[12]``, sign-off
+0.184 ns). The model describes ``func`` alone. At the slow corner its clk_core clock tree arcs read
+3.338 ns (``min_clock_tree_path``) and 3.619 ns (``max_clock_tree_path``) for the rising edge on
+S13's database. The budgets count from the mean arrival, so the chip balances against the mean
+arrival above and not against those arcs.
 
 Crossings
 ---------
@@ -285,21 +292,20 @@ Scan
 
 Every flop is a scan flop on one of 24 chains, and no chain crosses a clock domain. Shifting runs
 at 25 MHz on scan_clk with ``scan_mode`` and ``scan_en`` at 1. Chain lengths are those of the scan
-shift simulation of run S10 (``make scan-shift-brx``).
+shift simulation on S13's final netlists (``make scan-shift-brx``), in which every chain passed.
 
 =========== ====================================== ============ ============
 chains      registers                              domain       length
 =========== ====================================== ============ ============
-0 to 15     ``u_channel0`` to ``u_channel3``,      clk_core     1018, 1018,
-            chains 4k to 4k+3 in channel k                      1018, 1016
-                                                                each channel
-16 to 19    the top's clk_core registers           clk_core     604
-20          the top's clk_core registers           clk_core     600
+0 to 15     ``u_channel0`` to ``u_channel3``,      clk_core     1017
+            chains 4k to 4k+3 in channel k
+16 to 19    the top's clk_core registers           clk_core     603
+20          the top's clk_core registers           clk_core     601
 21          the top's clk_chn registers            clk_chn      843
 22, 23      the top's clk_cfg registers            clk_cfg      530
 =========== ====================================== ============ ============
 
-A full load takes 1018 shift cycles (40.7 us). Capture, with ``scan_mode`` at 1 and ``scan_en`` at
+A full load takes 1017 shift cycles (40.7 us). Capture, with ``scan_mode`` at 1 and ``scan_en`` at
 0, is timed by neither mode's constraints.
 
 What the block needs from the chip
@@ -329,13 +335,17 @@ glitch power is left out.
 figure                                              value         source
 =================================================== ============= ======================================
 ``brx`` at full load, partitions and SRAMs included 219.4 mW      sign-off power, run S10
-each ``eq_channel`` at full load                    43.63 mW      sign-off power, run S8
+each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S12
 leakage, the top's own cells                        0.013 mW      sign-off power, run S10
-leakage, each ``eq_channel``                        0.0097 mW     sign-off power, run S8
+leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S12
 standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S9
 running)
 standard-cell power, full load                      265.48 mW     ``make idle-power``, run S9
 =================================================== ============= ======================================
+
+S13's power check passed, but its figures are written to the run's report when the run ends, so
+the top's figures above are still those of S10. ``make idle-power`` had not finished on S13's
+netlists when these notes were written.
 
 While idle, each partition's regional gate stops its clock and the partition draws leakage only.
 The two full-load figures come from different analyses and are not to be added: sign-off counts
@@ -346,14 +356,16 @@ Static IR drop
 --------------
 
 Each level was analysed on its own with ideal supplies at its own supply pins: the partition at
-its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S8) and the top at its TopMetal2 straps
-(48 shapes a net, run S10). The drops add, because the top feeds each partition at those pins.
+its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S12) and the top at its TopMetal2 straps
+(48 shapes a net, run S13). The drops add, because the top feeds each partition at those pins.
+S13's report was not yet written, so its figures are read from the logs of its IR check, which
+passed.
 
 ======= ======================= ======================= ======================= =========
-rail    eq_channel (S8)         brx (S10)               sum                     limit
+rail    eq_channel (S12)        brx (S13)               sum                     limit
 ======= ======================= ======================= ======================= =========
-VDD     0.028 % (0.338 mV)      0.036 % (0.433 mV)      0.064 % (0.771 mV)      3 %
-VSS     0.030 % (0.355 mV)      0.036 % (0.434 mV)      0.066 % (0.789 mV)      3 %
+VDD     0.0235 % (0.282 mV)     0.0365 % (0.438 mV)     0.0600 % (0.720 mV)     3 %
+VSS     0.0239 % (0.287 mV)     0.0359 % (0.431 mV)     0.0598 % (0.718 mV)     3 %
 ======= ======================= ======================= ======================= =========
 
 The chip's own drop to the straps is not included.
@@ -361,23 +373,24 @@ The chip's own drop to the straps is not included.
 Known limits and open items
 ---------------------------
 
-The open items are those of ``signoff/pending`` after runs S8 and S10.
+The partition signs off in run S12. Run S13 of the top had passed every check that it had reported
+(among them LVS, rtl, gate-level simulation, mutants, routing, timing and IR drop) and was running
+DRC when these notes were written, so the top's verdict is that of S13 once it ends. The two rows
+left in ``signoff/pending`` (``clock_tree`` and ``flat_timing``) pass on S13's database, so they
+are no longer open. The clock report gives clk_core skew of 0.510 ns, and flat timing passes in
+both modes with a worst slack of +0.029 ns (setup, slow corner).
 
-- One clock trunk net (``clk_core_trunk_4``) is open at the input of the buffer that it feeds after
-  the top's ECO routing, which fails routing, parasitics and LVS, and leaves a Metal3 minimum-area
-  violation beside it. DRC was not run on S10's layout, and on S9's it found ten minimum-area
-  violations on the trunk nets.
-- Six buffers that the ECO inserted are over the capacitance limit (worst 376 fF for 300 fF at the
-  slow corner).
-- In shift mode, hold misses by 0.435 ns at 12 endpoints into clk_chn's registers and removal by
-  0.080 ns at the clk_chn reset synchronizer (sign-off, run S10).
-- clk_core skew is 0.701 ns against 0.6 ns (run S10).
-- The formal comparison of each level's netlist with its RTL is open at both levels, while the
-  gate-level simulations pass. The top's sign-off is open while the partition's is.
-- The block is about 210,900 cells at synthesis against the plan's 84,000.
-- The partition's abstract of run S8 carries no antenna areas on its pins, so sign-off's antenna
-  check at the top skipped the partition inputs.
-- The Liberty model leaves out the derates inside the block and reads up to 0.31 ns more input
-  setup slack than sign-off at the slow corner, and its clock tree arcs at the top are not usable
-  (see Port budgets).
+- No DRC result exists yet for the top's final layout. The last one, on S9's layout, found ten
+  minimum-area violations on the clock trunk nets. Sign-off's DRC leaves out density, and DRC and
+  LVS treat the SRAM macros as the kit's black boxes.
+- ``make idle-power`` had not finished on S13's netlists, so the idle figures are those of S9.
+- The formal comparison of each level's netlist with its RTL holds ``scan_en`` (and at the top
+  ``scan_mode``) at 0 and does not compare ``scan_out``. In the partition, 80 of 12,979 compare
+  points (branch metric registers) rest on 20,000 random cycles and are not proved (run S12).
+- The block is about 211,000 cells at synthesis (41,033 in each partition, run S12) against the
+  plan's first estimate of 84,000.
+- The Liberty model leaves out the derates inside the block and reads more input setup slack than
+  sign-off at the slow corner (see Port budgets).
+- The parasitics of the maximum and minimum RC corners are the kit's nominal extraction with its
+  capacitance scaled by 1.12 and 0.88.
 - Capture in scan mode is not timed, and glitch power is not counted.

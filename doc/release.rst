@@ -58,25 +58,42 @@ which passes ``--release`` to ``signoff run``, and ``RECORD=1`` records the run'
 Release record
 --------------
 
-The table is filled from the final runs. A figure that does not exist yet reads "not yet run".
+The table is filled from the final runs, S12 for the partition and S13 for the top, each a
+``signoff run --record`` on its own level and not yet one ``make signoff RELEASE=1`` run. S13 had
+not ended when the table was written, so the top's figures come from its final database with the
+source named in the integration notes, and a check still running is marked so.
 
-======================================== ================ ================
-item                                     eq_channel       brx
-======================================== ================ ================
-run                                      not yet run      not yet run
-commit                                   not yet run      not yet run
-``signoff run`` verdict                  not yet run      not yet run
-own checks (``make signoff``)            not yet run      not yet run
-setup slack, slow, ``func``              not yet run      not yet run
-hold slack, fast, ``func``               not yet run      not yet run
-hold slack, ``shift``                    not yet run      not yet run
-clk_core skew (``make clock-report``)    not applicable   not yet run
-power, typ, sustained workload           not yet run      not yet run
-static IR drop, VDD and VSS              not yet run      not yet run
-DRC, LVS                                 not yet run      not yet run
-``make liberty-budgets``                 not applicable   not yet run
-SHA-256 of the GDS (manifest)            not yet run      not yet run
-======================================== ================ ================
+======================================== ======================== ========================
+item                                     eq_channel               brx
+======================================== ======================== ========================
+run                                      S12                      S13
+commit                                   ``560628c``              ``7af2ae7``
+``signoff run`` verdict                  SIGNOFF PASS             running (DRC not ended)
+own checks                               floorplan, scan and      clock report, flat
+                                         utilization pass         timing, scan shift,
+                                                                  reset and Liberty
+                                                                  budgets pass, idle
+                                                                  power not finished
+setup slack, slow, ``func``              +0.459 ns                +0.030 ns
+hold slack, fast, ``func``               +0.062 ns                +0.045 ns
+hold slack, ``shift``                    +0.062 ns (fast)         +0.016 ns (fast)
+clk_core skew (``make clock-report``)    not applicable           0.510 ns
+power, typ, sustained workload           43.50 mW                 not yet read
+                                                                  (S10: 219.4 mW)
+static IR drop, VDD and VSS              0.0235 %, 0.0239 %       0.0365 %, 0.0359 %
+DRC, LVS                                 0 violations, pass       DRC running, LVS pass
+``make liberty-budgets``                 not applicable           pass
+======================================== ======================== ========================
+
+The GDS of each level is identified by the SHA-256 in its manifest, written from the final
+database at commit ``7af2ae7``. The partition's is the GDS that S12 signed off.
+
+================ ==================================================================
+level            SHA-256 of the GDS
+================ ==================================================================
+``eq_channel``   ``38b343dbcb9b7537ea28f86efd04e70d8c36db3954315470edfd0a3b864a9867``
+``brx``          ``5976cff6c0f362faf2fc385761ab63c2ade8b6c93af63c21440ee9ee23b737ba``
+================ ==================================================================
 
 Known limits
 ------------
@@ -84,6 +101,7 @@ Known limits
 The limits that stand at the release are those of ``signoff/pending`` at the release commit,
 restated for the chip in the GIENAH-BRX integration notes. The timing models describe the
 functional mode only and leave out the derates inside each level, so the top's model reads up to
-0.31 ns more setup slack than sign-off at its inputs (views written from run S10's database). Capture in scan mode is timed by neither mode,
-and power leaves out glitches. Until both levels give SIGNOFF PASS in one ``make signoff`` run, the
-release is not signed off and the README says so.
+0.33 ns more setup slack than sign-off at its inputs (views written from run S13's database).
+Capture in scan mode is timed by neither mode, and power leaves out glitches. Until both levels
+give SIGNOFF PASS in one ``make signoff`` run, the release is not signed off and the README says
+so.
