@@ -11,9 +11,9 @@ interface, and the floorplan and clock structure in the GIENAH-BRX physical desi
 The partition is signed off by run S12 (commit ``560628c``, SIGNOFF PASS). The top's sign-off run
 S13 (commit ``7af2ae7``) had not ended when these notes were written, so the top is not yet signed
 off. The figures below are taken from S12 and from S13's final database, and each names the run
-and the report that gave it. Where S13's report was not yet written, the top's timing and clock
-figures come from sign-off's timing, clocks and electrical checks run alone (``--only``) on the same
-database. A figure that S12 and S13 do not give keeps the older run's name. The open items are
+and the report that gave it. S13's report was not yet written, so the top's timing and clock
+figures come from sign-off's timing, clocks and electrical checks run alone (``--only``) on the
+same database. A figure that S12 and S13 do not give keeps the older run's name. The open items are
 listed at the end.
 
 Views
@@ -338,19 +338,20 @@ figure                                              value         source
 each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S12
 leakage, the top's own cells                        0.013 mW      sign-off power, run S10
 leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S12
-standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S9
+standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S13
 running)
-standard-cell power, full load                      265.48 mW     ``make idle-power``, run S9
+standard-cell power, full load                      264.70 mW     ``make idle-power``, run S13
 =================================================== ============= ======================================
 
 S13's power check passed, but its figures are written to the run's report when the run ends, so
-the top's figures above are still those of S10. ``make idle-power`` had not finished on S13's
-netlists when these notes were written.
+the top's sign-off figures above are still those of S10. Idle power is 4.2 % of full-load
+standard-cell power against the limit of 15 %. In the idle-power run 24 of the top's 59,967 nets
+and one net of each partition had no parasitics.
 
 While idle, each partition's regional gate stops its clock and the partition draws leakage only.
 The two full-load figures come from different analyses and are not to be added: sign-off counts
 each partition with the power of its own run, and ``make idle-power`` measures every partition in
-the top's gate-level run, on S9's netlists. Leakage is given at the typical corner only.
+the top's gate-level run, on S13's netlists. Leakage is given at the typical corner only.
 
 Static IR drop
 --------------
@@ -383,7 +384,6 @@ both modes with a worst slack of +0.029 ns (setup, slow corner).
 - No DRC result exists yet for the top's final layout. The last one, on S9's layout, found ten
   minimum-area violations on the clock trunk nets. Sign-off's DRC leaves out density, and DRC and
   LVS treat the SRAM macros as the kit's black boxes.
-- ``make idle-power`` had not finished on S13's netlists, so the idle figures are those of S9.
 - The formal comparison of each level's netlist with its RTL holds ``scan_en`` (and at the top
   ``scan_mode``) at 0 and does not compare ``scan_out``. In the partition, 80 of 12,979 compare
   points (branch metric registers) rest on 20,000 random cycles and are not proved (run S12).

@@ -72,8 +72,8 @@ commit                                   ``560628c``              ``7af2ae7``
 own checks                               floorplan, scan and      clock report, flat
                                          utilization pass         timing, scan shift,
                                                                   reset and Liberty
-                                                                  budgets pass, idle
-                                                                  power not finished
+                                                                  budgets and idle
+                                                                  power pass
 setup slack, slow, ``func``              +0.459 ns                +0.030 ns
 hold slack, fast, ``func``               +0.062 ns                +0.045 ns
 hold slack, ``shift``                    +0.062 ns (fast)         +0.016 ns (fast)
