@@ -8,10 +8,10 @@ port on clk_cfg at its south edge. It contains four copies of the hardened parti
 function, ports and registers are described in the GIENAH-BRX specification and the GIENAH-BRX
 interface, and the floorplan and clock structure in the GIENAH-BRX physical design document.
 
-The partition is signed off by run S12 (commit ``560628c``, SIGNOFF PASS). The top's sign-off run
-S13 (commit ``7af2ae7``) had not ended when these notes were written, so the top is not yet signed
-off. The figures below are taken from S12 and from S13's final database, and each names the run
-and the report that gave it. S13's report was not yet written, so the top's timing and clock
+The partition is signed off by run S12 (commit ``560628c``, SIGNOFF PASS), and again by run S14,
+the same database on commit ``7af2ae7``. The top is signed off by run S13 (commit ``7af2ae7``,
+SIGNOFF PASS). The figures below are taken from S12 and S13, and each names the run and the report
+that gave it. Where these notes were written before S13's report, the top's timing and clock
 figures come from sign-off's timing, clocks and electrical checks run alone (``--only``) on the
 same database. A figure that S12 and S13 do not give keeps the older run's name. The open items are
 listed at the end.
@@ -334,17 +334,16 @@ glitch power is left out.
 =================================================== ============= ======================================
 figure                                              value         source
 =================================================== ============= ======================================
-``brx`` at full load, partitions and SRAMs included 219.4 mW      sign-off power, run S10
+``brx`` at full load, partitions and SRAMs included 218.7 mW      sign-off power, run S13
 each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S12
-leakage, the top's own cells                        0.013 mW      sign-off power, run S10
+leakage, the top's own cells                        0.013 mW      sign-off power, run S13
 leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S12
 standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S13
 running)
 standard-cell power, full load                      264.70 mW     ``make idle-power``, run S13
 =================================================== ============= ======================================
 
-S13's power check passed, but its figures are written to the run's report when the run ends, so
-the top's sign-off figures above are still those of S10. Idle power is 4.2 % of full-load
+The top's sign-off figures above are those of S13's report (leakage 0.0127 mW). Idle power is 4.2 % of full-load
 standard-cell power against the limit of 15 %. In the idle-power run 24 of the top's 59,967 nets
 and one net of each partition had no parasitics.
 
@@ -374,10 +373,9 @@ The chip's own drop to the straps is not included.
 Known limits and open items
 ---------------------------
 
-The partition signs off in run S12. Run S13 of the top had passed every check that it had reported
-(among them LVS, rtl, gate-level simulation, mutants, routing, timing and IR drop) and was running
-DRC when these notes were written, so the top's verdict is that of S13 once it ends. The two rows
-left in ``signoff/pending`` (``clock_tree`` and ``flat_timing``) pass on S13's database, so they
+The partition signs off in runs S12 and S14 and the top in run S13, so nothing of sign-off is open.
+The two rows that ``signoff/pending`` held for the project's own checks (``clock_tree`` and
+``flat_timing``) pass on S13's database and have left the list, so they
 are no longer open. The clock report gives clk_core skew of 0.510 ns, and flat timing passes in
 both modes with a worst slack of +0.029 ns (setup, slow corner).
 

@@ -59,16 +59,15 @@ Release record
 --------------
 
 The table is filled from the final runs, S12 for the partition and S13 for the top, each a
-``signoff run --record`` on its own level and not yet one ``make signoff RELEASE=1`` run. S13 had
-not ended when the table was written, so the top's figures come from its final database with the
-source named in the integration notes, and a check still running is marked so.
+``signoff run --record`` on its own level and not yet one ``make signoff RELEASE=1`` run. The
+partition's database was signed off again on the top's commit as run S14.
 
 ======================================== ======================== ========================
 item                                     eq_channel               brx
 ======================================== ======================== ========================
 run                                      S12                      S13
 commit                                   ``560628c``              ``7af2ae7``
-``signoff run`` verdict                  SIGNOFF PASS             running (DRC not ended)
+``signoff run`` verdict                  SIGNOFF PASS             SIGNOFF PASS
 own checks                               floorplan, scan and      clock report, flat
                                          utilization pass         timing, scan shift,
                                                                   reset and Liberty
@@ -78,10 +77,9 @@ setup slack, slow, ``func``              +0.459 ns                +0.030 ns
 hold slack, fast, ``func``               +0.062 ns                +0.045 ns
 hold slack, ``shift``                    +0.062 ns (fast)         +0.016 ns (fast)
 clk_core skew (``make clock-report``)    not applicable           0.510 ns
-power, typ, sustained workload           43.50 mW                 not yet read
-                                                                  (S10: 219.4 mW)
+power, typ, sustained workload           43.50 mW                 218.7 mW
 static IR drop, VDD and VSS              0.0235 %, 0.0239 %       0.0365 %, 0.0359 %
-DRC, LVS                                 0 violations, pass       DRC running, LVS pass
+DRC, LVS                                 0 violations, pass       0 violations, pass
 ``make liberty-budgets``                 not applicable           pass
 ======================================== ======================== ========================
 

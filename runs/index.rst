@@ -26,6 +26,8 @@ E1    brx          ``ac19adb`` (g)         eco trial +0.38 (h)  0          +0.04
 S11   eq_channel   ``2dd5ede``             signed    +0.459     0          -0.030   0        clean       52.1 %
 S12   eq_channel   ``560628c``             signed    +0.459     0          +0.062   0        clean       52.1 %
 E2    brx          ``1953ad6`` (i)         eco trial -0.000     -0.000     +0.029   unread   not run     not read
+S13   brx          ``7af2ae7``             signed    +0.030     0          +0.045   unread   clean       not read
+S14   eq_channel   ``7af2ae7`` (j)         signed    +0.459     0          +0.062   0        clean       52.1 %
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -38,7 +40,8 @@ database with the ECO and final stages of ``b51dbdf``, on 4 threads. (g) S9's ro
 checks only. (h) the ECO's own figure after its third round; sign-off's setup and hold on E1 were
 not read, and its shift-mode hold failed by 0.151 ns. (i) the top built on S11's partition through
 its routing stage, then the ECO of ``1953ad6``; setup is sign-off's, and the one failing path comes
-from a partition trim that overshot by 0.21 ns.
+from a partition trim that overshot by 0.21 ns. (j) S12's database signed off again on S13's commit, so that
+both levels pass on one commit; its output is ``build/signoff_same/eq_channel``.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 

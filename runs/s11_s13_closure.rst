@@ -138,6 +138,28 @@ now has the ECO stage too, one functional round without ``repair_design``: it in
 buffer, rerouted two nets and left setup at +0.459 ns and hold at +0.062 ns. S12 is that partition,
 with SIGNOFF PASS.
 
+The top, run S13
+----------------
+
+S13 is the top built from synthesis on S12's partition, with every change above. Before its ECO,
+on extracted wires, setup missed by -0.54 ns (TNS -2.59 ns) and hold passed at +0.01 ns. The first
+round found the four partitions' leaves within 0.004 ns of each other (3.555 to 3.559 ns) and gave
+the ungated tree one delay cell (3.447 to 3.536 ns); 56 nets were rerouted. Its detailed routing
+reached three Metal2 spacing markers by the fourth pass and kept them: each lies between an ECO net
+and a net with a non-default rule, 0.275 and 0.280 um apart where the LEF asks 0.21 um, so they
+break the rule's double spacing while the nets stand as special wiring, not the LEF's. The first
+attempt let the router run its default 64 passes on them, and it was stopped and the ECO started
+again with 8 passes at most. The second round mended four setup endpoints (one resize, two pin
+swaps), and the third shortened one delay cell ahead of clk_chn's mux (4.234 to 3.860 ns against
+3.933 ns) and inserted 8 hold buffers for 10 shift-mode endpoints. The ECO's own view after the
+third round was setup +0.03 ns and hold +0.04 ns; sign-off then read setup +0.030 ns and
+functional hold +0.045 ns at the fast corner, and shift-mode hold +0.016 ns.
+
+S13 says SIGNOFF PASS with all 31 checks that apply (DRC 862 rules clean in 87 minutes, LVS,
+rtl 6 of 6, gatesim, mutants 27 of 30 and 20 of 20, IR 0.037 percent, power 218.7 mW), and S14,
+S12's partition signed off again on S13's commit, says SIGNOFF PASS too, so both levels pass on
+commit ``7af2ae7``.
+
 Results
 -------
 
@@ -146,4 +168,30 @@ figure                      before                E2 (trial)            final
 =========================== ===================== ===================== =====================
 eq_channel verdict          S8: open on rtl       \-                    S12: SIGNOFF PASS
 eq_channel setup, hold      S8: +0.381, +0.061 ns \-                    S12: +0.459, +0.062 ns
+brx verdict                 S10: open (8 rows)    \-                    S13: SIGNOFF PASS
+brx rtl                     S10: 263 registers    \-                    S13: 6 of 6 items
+brx routing, parasitics     S10: trunk net open   pass                  S13: pass
+brx electrical              S10: 6 pins over      pass                  S13: pass
+brx setup, hold (func)      S10: +0.151, +0.017   -0.000, +0.029        S13: +0.030, +0.045
+brx shift-mode hold         S10: -0.435 ns        pass                  S13: +0.016 ns
+brx DRC                     S9: 10 min-area       not run               S13: clean
+clk_core skew               S10: 0.701 ns         0.849 ns (a)          S13: 0.510 ns
+gate spread                 S10: 0.143 ns         \-                    S13: 0.040 ns
+flat timing, both modes     S10: shift -0.435 ns  \-                    S13: pass, +0.029 ns
 =========================== ===================== ===================== =====================
+
+(a) E2's first round put a delay cell on two partitions' clock pins that added 0.28 ns for 0.06,
+the fault that the trim's change removed. S13's figures are sign-off's (``signoff run --record``),
+the clock report's (``make clock-report``) and flat timing's (``make flat-timing``); excerpts are in
+``excerpts/s12_eq_channel_signoff.txt`` and ``excerpts/s13_*.txt``, the trunk plan in
+``s13_trunk_plan.txt``.
+
+What was not run or stays open
+------------------------------
+
+E1 and E2 had no DRC, mutant, bench or formal check; only the checks named above. The partition's
+database of S12 was made by the ECO of ``1953ad6``; the committed ECO script differs from it in the
+cap of 8 detailed-routing passes, which that round did not reach (its routing had no violation
+after its fourth pass), so a rebuild from the committed files gives the same partition. The clock
+trunk runs on Metal2 and Metal3 where the plan puts it on Metal5 and TopMetal1, since the router
+chooses its layers (``doc/physical.rst``).

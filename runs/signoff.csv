@@ -4,20 +4,20 @@ brx,bench_idle_start_ns,51508.3
 brx,bench_msym_per_s,48.003
 brx,bench_steady_end_ns,240720
 brx,bench_steady_start_ns,64741.9
-brx,cell_area_um2,834707
-brx,core_area_um2,1.17204e+07
-brx,die_area_um2,1.18796e+07
-brx,excepted_endpoints,866
+brx,cell_area_um2,831238
+brx,core_area_um2,1.16928e+07
+brx,die_area_um2,1.18518e+07
+brx,excepted_endpoints,872
 brx,exceptions,16
-brx,hold_slack_ns,-0.75831
+brx,hold_slack_ns,0.015903
 brx,max_delays_ns,8.333
 brx,multicycles,7
 brx,period_ns,8.333
-brx,power_mw,219.325
-brx,setup_slack_ns,0.224339
-brx,synth_cells,47513
-brx,timed_endpoints,24192
-brx,wire_length_um,4.26694e+06
+brx,power_mw,218.701
+brx,setup_slack_ns,0.030286
+brx,synth_cells,47354
+brx,timed_endpoints,24174
+brx,wire_length_um,4.10216e+06
 eq_channel,bench_idle_end_ns,71508.3
 eq_channel,bench_idle_start_ns,51508.3
 eq_channel,bench_msym_per_s,48.003
