@@ -18,11 +18,20 @@ The partition `eq_channel` is **signed off**: run S12 (commit `560628c`, `signof
 says SIGNOFF PASS with every check, and so does run S14, the same database on the top's commit
 `7af2ae7`. Its own checks (scan shift, floorplan and scan targets, utilization) pass on that
 database. The top `brx` was rebuilt on that partition, and run S13 (commit `7af2ae7`, `signoff run
---record`) says SIGNOFF PASS with every check, so **both levels are signed off on one commit**. On S13's final databases the project's own checks pass: clk_core
-skew 0.510 ns (limit 0.6), flat timing across the hierarchy in both modes at both corners, scan
-shift through all 24 chains, the four-state reset run and idle power. What is open is listed in
-`signoff/pending`, and the runs are recorded in `runs/` (`runs/index.rst` is the table of runs,
-`runs/s11_s13_closure.rst` the closure of both levels by violation class).
+--record`) says SIGNOFF PASS with every check, so **both levels are signed off on one commit**.
+On S13's final databases the project's own checks pass: clk_core skew 0.510 ns (limit 0.6), flat
+timing across the hierarchy in both modes at both corners, scan shift through all 24 chains, the
+four-state reset run, idle power and the top's Liberty model against its port budgets.
+`signoff/pending` is empty. The runs are recorded in `runs/` (`runs/index.rst` is the table of
+runs, `runs/s11_s13_closure.rst` the closure of both levels by violation class).
+
+Not done yet: the release run (`signoff run --release` at both levels on one commit, or `make
+signoff RELEASE=1`) and release 1.0. Known deviations, each written in the documents named: the
+clock trunk runs on Metal2 and Metal3 where the plan puts it on Metal5 and TopMetal1
+(`doc/physical.rst`); the Liberty views leave out the 5 % derates, and their mean clock arrival
+files read up to 0.1 ns below sign-off's (`doc/integration.rst`); the partition's database of S12
+was made by the ECO script of commit `1953ad6`, which differs from the committed one only in a cap
+on detailed-routing passes that its round did not reach (`runs/s11_s13_closure.rst`).
 
 The RTL was frozen at commit `2ba858c` (`runs/rtl_freeze.rst`). After the freeze, the registers
 that synthesis merged with an equal register were written once (commit `a1b16cc`), with the formal
