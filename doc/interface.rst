@@ -84,25 +84,25 @@ Registers
 
 Addresses are word addresses. Reset values are 0 except where stated.
 
-=============== ============ ====== ======= =====================================================
-address         name         access domain  contents
-=============== ============ ====== ======= =====================================================
-0x0000          ID           RO     clk_cfg 0x42525801
-0x0001          CONTROL      RW     clk_cfg bit 0 enable. A write also clears write_ignored
-0x0002          STATUS       RO     clk_cfg bit 0 enable, bit 1 write_ignored, bit 2
-                                            core_ready, bit 3 drained
+=============== ============ ====== ======== =====================================================
+address         name         access domain   contents
+=============== ============ ====== ======== =====================================================
+0x0000          ID           RO     clk_cfg  0x42525801
+0x0001          CONTROL      RW     clk_cfg  bit 0 enable. A write also clears write_ignored
+0x0002          STATUS       RO     clk_cfg  bit 0 enable, bit 1 write_ignored, bit 2
+                                             core_ready, bit 3 drained
 0x0003          ABORT_COUNT  RO     clk_core aborted bursts, 32 bits, wraps
 0x0004          BURST_COUNT  RO     clk_core bursts whose last soft-value word has left, wraps
-0x0008          GAIN_TRACK0  RW     clk_cfg bits 15 to 0 K_d, bits 31 to 16 K_f (signed)
-0x0009          GAIN_TRACK1  RW     clk_cfg bits 15 to 0 K_r, bits 31 to 16 K_p (signed)
-0x0020 + n      FORMAT[n]    RW     clk_cfg n = 0 to 31: bits 7 to 0 length_m1, bits 15 to 8
-                                            train_pos, bits 18 to 16 train_sel, bit 24 modulation
-0x0040 + n      TRAIN[n]     RW     clk_cfg n = 0 to 7: training core, symbol i in bits 2i+1
-                                            and 2i
+0x0008          GAIN_TRACK0  RW     clk_cfg  bits 15 to 0 K_d, bits 31 to 16 K_f (signed)
+0x0009          GAIN_TRACK1  RW     clk_cfg  bits 15 to 0 K_r, bits 31 to 16 K_p (signed)
+0x0020 + n      FORMAT[n]    RW     clk_cfg  n = 0 to 31: bits 7 to 0 length_m1, bits 15 to 8
+                                             train_pos, bits 18 to 16 train_sel, bit 24 modulation
+0x0040 + n      TRAIN[n]     RW     clk_cfg  n = 0 to 7: training core, symbol i in bits 2i+1
+                                             and 2i
 0x1000 + 2u     RECORD_LO[u] RW     clk_core u = 0 to 2047: bits 15 to 0 delay, bits 31 to 16
-                                            Doppler
+                                             Doppler
 0x1001 + 2u     RECORD_HI[u] RW     clk_core bits 15 to 0 Doppler rate, bits 31 to 16 power
-=============== ============ ====== ======= =====================================================
+=============== ============ ====== ======== =====================================================
 
 Bits that a register does not hold read 0. core_ready is 1 when the core is out of reset and the
 user-record clear has ended. drained is 1 when the core has seen the enable bit low and holds no
@@ -175,7 +175,7 @@ scan_in          4     chain inputs
 scan_out         4     chain outputs
 ================ ===== ====================================================================
 
-soft_data, soft_tag and soft_last are defined only while soft_valid is 1, and the meas_ fields only
+soft_data, soft_tag and soft_last are defined only while soft_valid is 1, and the ``meas_`` fields only
 while meas_valid is 1. soft_last is held by a register without reset, so it is unknown after reset
 until the first word.
 

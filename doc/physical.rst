@@ -215,6 +215,9 @@ target                      database                              contents
                                                                   detailed route
 (ECO, ahead of ``final``)   ``build/LEVEL/eco.odb``               repair on the routed database's extracted
                                                                   wires, rounds as ``ECO_MODES`` names
+(antenna stage)             ``build/LEVEL/antenna.odb``           a diode at each pin that
+                                                                  ``flow/LEVEL/antenna.mk`` lists, and
+                                                                  routing of those nets
 ``final-LEVEL``             ``build/LEVEL/final.odb``             fill, DEF, netlist, extracted parasitics
 ``gds-LEVEL``               ``build/LEVEL/final.gds``             layout merged from the DEF and the cells'
                                                                   and macros' layouts
@@ -322,6 +325,20 @@ routing finds room for pin access. Repair on global-route wires uses slew and ca
 their capacitance limit once extracted at the maximum RC. Antenna diodes are added after global
 routing, and again after detailed routing where it leaves a violation.
 
+The router's antenna check, and sign-off's, count the driver's diffusion as protection on every
+layer and leave out the wiring that an SRAM's LEF gives inside the macro
+(``ANTENNAPARTIALMETALAREA``, a ratio of about 73 on each address pin of the two-port SRAM). The
+kit's antenna rule counts only diffusion that the metals up to the layer in question already join.
+``make antenna-strict-LEVEL`` runs the kit's antenna deck with that rule on the level's layout
+(the deck is changed by ``flow/scripts/antenna_strict.sed`` at run time), and every marker fails.
+On the layouts of runs S15 and S16 it found two SRAM address nets in the partition at cumulative
+ratios of 275 (Metal3) and 264 (Metal4) and one register reset pin at the top at 201 (Metal3),
+against 200, all of which the router's check had passed. The antenna stage after the ECO puts a
+``sg13g2_antennanp`` outside the keep-out next to each pin that ``flow/LEVEL/antenna.mk`` lists,
+legalizes it with every other cell locked, and routes again only those nets, with the nets of a
+non-default rule held as in the ECO. ``make antenna-strict-bad`` shows that the check fails on an
+unprotected gate under a Metal3 plate.
+
 The partition's abstract carries antenna values on each signal pin, written from its final
 database by ``flow/scripts/antenna_pins.py``: ``ANTENNAGATEAREA`` sums the gate area of the loads
 inside the partition and ``ANTENNADIFFAREA`` the diffusion area of its drivers and diodes, so that
@@ -357,11 +374,14 @@ target                       measures
 ``make utilization``         cells and macros over the core of the partition's final database
 ``make liberty-budgets``     the top's Liberty model of each corner against the port budgets
                              of the sign-off configuration and the ``func`` constraints
+``make antenna-strict-*``    the kit's antenna rule with only the diffusion that the metals up
+                             to each layer join counted, on the layout of ``eq_channel`` or
+                             ``brx`` (the top's run covers the partitions in place)
 ============================ ================================================================
 
 Skew is the latest late leaf arrival less the earliest early one, less the early-late difference
 on the part of the tree that every leaf shares. Each target has a ``-bad`` twin that passes only
 when the check fails on a spoiled input: netlists without a tree, a tightened slack limit, a trace
-cut down to the ports, a partition grown by a tenth of its core in buffers, and a model with one
-clock-to-output arc made 5 ns slower.
+cut down to the ports, a partition grown by a tenth of its core in buffers, a model with one
+clock-to-output arc made 5 ns slower, and a gate under a Metal3 plate.
 

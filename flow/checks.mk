@@ -102,3 +102,40 @@ flat-timing-bad:
 	if $(call flat_session,$(CHECK_DIR)/bad,func_slow); then echo "flat_timing passed a slack limit of 8.333 ns"; exit 1; fi
 	cat $(CHECK_DIR)/bad/flat_timing_func_slow.txt
 	grep -q '^FAIL slack below 8.333 ns' $(CHECK_DIR)/bad/flat_timing_func_slow.txt
+
+# The kit's antenna deck with protection counted only where the metals up to the layer in
+# question join a diffusion of over 0.16 um2. Sign-off's antenna check and the kit's deck as
+# shipped credit a driver that only a higher metal joins. The deck is changed at run time, not
+# copied.
+ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = build/antenna
+
+.PHONY: antenna-strict-eq_channel antenna-strict-brx antenna-strict-bad
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECK_DIR)/antenna.drc flow/scripts/antenna_strict.sed
+	mkdir -p $(@D)
+	sed -f flow/scripts/antenna_strict.sed -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $< > $@.next
+	test $$(grep -c '"d" => diode, var =>\|area(d) > 0.16 ? 0 : area\|has_diode'"'"', 0)' $@.next) -eq 3
+	mv $@.next $@
+
+# the deck on a level's layout; every marker fails
+# the deck on a level's layout; every marker fails, and so does a deck that stops. The deck takes
+# its report path from its own folder.
+define antenna_strict
+rm -f $(ANTENNA_DIR)/$(3).lyrdb $(ANTENNA_DIR)/$(3).txt; \
+klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(abspath $(ANTENNA_DIR)/$(3).lyrdb) > $(ANTENNA_DIR)/$(3).log 2>&1 || \
+  { echo "FAIL antenna $(2): the deck stopped (see $(ANTENNA_DIR)/$(3).log)"; exit 1; }; \
+python3 -B flow/scripts/antenna_report.py --log $(ANTENNA_DIR)/$(3).log --report $(ANTENNA_DIR)/$(3).lyrdb --level $(2) \
+  > $(ANTENNA_DIR)/$(3).txt; status=$$?; cat $(ANTENNA_DIR)/$(3).txt; exit $$status
+endef
+
+antenna-strict-eq_channel antenna-strict-brx: antenna-strict-%: $(ANTENNA_DIR)/strict.drc
+	$(call antenna_strict,build/$*/final.gds,$*,$*)
+
+# an unprotected gate under a Metal3 plate
+antenna-strict-bad: $(ANTENNA_DIR)/strict.drc flow/scripts/antenna_bad_gds.py
+	$(PYTHON_EXE) flow/scripts/antenna_bad_gds.py $(ANTENNA_DIR)/bad.gds
+	if ($(call antenna_strict,$(ANTENNA_DIR)/bad.gds,antenna_bad,bad)); then \
+	  echo "the strict antenna check passed an unprotected gate"; exit 1; fi
+	grep -q '^FAIL Ant.b_Metal3: ' $(ANTENNA_DIR)/bad.txt

@@ -162,6 +162,32 @@ else
 export FINAL_INPUT = $(B)/route.odb
 endif
 
+# antenna diodes at the macro pins that a level lists, on the database that the ECO left
+-include flow/$(LEVEL)/antenna.mk
+ifneq ($(ANTENNA_PINS),)
+ANTENNA_INPUT := $(FINAL_INPUT)
+$(B)/antenna.hash: $(ANTENNA_INPUT) flow/scripts/antenna_eco.tcl flow/scripts/wire_hold.tcl flow/scripts/routing.tcl \
+  flow/scripts/extract.tcl flow/scripts/check_supplies.tcl flow/$(LEVEL)/antenna.mk $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/antenna.odb: $(B)/antenna.hash
+	ANTENNA_INPUT=$(ANTENNA_INPUT) $(CORNER_OPENROAD) flow/scripts/antenna_eco.tcl 2>&1 | tee $(B)/antenna.log
+export FINAL_INPUT = $(B)/antenna.odb
+endif
+
+# delay cells ahead of the register inputs that a level lists, last before the final stage
+-include flow/$(LEVEL)/patch.mk
+ifneq ($(PATCH_HOLD_PINS),)
+PATCH_INPUT := $(FINAL_INPUT)
+$(B)/patch.hash: $(PATCH_INPUT) flow/scripts/hold_patch.tcl flow/scripts/wire_hold.tcl flow/scripts/routing.tcl \
+  flow/scripts/extract.tcl flow/scripts/check_supplies.tcl flow/$(LEVEL)/patch.mk $(CORNER_LOAD) FORCE
+	$(stamp)
+
+$(B)/patch.odb: $(B)/patch.hash
+	PATCH_INPUT=$(PATCH_INPUT) $(CORNER_OPENROAD) flow/scripts/hold_patch.tcl 2>&1 | tee $(B)/patch.log
+export FINAL_INPUT = $(B)/patch.odb
+endif
+
 # fill, final database, netlist and parasitics
 $(B)/final.hash: $(FINAL_INPUT) flow/scripts/final.tcl flow/scripts/extract.tcl flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)

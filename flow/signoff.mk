@@ -5,6 +5,8 @@ SIGNOFF_STEPS = handoff-eq_channel handoff-brx liberty-budgets liberty-budgets-b
   check-floorplan-eq_channel check-floorplan-bad-eq_channel check-floorplan-brx check-floorplan-bad-brx \
   scan-shift-eq_channel scan-shift-brx scan-shift-bad reset-four-state reset-four-state-bad \
   clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad
+# the strict antenna deck reads only the layouts and takes about 45 minutes, so it runs beside the rest
+SIGNOFF_LAYOUT_STEPS = antenna-strict-eq_channel antenna-strict-brx antenna-strict-bad
 
 .PHONY: signoff signoff-eq_channel signoff-brx
 
@@ -13,15 +15,22 @@ SIGNOFF_STEPS = handoff-eq_channel handoff-brx liberty-budgets liberty-budgets-b
 # failed, so that one run lists all that is left to do.
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	mkdir -p build/antenna
 	failed=; \
+	( for step in $(SIGNOFF_LAYOUT_STEPS); do \
+	    $(MAKE) --no-print-directory $$step > build/antenna/$$step.out 2>&1 || echo $$step; \
+	  done > build/antenna/failed.txt ) & layout=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory HANDOFF_BUILT=1 RESET_STAGE=final $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$layout; \
+	for step in $(SIGNOFF_LAYOUT_STEPS); do cat build/antenna/$$step.out; done; \
+	failed="$$failed $$(cat build/antenna/failed.txt)"; failed=$$(echo $$failed); \
 	echo; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  printf '%-12s %s\n' $$level "$$(tail -1 build/signoff/$$level.log 2>/dev/null || echo 'no verdict')"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "not signed off, failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "not signed off, failed: $$failed"; exit 1; fi; \
 	echo "signed off: SIGNOFF PASS at every level and every own check passes"
 
 # the partition first, since the top's levels check reads its run

@@ -4,7 +4,8 @@ VIEW_CORNERS = slow typ fast
 VIEWS_THREADS ?= 4
 
 # run name and commit written into each manifest; a working tree that differs from the commit is
-# marked, so that the views can be traced to exactly what built them
+# marked, so that the views can be traced to exactly what built them. RUN_LEVEL names one level's
+# run where the two have names of their own.
 VIEWS_COMMIT = $(shell git rev-parse HEAD)$(shell git diff --quiet HEAD -- || echo -modified)
 RUN ?= $(VIEWS_COMMIT)
 
@@ -64,7 +65,7 @@ handoff-eq_channel: $(if $(HANDOFF_BUILT),,gds-eq_channel views-eq_channel)
 handoff-brx: $(if $(HANDOFF_BUILT),,gds-brx)
 handoff-eq_channel handoff-brx: handoff-%:
 	$(MAKE) --no-print-directory $(call view_files,$*)
-	python3 flow/scripts/manifest.py --level $* --run '$(RUN)' --commit='$(VIEWS_COMMIT)' \
+	python3 flow/scripts/manifest.py --level $* --run '$(or $(RUN_$*),$(RUN))' --commit='$(VIEWS_COMMIT)' \
 	  --out $(VIEWS_DIR)/$*/MANIFEST.txt $(call view_files,$*)
 
 # The chip team's text views are committed under views/, where sign-off's rebuilt check holds

@@ -78,16 +78,16 @@ drc                 not run
 
 The project's own checks on the final netlists:
 
-=============================== ====================================================== ======
-check                           S3                                                     result
-=============================== ====================================================== ======
-scan shift                      24 of 24 chains at the top, 4 of 4 in the partition    pass
-four-state reset                no control output unknown, no data unknown while valid pass
-clock report                    clk_core skew 1.042 ns, clk_chn skew 0.530 ns          fail
+=============================== ======================================================= ======
+check                           S3                                                      result
+=============================== ======================================================= ======
+scan shift                      24 of 24 chains at the top, 4 of 4 in the partition     pass
+four-state reset                no control output unknown, no data unknown while valid  pass
+clock report                    clk_core skew 1.042 ns, clk_chn skew 0.530 ns           fail
 flat timing                     ``func`` slow setup -0.732 ns; ``shift`` hold -2.326 ns fail
-idle power                      10.602 mW idle against 266.566 mW at full load, 4.0 % pass
-partition utilization           51.8 %                                                 pass
-=============================== ====================================================== ======
+idle power                      10.602 mW idle against 266.566 mW at full load, 4.0 %   pass
+partition utilization           51.8 %                                                  pass
+=============================== ======================================================= ======
 
 The items left open are listed with their figures in ``signoff/pending``. The clock report and flat timing are in
 ``excerpts/s3_clock_report.txt`` and ``excerpts/s3_flat_timing.txt``, the trunk plan in
