@@ -139,3 +139,26 @@ antenna-strict-bad: $(ANTENNA_DIR)/strict.drc flow/scripts/antenna_bad_gds.py
 	if ($(call antenna_strict,$(ANTENNA_DIR)/bad.gds,antenna_bad,bad)); then \
 	  echo "the strict antenna check passed an unprotected gate"; exit 1; fi
 	grep -q '^FAIL Ant.b_Metal3: ' $(ANTENNA_DIR)/bad.txt
+
+# Static IR drop of each rail summed over the partition and the top, from the reports of sign-off's
+# ir check at each level: the top feeds each partition at its supply pins, so the drops add, and the
+# specification's limit is 3 % a rail in total.
+IR_SUM_LIMIT ?= 3.0
+IR_SUM_REPORTS = build/signoff/eq_channel/report.json build/signoff/brx/report.json
+
+.PHONY: ir-sum ir-sum-bad
+ir-sum:
+	python3 -B flow/scripts/ir_sum.py --limit $(IR_SUM_LIMIT) $(IR_SUM_REPORTS)
+
+# The partition's report with its VDD drop raised to 2.99 % must fail on the sum.
+ir-sum-bad: $(IR_SUM_REPORTS)
+	mkdir -p build/ir_sum
+	python3 -c 'import json, re, sys; r = json.load(open(sys.argv[1])); \
+	  items = [i for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VDD"]; assert items, "no drop/VDD"; \
+	  items[0]["text"] = re.sub(r"^[0-9.]+ %", "2.99 %", items[0]["text"]); \
+	  json.dump(r, open(sys.argv[2], "w"))' build/signoff/eq_channel/report.json build/ir_sum/eq_channel_spoiled.json
+	if python3 -B flow/scripts/ir_sum.py --limit $(IR_SUM_LIMIT) build/ir_sum/eq_channel_spoiled.json \
+	  build/signoff/brx/report.json > build/ir_sum/bad.log; then \
+	  cat build/ir_sum/bad.log; echo "ir_sum passed a partition VDD drop of 2.99 %"; exit 1; fi
+	cat build/ir_sum/bad.log
+	grep -q '^VDD .* FAIL$$' build/ir_sum/bad.log

@@ -4,7 +4,8 @@ SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx
 SIGNOFF_STEPS = handoff-eq_channel handoff-brx liberty-budgets liberty-budgets-bad signoff-eq_channel signoff-brx \
   check-floorplan-eq_channel check-floorplan-bad-eq_channel check-floorplan-brx check-floorplan-bad-brx \
   scan-shift-eq_channel scan-shift-brx scan-shift-bad reset-four-state reset-four-state-bad \
-  clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad
+  clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad \
+  ir-sum ir-sum-bad
 # the strict antenna deck reads only the layouts and takes about 45 minutes, so it runs beside the rest
 SIGNOFF_LAYOUT_STEPS = antenna-strict-eq_channel antenna-strict-brx antenna-strict-bad
 

@@ -69,13 +69,15 @@ handoff-eq_channel handoff-brx: handoff-%:
 	  --out $(VIEWS_DIR)/$*/MANIFEST.txt $(call view_files,$*)
 
 # The chip team's text views are committed under views/, where sign-off's rebuilt check holds
-# them to the ones just built. Copy them only from the views of a recorded final run.
+# them to the ones just built, with the manifest of the run that built them (sizes and SHA-256 of
+# every view, GDS, netlists and parasitics included). Copy them only from a recorded final run.
 views-commit:
 	for level in $(VIEW_LEVELS); do \
 	  test -f $(VIEWS_DIR)/$$level/MANIFEST.txt || { echo "no hand-off views of $$level: make handoff-$$level"; exit 1; }; \
 	  mkdir -p views/$$level; \
 	  rm -f views/$$level/*.lef views/$$level/*.lib views/$$level/*.sdc; \
-	  cp $(VIEWS_DIR)/$$level/*.lef $(VIEWS_DIR)/$$level/*.lib $(VIEWS_DIR)/$$level/*.sdc views/$$level/; \
+	  cp $(VIEWS_DIR)/$$level/*.lef $(VIEWS_DIR)/$$level/*.lib $(VIEWS_DIR)/$$level/*.sdc \
+	    $(VIEWS_DIR)/$$level/MANIFEST.txt views/$$level/; \
 	  sed -n '1,3p' $(VIEWS_DIR)/$$level/MANIFEST.txt; \
 	done
 
