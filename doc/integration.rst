@@ -8,13 +8,11 @@ port on clk_cfg at its south edge. It contains four copies of the hardened parti
 function, ports and registers are described in the GIENAH-BRX specification and the GIENAH-BRX
 interface, and the floorplan and clock structure in the GIENAH-BRX physical design document.
 
-The partition is signed off by run S12 (commit ``560628c``, SIGNOFF PASS), and again by run S14,
-the same database on commit ``7af2ae7``. The top is signed off by run S13 (commit ``7af2ae7``,
-SIGNOFF PASS). The figures below are taken from S12 and S13, and each names the run and the report
-that gave it. Where these notes were written before S13's report, the top's timing and clock
-figures come from sign-off's timing, clocks and electrical checks run alone (``--only``) on the
-same database. A figure that S12 and S13 do not give keeps the older run's name. The open items are
-listed at the end.
+Release 1.0 is signed off by its release run on commit ``8ebabbb`` (``make signoff RELEASE=1``
+from an empty build folder): run S19 for the partition and run S20 for the top, each ``signoff run
+--release`` with SIGNOFF PASS. The figures below are taken from that run, from sign-off's reports
+and from the project's own checks on the same databases, and each names the run and the report or
+check that gave it. The open items are listed at the end.
 
 Views
 -----
@@ -22,7 +20,7 @@ Views
 ``make handoff-LEVEL`` writes the views of a level from its final database into
 ``build/views/LEVEL/``, with a ``MANIFEST.txt`` that gives each file's size and SHA-256, the run
 name and the commit. ``make views-commit`` copies the text views (LEF, Liberty and SDC) into
-``views/LEVEL/``, where those of runs S12 and S13 are committed.
+``views/LEVEL/``, where those of the release run are committed.
 
 ============================= ======================================================================
 file                          contents
@@ -51,7 +49,7 @@ Outline and pins
 
 The outline is a rectangle with its origin at the south-west corner. No pin is on the north edge.
 Positions are the centres of the pin shapes, measured along their edge from the origin (abstract
-written from S13's database).
+written from the release run's database, S20).
 
 =================================== ======= ========= ========================= ===========
 pins                                edge    layer     position (um)             pitch (um)
@@ -73,7 +71,7 @@ pins                                edge    layer     position (um)             
 
 Signal pins are 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um on Metal3, and the clock pins are
 0.30 x 2.00 um on Metal4. Every signal pin meets a buffer of the top (sign-off's electrical check,
-run S13). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
+run S20). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
 antenna check.
 
 Layers and blockages
@@ -115,49 +113,53 @@ scan_clk   40 ns      south   every register, in shift mode only
 The port budgets count from the mean clock arrival at the block's registers, so the chip's
 registers that exchange data with the block must be balanced against the clock pin plus this mean
 arrival. The figures are sign-off's mean arrivals at the top's registers
-(``clock_arrival_CLOCK_MODE_CORNER_ns``), from its clocks check on S13's database.
+(``clock_arrival_CLOCK_MODE_CORNER_ns``), from its clocks check in run S20.
 
 ========== ============ ============ ============
 clock      slow (ns)    typ (ns)     fast (ns)
 ========== ============ ============ ============
-clk_core   3.505        2.237        1.531
-clk_chn    1.622        1.020        0.670
-clk_cfg    1.222        0.775        0.515
-scan_clk   3.873        2.455        1.675
+clk_core   3.526        2.248        1.537
+clk_chn    1.634        1.028        0.674
+clk_cfg    1.207        0.763        0.505
+scan_clk   3.939        2.497        1.700
 ========== ============ ============ ============
 
 The views' ``clock_latency_CORNER.txt`` files hold the same mean, written with each corner's model
-from the flow's own extraction. On S13's database they read clk_core 3.410, 2.185 and 1.504 ns, up
-to 0.095 ns below sign-off's figures. For clk_chn and clk_cfg they are up to 0.118 and 0.222 ns
+from the flow's own extraction. In the release views they read clk_core 3.434, 2.197 and 1.509 ns,
+up to 0.092 ns below sign-off's figures. For clk_chn and clk_cfg they are up to 0.121 and 0.208 ns
 below (slow corner). Budgets checked against the Liberty model should count from the file that was
 written with it.
 
-Latency and skew at the slow corner with the 5 % derate, from the clock report on S13's final
-netlists (``make clock-report``, trunk plan ``runs/s13_trunk_plan.txt``):
+Latency and skew at the slow corner with the 5 % derate, from the clock report on the release
+run's final netlists (``make clock-report`` in the release run, trunk plan
+``runs/s20_trunk_plan.txt``):
 
 =============================================== ============= ========= ================
 point                                           late (ns)     limit     result
 =============================================== ============= ========= ================
-clk_core pin to ``u_gate_channel0``, ``1``      1.690, 1.693  2.2       met
-clk_core pin to ``u_gate_channel2``, ``3``      1.696, 1.695  2.2       met
-clk_core pin to ``u_gate_dispatch``             1.584         2.2       met
-spread over the four partition gates            0.040         0.15      met
-clk_core latency, every flop and SRAM           3.899         5.1       met
-clk_core skew, top and partitions               0.510         0.6       met
-clk_core skew without the derates               0.281                   reported
-clk_chn latency, skew                           1.767, 0.195  2.7, 0.5  met
-clk_cfg latency, skew                           1.324, 0.125  2.7, 0.5  met
+clk_core pin to ``u_gate_channel0``, ``1``      1.693, 1.690  2.2       met
+clk_core pin to ``u_gate_channel2``, ``3``      1.690, 1.689  2.2       met
+clk_core pin to ``u_gate_dispatch``             1.606         2.2       met
+spread over the four partition gates            0.035         0.15      met
+clk_core pin to the 16 ingress word gates       1.095         2.2       met
+clk_core latency, every flop and SRAM           3.904         5.1       met
+clk_core skew, top and partitions               0.515         0.6       met
+clk_core skew without the derates               0.288                   reported
+clk_chn latency, skew                           1.774, 0.201  2.7, 0.5  met
+clk_cfg latency, skew                           1.304, 0.115  2.7, 0.5  met
 =============================================== ============= ========= ================
 
-The typical and fast corners were not measured by the clock report. Inside a partition, sign-off
-gives a mean arrival of 1.770 ns (slow), 1.133 ns (typ) and 0.785 ns (fast) from its own
-``clk_core`` pin (run S12).
+Each regional gate's enable meets its setup at the gate's own clock arrival with at least
+2.855 ns (``u_gate_dispatch``; 3.512 ns at the partition gates, 7.158 ns at the ingress word gates),
+from the same report. The typical and fast corners were not measured by the clock report. Inside a
+partition, sign-off gives a mean arrival of 1.770 ns (slow), 1.133 ns (typ) and 0.785 ns (fast)
+from its own ``clk_core`` pin (run S19).
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1. Each clock mux passes scan_clk, so the
 functional clock pins reach no register, every regional gate and ingress word gate is held open by
 its test enable, and every reset synchronizer passes its pin. Delay cells on the scan_clk inputs of
 the clk_chn and clk_cfg muxes bring those domains to the clk_core leaves. Sign-off's port skew in
-shift mode is 0.211 ns at the slow corner against its limit of 1.2 ns (run S13).
+shift mode is 0.114 ns at the slow corner against its limit of 1.2 ns (run S20).
 
 Port budgets
 ------------
@@ -198,32 +200,33 @@ constraints apply the budgets above.
 
 ``make liberty-budgets`` holds the Liberty model of each corner to these budgets, with the SDC's
 5 % derates applied to the model's clock-to-output arcs and to the mean arrival, as a chip's timing
-with the same derates would apply them. On the views written from S13's database every port group
-meets its budget at every corner. The model leaves out the derates inside the block (a model
-written without them is identical), and a setup or hold arc takes no cell derate at the chip, so
-at the inputs the model reads more slack than sign-off. At the slow corner it gives the following
-worst slack against that of sign-off's timing check at the same ports, both on S13's database. The
-chip should keep 0.33 ns of margin on the setup of ``out_ready`` and ``in_*``, and 0.18 ns on the
-hold of the inputs.
+with the same derates would apply them. On the views of the release run (S20) every port group
+meets its budget at every corner, the least by 0.054 ns (the hold of ``out_soft[2]`` at the fast
+corner). The model leaves out the derates inside the block (a model written without them is
+identical), and a setup or hold arc takes no cell derate at the chip, so at the inputs the model
+reads more slack than sign-off. At the slow corner it gives the following worst slack against that
+of sign-off's own timing session of S20 (its netlist, parasitics and constraints, read again with
+OpenSTA and searched by port group). The chip should keep 0.33 ns of margin on the setup of
+``out_ready`` and ``in_*``, 0.15 ns on that of ``cfg_*``, and 0.14 ns on the hold of the inputs.
 
-========== ========= ==================== ============ =======================
-group      check     worst port           model (ns)   sign-off (ns)
-========== ========= ==================== ============ =======================
-``in_*``   setup     ``in_valid``         3.926        3.728
-``in_*``   hold      ``in_tag[5]``        0.337        0.266
-``out_*``  setup     ``out_ready``        0.880        0.556
-``out_*``  hold      ``out_tag[14]``      0.193        0.466
-``cfg_*``  setup     ``cfg_addr[8]``      9.172        9.022
-``cfg_*``  hold      ``cfg_rdata[10]``    0.476        0.505
-scan       setup     ``scan_out[14]``     0.586        1.012
-scan       hold      ``scan_in[18]``      0.558        0.382
-========== ========= ==================== ============ =======================
+========== ========= ============================= ============ ================================
+group      check     model's worst port            model (ns)   sign-off (ns), worst port
+========== ========= ============================= ============ ================================
+``in_*``   setup     ``in_valid``                  3.917        3.716, ``in_valid``
+``in_*``   hold      ``in_tag[9]``                 0.506        0.423, ``in_tag[9]``
+``out_*``  setup     ``out_ready``                 0.997        0.675, ``out_ready``
+``out_*``  hold      ``out_soft[2]``               0.196        0.318, ``out_ready``
+``cfg_*``  setup     ``cfg_addr[3]``               9.157        9.013, ``cfg_write``
+``cfg_*``  hold      ``cfg_rdata[2]``              0.462        0.498, ``cfg_rdata[2]``
+scan       setup     ``scan_out[12]``              0.315        0.749, ``scan_out[12]``
+scan       hold      ``scan_in[12]``               0.584        0.451, ``scan_in[17]``
+========== ========= ============================= ============ ================================
 
-The worst output hold of the model is 0.063 ns at the fast corner (``out_tag[12]``, sign-off
-0.184 ns). The model describes ``func`` alone. At the slow corner its clk_core clock tree arcs read
-3.338 ns (``min_clock_tree_path``) and 3.619 ns (``max_clock_tree_path``) for the rising edge on
-S13's database. The budgets count from the mean arrival, so the chip balances against the mean
-arrival above and not against those arcs.
+The worst output hold of the model is 0.054 ns at the fast corner (``out_soft[2]``, sign-off
+0.177 ns). The model describes ``func`` alone. At the slow corner its clk_core clock tree arcs read
+3.338 ns (``min_clock_tree_path``) and 3.625 ns (``max_clock_tree_path``) for the rising edge. The
+budgets count from the mean arrival, so the chip balances against the mean arrival above and not
+against those arcs.
 
 Crossings
 ---------
@@ -292,7 +295,8 @@ Scan
 
 Every flop is a scan flop on one of 24 chains, and no chain crosses a clock domain. Shifting runs
 at 25 MHz on scan_clk with ``scan_mode`` and ``scan_en`` at 1. Chain lengths are those of the scan
-shift simulation on S13's final netlists (``make scan-shift-brx``), in which every chain passed.
+shift simulation on the release run's final netlists (``make scan-shift-brx``), in which every
+chain passed.
 
 =========== ====================================== ============ ============
 chains      registers                              domain       length
@@ -334,38 +338,38 @@ glitch power is left out.
 =================================================== ============= ======================================
 figure                                              value         source
 =================================================== ============= ======================================
-``brx`` at full load, partitions and SRAMs included 218.7 mW      sign-off power, run S13
-each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S12
-leakage, the top's own cells                        0.013 mW      sign-off power, run S13
-leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S12
-standard-cell power, idle (no bursts, clocks        11.10 mW      ``make idle-power``, run S13
+``brx`` at full load, partitions and SRAMs included 218.8 mW      sign-off power, run S20
+each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S19
+leakage, the top's own cells                        0.0127 mW     sign-off power, run S20
+leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S19
+standard-cell power, idle (no bursts, clocks        11.14 mW      ``make idle-power``, release run
 running)
-standard-cell power, full load                      264.70 mW     ``make idle-power``, run S13
+standard-cell power, full load                      264.84 mW     ``make idle-power``, release run
 =================================================== ============= ======================================
 
-The top's sign-off figures above are those of S13's report (leakage 0.0127 mW). Idle power is 4.2 % of full-load
-standard-cell power against the limit of 15 %. In the idle-power run 24 of the top's 59,967 nets
-and one net of each partition had no parasitics.
+Idle power is 4.2 % of full-load standard-cell power against the limit of 15 %. In the idle-power
+run 24 of the top's 59,979 nets and one net of each partition had no parasitics.
 
 While idle, each partition's regional gate stops its clock and the partition draws leakage only.
 The two full-load figures come from different analyses and are not to be added: sign-off counts
 each partition with the power of its own run, and ``make idle-power`` measures every partition in
-the top's gate-level run, on S13's netlists. Leakage is given at the typical corner only.
+the top's gate-level run, on the release run's netlists. Leakage is given at the typical corner
+only.
 
 Static IR drop
 --------------
 
 Each level was analysed on its own with ideal supplies at its own supply pins: the partition at
-its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S12) and the top at its TopMetal2 straps
-(48 shapes a net, run S13). The drops add, because the top feeds each partition at those pins.
-S13's report was not yet written, so its figures are read from the logs of its IR check, which
-passed.
+its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S19) and the top at its TopMetal2 straps
+(48 shapes a net, run S20). The drops add, because the top feeds each partition at those pins, and
+``make ir-sum`` adds them rail by rail from the two runs' reports against the specification's limit
+of 3 % a rail (each level's own limit in sign-off is 1.5 %).
 
 ======= ======================= ======================= ======================= =========
-rail    eq_channel (S12)        brx (S13)               sum                     limit
+rail    eq_channel (S19)        brx (S20)               sum                     limit
 ======= ======================= ======================= ======================= =========
-VDD     0.0235 % (0.282 mV)     0.0365 % (0.438 mV)     0.0600 % (0.720 mV)     3 %
-VSS     0.0239 % (0.287 mV)     0.0359 % (0.431 mV)     0.0598 % (0.718 mV)     3 %
+VDD     0.0235 % (0.282 mV)     0.0374 % (0.449 mV)     0.0609 % (0.731 mV)     3 %
+VSS     0.0239 % (0.287 mV)     0.0411 % (0.493 mV)     0.0650 % (0.780 mV)     3 %
 ======= ======================= ======================= ======================= =========
 
 The chip's own drop to the straps is not included.
@@ -373,22 +377,33 @@ The chip's own drop to the straps is not included.
 Known limits and open items
 ---------------------------
 
-The partition signs off in runs S12 and S14 and the top in run S13, so nothing of sign-off is open.
-The two rows that ``signoff/pending`` held for the project's own checks (``clock_tree`` and
-``flat_timing``) pass on S13's database and have left the list, so they
-are no longer open. The clock report gives clk_core skew of 0.510 ns, and flat timing passes in
-both modes with a worst slack of +0.029 ns (setup, slow corner).
+Both levels sign off in the release run, S19 and S20, so nothing of sign-off is open beyond the two
+rows of ``signoff/pending``. The project's own checks pass on the release databases: the clock
+report gives clk_core skew of 0.515 ns, and flat timing passes in both modes with a worst slack of
++0.131 ns (setup, slow corner) and +0.032 ns (hold, fast corner).
 
-- No DRC result exists yet for the top's final layout. The last one, on S9's layout, found ten
-  minimum-area violations on the clock trunk nets. Sign-off's DRC leaves out density, and DRC and
-  LVS treat the SRAM macros as the kit's black boxes.
+- Sign-off's antenna check passes nets that the kit's antenna rule fails, since it credits a
+  driver that only a higher metal joins and leaves out the wiring that an SRAM's LEF states inside
+  the macro (``tool:`` rows ``eq_channel:antenna`` and ``brx:antenna``). Diodes stand on the three
+  nets that the kit's deck, made strict to the rule, found, and ``make antenna-strict-eq_channel
+  antenna-strict-brx`` finds no marker on the release layouts. The chip should run its own antenna
+  check across the block's pins with the areas that the LEF gives.
+- At a release of over 10,000 cells sign-off's DRC runs the kit's 590 main rules without its extra
+  rules. Run without ``--release`` on the release layouts, the deck with its extra rules (862 rules)
+  found no violation in the partition and none at the top in the main rules and five of the six
+  groups of extra rules. The first group was stopped for lack of memory in that run, and its run
+  alone had not ended when these notes were written, so it is open. The layouts carry no metal or
+  active fill, density is not checked, and the chip's fill must meet the density rules. DRC and LVS
+  treat the SRAM macros as the kit's black boxes.
 - The formal comparison of each level's netlist with its RTL holds ``scan_en`` (and at the top
   ``scan_mode``) at 0 and does not compare ``scan_out``. In the partition, 80 of 12,979 compare
-  points (branch metric registers) rest on 20,000 random cycles and are not proved (run S12).
-- The block is about 211,000 cells at synthesis (41,033 in each partition, run S12) against the
+  points (branch metric registers) rest on 20,000 random cycles and are not proved (run S19).
+- The block is about 211,000 cells at synthesis (41,033 in each partition, run S19) against the
   plan's first estimate of 84,000.
-- The Liberty model leaves out the derates inside the block and reads more input setup slack than
-  sign-off at the slow corner (see Port budgets).
+- The Liberty model leaves out the derates inside the block and reads up to 0.32 ns more input
+  setup slack than sign-off at the slow corner (see Port budgets).
+- The clock trunk runs on Metal2 and Metal3, where the physical design document's plan puts it on
+  Metal5 and TopMetal1.
 - The parasitics of the maximum and minimum RC corners are the kit's nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - Capture in scan mode is not timed, and glitch power is not counted.

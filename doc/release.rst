@@ -27,8 +27,9 @@ source                                  ``rtl/``, ``flow/``, ``signoff/``, ``des
 documents                               ``doc/``, ``runs/``, ``README.md``
 ======================================= ===================================================================
 
-GDS, netlists, parasitics and the manifests are not committed. They are delivered from
-``build/views/LEVEL/`` of the release run and identified by the SHA-256 in its manifest.
+GDS, netlists and parasitics are not committed. They are delivered from ``build/views/LEVEL/`` of
+the release run and identified by the SHA-256 in its manifest, which is committed as
+``views/LEVEL/MANIFEST.txt``.
 
 Rebuilding the views
 --------------------
@@ -58,48 +59,86 @@ which passes ``--release`` to ``signoff run``, and ``RECORD=1`` records the run'
 Release record
 --------------
 
-The table is filled from the final runs, S12 for the partition and S13 for the top, each a
-``signoff run --record`` on its own level and not yet one ``make signoff RELEASE=1`` run. The
-partition's database was signed off again on the top's commit as run S14.
+Release 1.0 is commit ``8ebabbb`` as built and signed off by the release run, tagged ``v1.0`` on the
+commit that adds this record. The release run is ``make signoff RELEASE=1`` on a clean checkout of
+``8ebabbb`` with an empty build folder: it built both levels from the committed files, wrote the
+views, ran ``signoff run --release`` on the partition (run S19) and then on the top (run S20), and
+ran every own check of the project on the same databases. The partition's rebuilt views are
+identical, byte for byte, to those committed under ``views/eq_channel/``. The release commit adds to
+``8ebabbb`` the documents, the run record (``runs/s15_s20_release.rst``) and the summed IR drop
+check (``make ir-sum``, ``flow/scripts/ir_sum.py``), which was run on the reports of S19 and S20
+after the release run; nothing that builds a view changed.
 
 ======================================== ======================== ========================
 item                                     eq_channel               brx
 ======================================== ======================== ========================
-run                                      S12                      S13
-commit                                   ``560628c``              ``7af2ae7``
-``signoff run`` verdict                  SIGNOFF PASS             SIGNOFF PASS
-own checks                               floorplan, scan and      clock report, flat
-                                         utilization pass         timing, scan shift,
-                                                                  reset and Liberty
-                                                                  budgets and idle
-                                                                  power pass
-setup slack, slow, ``func``              +0.459 ns                +0.030 ns
-hold slack, fast, ``func``               +0.062 ns                +0.045 ns
-hold slack, ``shift``                    +0.062 ns (fast)         +0.016 ns (fast)
-clk_core skew (``make clock-report``)    not applicable           0.510 ns
-power, typ, sustained workload           43.50 mW                 218.7 mW
-static IR drop, VDD and VSS              0.0235 %, 0.0239 %       0.0365 %, 0.0359 %
-DRC, LVS                                 0 violations, pass       0 violations, pass
-``make liberty-budgets``                 not applicable           pass
+run                                      S19                      S20
+commit                                   ``8ebabbb``              ``8ebabbb``
+``signoff run --release`` verdict        SIGNOFF PASS (31 checks) SIGNOFF PASS (32 checks)
+setup slack, slow, ``func``              +0.459 ns                +0.133 ns
+hold slack, fast, ``func``               +0.062 ns                +0.032 ns
+setup slack, slow, ``shift``             +15.376 ns               +9.898 ns
+hold slack, fast, ``shift``              +0.062 ns                +0.016 ns
+flat timing (``make flat-timing``)       not applicable           setup +0.131 ns, hold
+                                                                  +0.032 ns
+clk_core latency, skew                   not applicable           3.904 ns, 0.515 ns
+(``make clock-report``)
+power, typ, sustained workload           43.50 mW                 218.8 mW
+idle against full-load cell power        not applicable           4.2 %
+static IR drop, VDD and VSS              0.0235 %, 0.0239 %       0.0374 %, 0.0411 %
+IR drop of each rail, both levels        not applicable           VDD 0.0609 %, VSS
+(``make ir-sum``)                                                  0.0650 %
+DRC (main rules), LVS                    0 violations, pass       0 violations, pass
+strict antenna deck                      no marker                no marker
+scan shift                               4 of 4 chains            24 of 24 chains
+four-state reset                         not applicable           0 of 23 control outputs
+                                                                  unknown
+``make liberty-budgets``                 not applicable           pass, least +0.054 ns
 ======================================== ======================== ========================
 
-The GDS of each level is identified by the SHA-256 in its manifest, written from the final
-database at commit ``7af2ae7``. The partition's is the GDS that S12 signed off.
+The GDS of each level is identified by the SHA-256 in its manifest, written from the release run's
+final databases (``views/LEVEL/MANIFEST.txt`` gives every view's).
 
 ================ ==================================================================
 level            SHA-256 of the GDS
 ================ ==================================================================
-``eq_channel``   ``38b343dbcb9b7537ea28f86efd04e70d8c36db3954315470edfd0a3b864a9867``
-``brx``          ``5976cff6c0f362faf2fc385761ab63c2ade8b6c93af63c21440ee9ee23b737ba``
+``eq_channel``   ``70263680d32f5c83bc95e457561176acd78ddcff1ec494742e64adb945f8a6a3``
+``brx``          ``7de1d87b9a275e468bf00dd4c2038cfaa75017ea1641e1bea7309a923a9a4c33``
 ================ ==================================================================
+
+Changes since the last recorded runs
+------------------------------------
+
+The last runs recorded before the release were S12 and S14 (partition) and S13 (top), and the
+first release runs S15 and S16 on commit ``51cc32f`` (``runs/s15_s20_release.rst``).
+
+- Antenna stage (``flow/scripts/antenna_eco.tcl``): the kit's antenna deck, with its diode test
+  made strict to the kit's rule, found on S16's layout two SRAM address nets in the partition at
+  ratios of 275 and 264 and one register reset net at the top at 201, against 200, all of which
+  the router's check and sign-off's antenna check pass. A diode now stands on each of them, and
+  ``make antenna-strict-eq_channel antenna-strict-brx`` runs that deck on each layout.
+- The partition's views moved by up to 0.3 ps with the diodes, so the top was rebuilt from global
+  placement on them, on 4 threads (S13's top had been built on 8), with a new placement, clock tree
+  and routing, and its ECO ran three rounds.
+- Hold patch (``flow/scripts/hold_patch.tcl``): a delay cell ahead of three ingress sample registers
+  whose shift-mode hold failed by up to 0.062 ns on the rebuilt top.
+- ``signoff/pending`` holds the two antenna rows (``tool:``) of the sign-off command.
+- ``make ir-sum`` adds each rail's drop over the two levels against the limit of 3 %.
 
 Known limits
 ------------
 
 The limits that stand at the release are those of ``signoff/pending`` at the release commit,
-restated for the chip in the GIENAH-BRX integration notes. The timing models describe the
-functional mode only and leave out the derates inside each level, so the top's model reads up to
-0.33 ns more setup slack than sign-off at its inputs (views written from run S13's database).
-Capture in scan mode is timed by neither mode, and power leaves out glitches. Until both levels
-give SIGNOFF PASS in one ``make signoff`` run, the release is not signed off and the README says
-so.
+restated for the chip in the GIENAH-BRX integration notes:
+
+- Sign-off's antenna check passes nets that the kit's antenna rule fails (``tool:`` rows in
+  ``signoff/pending``); the project's strict deck stands in and finds none on the release layouts.
+- At a release of over 10,000 cells sign-off's DRC runs the kit's main rules without its extra rules
+  and does not check density. The extra rules, run without ``--release`` on the release layouts,
+  found no violation in the partition and none at the top in five of their six groups; the first
+  group at the top was stopped for lack of memory, and its run alone had not ended at the release
+  commit, so it is open.
+- The timing models describe the functional mode only and leave out the derates inside each level,
+  so the top's model reads up to 0.32 ns more setup slack than sign-off at its inputs.
+- The clock trunk runs on Metal2 and Metal3, where the plan puts it on Metal5 and TopMetal1.
+- Capture in scan mode is timed by neither mode, and power leaves out glitches.

@@ -28,20 +28,36 @@ S12   eq_channel   ``560628c``             signed    +0.459     0          +0.06
 E2    brx          ``1953ad6`` (i)         eco trial -0.000     -0.000     +0.029   unread   not run     not read
 S13   brx          ``7af2ae7``             signed    +0.030     0          +0.045   unread   clean       not read
 S14   eq_channel   ``7af2ae7`` (j)         signed    +0.459     0          +0.062   0        clean       52.1 %
+S15   eq_channel   ``51cc32f`` (k)         signed    +0.459     0          +0.062   0        clean (l)   52.1 %
+S16   brx          ``51cc32f`` (k)         signed    +0.030     0          +0.045   unread   clean (l)   not read
+S17   eq_channel   ``8ebabbb`` (m)         signed    +0.459     0          +0.062   0        clean (l)   52.1 %
+S18   brx          ``8ebabbb`` (m)         stopped   not read   not read   not read unread   not read    not read
+S19   eq_channel   ``8ebabbb`` (n)         signed    +0.459     0          +0.062   0        clean (l)   52.1 %
+S20   brx          ``8ebabbb`` (n)         signed    +0.133     0          +0.032   unread   clean (l)   not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
-corner, hold at the fast one, mode ``func``), and the top's is timed with the partition's views.
-(a) the first global route, let through; the routes of S2 and later had none. (b) on the partition
-of R1 and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
+corner, hold at the fast one, mode ``func``), and the top's is timed with the partition's views. (a)
+the first global route, let through; the routes of S2 and later had none. (b) on the partition of R1
+and S1, not signed off. (c) flat timing across the hierarchy. (d) with the layout merge of
 ``c9f8df9``. (e) the deck ran on its own on S7's layout; see ``s4_s5_signoff.rst``. (f) S9's routed
-database with the ECO and final stages of ``b51dbdf``, on 4 threads. (g) S9's routed database through the ECO of
-``ac19adb`` (three rounds) and the final stage, on 6 threads; sign-off ran its layout and timing
-checks only. (h) the ECO's own figure after its third round; sign-off's setup and hold on E1 were
-not read, and its shift-mode hold failed by 0.151 ns. (i) the top built on S11's partition through
-its routing stage, then the ECO of ``1953ad6``; setup is sign-off's, and the one failing path comes
-from a partition trim that overshot by 0.21 ns. (j) S12's database signed off again on S13's commit, so that
-both levels pass on one commit; its output is ``build/signoff_same/eq_channel``.
+database with the ECO and final stages of ``b51dbdf``, on 4 threads. (g) S9's routed database
+through the ECO of ``ac19adb`` (three rounds) and the final stage, on 6 threads; sign-off ran its
+layout and timing checks only. (h) the ECO's own figure after its third round; sign-off's setup and
+hold on E1 were not read, and its shift-mode hold failed by 0.151 ns. (i) the top built on S11's
+partition through its routing stage, then the ECO of ``1953ad6``; setup is sign-off's, and the one
+failing path comes from a partition trim that overshot by 0.21 ns. (j) S12's database signed off
+again on S13's commit, so that both levels pass on one commit; its output is
+``build/signoff_same/eq_channel``. (k) ``make signoff RELEASE=1`` on the databases of S12 and S13 as
+they stood. (l) the kit's main rules only: at a release of over 10,000 cells sign-off leaves out the
+kit's extra rules; run alone without ``--release`` on the layouts of S19 and S20, the deck with its
+extra rules found no violation in the partition and, at the top, none in the main rules and five of
+the six groups of extra rules; the sixth was stopped for lack of memory and is open. (m) after the
+antenna stage and the top's rebuild; S17 said SIGNOFF PASS, with the figures of S19, but its report
+was lost when the machine was shut down during S18, which stopped before its verdict. (n) the
+release run of release 1.0: ``make signoff RELEASE=1`` on a clean checkout of ``8ebabbb`` with an
+empty build folder, which rebuilt both levels; the views that it built are identical to those
+committed.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -73,8 +89,16 @@ Records:
 - ``s11_s13_closure.rst``: E1, E2 and S11 to S13, the closure of both levels by violation class:
   the RTL written once, the trunk out of the ECO's reach, sizing on extracted wires, the ECO's
   renamed nets, shift-mode hold, the clock trim and the partition's own ECO
+- ``s15_s20_release.rst``: the release runs S15 to S20, the antenna rule as the kit states it, the
+  antenna stage, the rebuilt top and its hold patch, and the release run's results
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
-- ``signoff.csv``: the figures of every run made with ``signoff run --record`` (written by
-  ``signoff``, not edited)
-- ``s3_trunk_plan.txt``: the trunk plan with the measured latency at each gate (generated)
+- ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).
+  The rows of the current databases come from runs with ``--only`` on commit ``8ebabbb``: bench,
+  size, placement, routing, power, slack and exceptions at each level, and the top's power again
+  after the release run, by ``--only power`` in sign-off's own output folder. The first of these
+  runs had an output folder of its own, so the top counted its partitions without their reports
+  (44.8 mW), and commit ``8ebabbb`` kept S13's 218.701 mW in that row by hand; the run after the
+  release wrote 218.818 mW, S20's figure.
+- ``s3_trunk_plan.txt``, ``s10_trunk_plan.txt``, ``s13_trunk_plan.txt``, ``s20_trunk_plan.txt``: the
+  trunk plan with the measured latency at each gate, written by ``make clock-report`` (generated)

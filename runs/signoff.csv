@@ -13,7 +13,7 @@ brx,hold_slack_ns,0.016289
 brx,max_delays_ns,8.333
 brx,multicycles,7
 brx,period_ns,8.333
-brx,power_mw,218.701
+brx,power_mw,218.818
 brx,setup_slack_ns,0.133169
 brx,synth_cells,47354
 brx,timed_endpoints,24174

@@ -9,40 +9,48 @@ hardened partition `eq_channel` and 16 SRAM macros, with clk_core at 120 MHz.
 
 ![brx routed](runs/images/brx_final.png)
 
-The picture shows the routed top of run S13: the four partitions along the north edge and the top's
-own logic and the four user-state SRAMs in the south strip.
+The picture shows the routed top of run S20 (the release run): the four partitions along the north
+edge and the top's own logic and the four user-state SRAMs in the south strip.
 
 ## Status
 
-The partition `eq_channel` is **signed off**: run S12 (commit `560628c`, `signoff run --record`)
-says SIGNOFF PASS with every check, and so does run S14, the same database on the top's commit
-`7af2ae7`. Its own checks (scan shift, floorplan and scan targets, utilization) pass on that
-database. The top `brx` was rebuilt on that partition, and run S13 (commit `7af2ae7`, `signoff run
---record`) says SIGNOFF PASS with every check, so **both levels are signed off on one commit**.
-On S13's final databases the project's own checks pass: clk_core skew 0.510 ns (limit 0.6), flat
-timing across the hierarchy in both modes at both corners, scan shift through all 24 chains, the
-four-state reset run, idle power and the top's Liberty model against its port budgets.
-`signoff/pending` is empty. The runs are recorded in `runs/` (`runs/index.rst` is the table of
-runs, `runs/s11_s13_closure.rst` the closure of both levels by violation class).
+**Release 1.0** (tag `v1.0`) is the block as built and signed off on commit `8ebabbb` by the release
+run `make signoff RELEASE=1` from an empty build folder: run S19 (`eq_channel`) and run S20 (`brx`),
+each `signoff run --release`, both **SIGNOFF PASS**, and every own check of the project passes on
+the same databases (`runs/s15_s20_release.rst`). The release commit adds to `8ebabbb` the
+documents, the record of those runs with the view manifests, the summed IR drop check (`make
+ir-sum`), which was run on the two runs' reports after the release run, and a layout picture that
+keeps the outline's aspect; none of these builds or changes a view. `doc/release.rst` holds the release notes and the SHA-256 of each layout,
+and `doc/integration.rst` what a chip team needs to place the block.
 
-Not done yet: the release run (`signoff run --release` at both levels on one commit, or `make
-signoff RELEASE=1`) and release 1.0. Known deviations, each written in the documents named: the
-clock trunk runs on Metal2 and Metal3 where the plan puts it on Metal5 and TopMetal1
-(`doc/physical.rst`); the Liberty views leave out the 5 % derates, and their mean clock arrival
-files read up to 0.1 ns below sign-off's (`doc/integration.rst`); the partition's database of S12
-was made by the ECO script of commit `1953ad6`, which differs from the committed one only in a cap
-on detailed-routing passes that its round did not reach (`runs/s11_s13_closure.rst`).
+`signoff/pending` holds two rows, both marked as faults of the sign-off command (`tool:`) and both
+notes to `signoff`: its antenna check credits a driver that only a higher metal joins and leaves out
+the wiring inside an SRAM that the SRAM's LEF states, so it passes nets that the kit's antenna rule
+fails. The antenna stage puts a diode on each such net that the kit's deck, made strict to the
+rule, finds, and `make antenna-strict-eq_channel antenna-strict-brx` stands in for the check; it
+finds no violation on either release layout. Retried with `signoff` 1.6d on each level's database
+from before its diodes, the command's antenna check still finds no net; on the partition's, the
+strict deck finds the two SRAM address nets at ratios of 275.3 and 264.0 against 200.
+
+Known deviations, each written in the documents named: the clock trunk runs on Metal2 and Metal3
+where the plan puts it on Metal5 and TopMetal1 (`doc/physical.rst`); the Liberty views leave out
+the 5 % derates, and their mean clock arrival files read up to 0.1 ns below sign-off's
+(`doc/integration.rst`); at a release, sign-off's DRC runs the kit's main rules without its extra
+rules and does not check density; run without `--release` on the release layouts, the extra rules
+found no violation in the partition and in five of their six groups at the top, where the first
+group was stopped for lack of memory and is open (`doc/release.rst`); the layouts carry no metal
+fill.
 
 The RTL was frozen at commit `2ba858c` (`runs/rtl_freeze.rst`). After the freeze, the registers
 that synthesis merged with an equal register were written once (commit `a1b16cc`), with the formal
 comparison's reports as the reason (`runs/rtl_closure.rst`, `runs/rtl_closure_brx.rst`).
 
-Surviving mutants, within sign-off's bars: in `eq_channel` (S12) the estimator's lag-tap enable
-stuck at 1 and the traceback's `survivor_read` left unreset; in `brx` (S13) bit 4 of the
-estimator's `op_count` stuck at 1 in its correlation phase, the output merge's `last_served` left
-unreset and an ingress word gate's clock inverted. `doc/verification.rst` gives for each why no
-run catches it (four are equivalent in function, the last a timing fault that zero-delay
-simulation cannot show).
+Surviving mutants, within sign-off's bars: in `eq_channel` the estimator's lag-tap enable stuck at
+1 and the traceback's `survivor_read` left unreset; in `brx` bit 4 of the estimator's `op_count`
+stuck at 1 in its correlation phase, the output merge's `last_served` left unreset and an ingress
+word gate's clock inverted (the same in runs S19 and S20). `doc/verification.rst` gives for
+each why no run catches it (four are equivalent in function, the last a timing fault that
+zero-delay simulation cannot show).
 
 | item | state |
 |---|---|
@@ -52,42 +60,47 @@ simulation cannot show).
 | constraints, `func` and `shift` | written; `signoff --early` passes at both levels |
 | floorplan, power grid, scan, placement | both levels placed; floorplan and scan check passes |
 | clock trees | the partition's by the stock builder, with the pin channel fed from its open end; the top's clk_core trunk and H by script, its regions trimmed to the partitions' leaves on extracted wires, scan_clk balanced over the domains in shift |
-| routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; views per corner, each in a session of its own, committed under `views/` |
-| sign-off, `eq_channel` | run S12: SIGNOFF PASS |
-| sign-off, `brx` | run S13: SIGNOFF PASS (31 checks, DRC and LVS among them) |
-| own checks | scan shift, four-state reset, clock report, flat timing, idle power and utilization pass on S12 and S13 |
+| routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes on the nets that the strict deck finds, and a hold patch at three top inputs in shift; views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
+| sign-off, `eq_channel` | release run S19: SIGNOFF PASS (31 checks) |
+| sign-off, `brx` | release run S20: SIGNOFF PASS (32 checks, DRC and LVS among them) |
+| own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop and the strict antenna deck pass on S19 and S20, each with its test on a spoiled input |
+| release | 1.0, tag `v1.0` |
 
 ## Targets and results
 
-Figures are from the runs in `runs/`, named by run: S12 (partition, commit `560628c`) and S13 (top,
-commit `7af2ae7`), both made with `signoff run --record`. Sign-off slack is at the slow corner for
-setup and the fast corner for hold, in mode `func` unless stated.
+Figures are from the release run on commit `8ebabbb` (`make signoff RELEASE=1`): S19 for the
+partition and S20 for the top, each `signoff run --release`, and the project's own checks that the
+same run made on the same databases. Sign-off slack is at the slow corner for setup and the fast
+corner for hold, in mode `func` unless stated.
 
-| target | limit | measured | run |
+| target | limit | measured | run, check |
 |---|---|---|---|
-| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S12, S13 |
-| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 27 of 30 (90 %), 20 of 20 | S13 |
-| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 30 of 30, 18 of 20 (90 %) | S12 |
-| line and branch coverage | 90 % | 99.6 %, 99.2 % (`eq_channel`); 99.4 %, 99.1 % (`brx`) | S12, S13 |
-| power at the typical corner, sustained workload | | 43.50 mW a partition; 218.7 mW for `brx` | S12, S13 |
-| setup, `eq_channel` | no negative slack | +0.459 ns | S12 |
-| hold, `eq_channel` | no negative slack | +0.062 ns | S12 |
-| setup and hold, `brx`, mode `func` | no negative slack | setup +0.030 ns, hold +0.045 ns | S13 |
-| setup and hold, `brx`, mode `shift` | no negative slack | setup +9.999 ns, hold +0.016 ns | S13 |
-| flat timing, `func` and `shift` | no negative slack | setup +0.029 ns (slow, `func`), hold +0.045 ns (fast, both modes) | S13, `make flat-timing` |
-| clk_core latency, skew | 5.1 ns, 0.6 ns | 3.899 ns, 0.510 ns (0.281 ns without the derates) | S13, `make clock-report` |
-| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.584 to 1.696 ns, 0.040 ns | S13 |
-| gate enable setup | positive | +2.580 ns at `u_gate_dispatch`, the least | S13 |
-| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.767 ns, 0.195 ns | S13 |
-| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.324 ns, 0.125 ns | S13 |
-| partition utilization | 52 % at the final database | 52.1 % | S12, `make utilization` |
-| die area | 1.90 to 1.95 mm2 (`eq_channel`), at most 11.9 mm2 (`brx`) | 1.9385 mm2, 11.852 mm2 | S12, S13 |
-| static IR drop | 1.5 % a level | 0.024 % (`eq_channel`), 0.037 % (`brx`), with ideal supplies at the pins | S12, S13 |
-| idle power against full-load cell power | at most 15 % | 4.2 % (11.098 mW against 264.699 mW) | S13, `make idle-power` |
-| DRC and LVS, `eq_channel` | clean | clean | S12 |
-| DRC and LVS, `brx` | clean | clean | S13 |
-| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S13, S12 |
-| four-state reset | no control output unknown | none (0 of 23 control outputs unknown) | S13 |
+| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S19, S20 |
+| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 27 of 30 (90 %), 20 of 20 | S20 |
+| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 30 of 30, 18 of 20 (90 %) | S19 |
+| line and branch coverage | 90 % | 99.6 %, 99.2 % (`eq_channel`); 99.4 %, 99.1 % (`brx`) | S19, S20 |
+| power at the typical corner, sustained workload | | 43.50 mW a partition; 218.8 mW for `brx`, partitions included | S19, S20 |
+| setup and hold, `eq_channel`, both modes | no negative slack | setup +0.459 ns; hold +0.062 ns (`func` and `shift`) | S19 |
+| setup and hold, `brx`, mode `func` | no negative slack | setup +0.133 ns, hold +0.032 ns | S20 |
+| setup and hold, `brx`, mode `shift` | no negative slack | setup +9.898 ns, hold +0.016 ns | S20 |
+| flat timing across the hierarchy, `func` and `shift` | no negative slack | setup +0.131 ns (slow, `func`), hold +0.032 ns (fast, both modes) | S20, `make flat-timing` |
+| port budgets, `func` and `shift` | met at every port | met in both modes at every corner (sign-off's timing with the budgets as input and output delays); the Liberty model meets the `func` budgets of every port group at every corner, least +0.054 ns (`out_*` hold, fast) | S20, `make liberty-budgets` |
+| clk_core latency, skew over top and partitions | 5.1 ns, 0.6 ns | 3.904 ns, 0.515 ns (0.288 ns without the derates) | S20, `make clock-report` |
+| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.689 to 1.693 ns (partitions), 1.606 ns (`u_gate_dispatch`), spread 0.035 ns | S20, `make clock-report` |
+| regional gate enable setup at the gate's own clock arrival | no negative slack | +2.855 ns at `u_gate_dispatch`, the least; +3.512 ns at the partition gates | S20, `make clock-report` |
+| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.774 ns, 0.201 ns | S20, `make clock-report` |
+| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.304 ns, 0.115 ns | S20, `make clock-report` |
+| partition utilization | 52 % at the final database | 52.1 % (cells and macros over the core; 49.5 % at placement) | S19, `make utilization` |
+| plain channels between partitions | at most 60 um | 60.00, 60.00, 60.00 um, no cell in them | S20's placed database, `make check-floorplan-brx` |
+| die area | 1.90 to 1.95 mm2 (`eq_channel`), at most 11.9 mm2 (`brx`) | 1.9385 mm2, 11.852 mm2 | S19, S20 |
+| static IR drop a level | 1.5 % | `eq_channel` VDD 0.0235 %, VSS 0.0239 %; `brx` VDD 0.0374 %, VSS 0.0411 % (ideal supplies at each level's pins) | S19, S20 |
+| static IR drop a rail, summed over both levels | 3 % | VDD 0.0609 %, VSS 0.0650 % | S19 and S20, `make ir-sum` |
+| idle power against full-load cell power | at most 15 % | 4.2 % (11.142 mW against 264.842 mW) | S20, `make idle-power` |
+| DRC and LVS, `eq_channel` | clean | clean (the kit's 590 main rules; 862 with its extra rules, run without `--release` on the same layout, also clean) | S19 |
+| DRC and LVS, `brx` | clean | clean (the kit's 590 main rules; with the extra rules, run without `--release` on the same layout, no violation in five of their six groups; the first group was stopped for lack of memory, and its run alone had not ended at the release commit) | S20 |
+| antenna ratio by the kit's rule (strict deck) | no marker | no marker at either level | S19 and S20 layouts, `make antenna-strict-eq_channel antenna-strict-brx` |
+| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S20, S19, `make scan-shift-brx scan-shift-eq_channel` |
+| four-state reset | no control output unknown | none (0 of 23 control outputs unknown) | S20, `make reset-four-state` |
 
 ## Size
 
@@ -115,11 +128,16 @@ The layout targets are `make gds-brx` (which builds the partition to its final v
 `make gds-eq_channel views-eq_channel`, and the stages `synth-`, `floorplan-`, `grid-`,
 `global_place-`, `place-`, `cts-`, `route-`, `final-` for either level. At both levels the final
 stage first runs the ECO (`flow/scripts/eco.tcl`, settings in `flow/LEVEL/eco.mk`), which repairs
-the routed database on its extracted wires and routes again only the nets that it touched. The
-project's own checks on the final netlists and databases are `make scan-shift-eq_channel
-scan-shift-brx`, `make reset-four-state RESET_STAGE=final`, `make clock-report`, `make
-flat-timing`, `make idle-power`, `make utilization` and `make liberty-budgets`, each with a `-bad`
-target that passes only when the check fails on a spoiled input. `make handoff-LEVEL` writes a
+the routed database on its extracted wires and routes again only the nets that it touched. After
+it, the antenna stage (`flow/scripts/antenna_eco.tcl`, pins in `flow/LEVEL/antenna.mk`) puts a
+diode on each listed net, and at the top a hold patch (`flow/scripts/hold_patch.tcl`, pins in
+`flow/brx/patch.mk`) puts a delay cell ahead of three input registers. The project's own checks on
+the final netlists and databases are `make scan-shift-eq_channel scan-shift-brx`, `make
+reset-four-state RESET_STAGE=final`, `make clock-report`, `make flat-timing`, `make idle-power`,
+`make utilization`, `make liberty-budgets`, `make check-floorplan-eq_channel check-floorplan-brx`,
+`make antenna-strict-eq_channel antenna-strict-brx` (the kit's antenna deck with its diode test
+made strict to the kit's rule) and, on the two levels' sign-off reports, `make ir-sum`, each with
+a `-bad` target that passes only when the check fails on a spoiled input. `make handoff-LEVEL` writes a
 level's views with a manifest into `build/views/LEVEL/`. Sign-off is `signoff run
 signoff/LEVEL.toml`, the partition first; `make signoff` (with `RECORD=1` or `RELEASE=1`) builds
 both levels from the committed files and runs sign-off and every own check. It takes hours, so
