@@ -162,3 +162,12 @@ ir-sum-bad: $(IR_SUM_REPORTS)
 	  cat build/ir_sum/bad.log; echo "ir_sum passed a partition VDD drop of 2.99 %"; exit 1; fi
 	cat build/ir_sum/bad.log
 	grep -q '^VDD .* FAIL$$' build/ir_sum/bad.log
+
+# routed layers, length and extracted capacitance of the clk_core trunk nets, a report only
+.PHONY: trunk-wires
+trunk-wires: build/brx/final.odb build/brx/final.spef flow/scripts/trunk_wires.tcl
+	mkdir -p $(CHECK_DIR)
+	TRUNK_DB=build/brx/final.odb TRUNK_SPEF=build/brx/final.spef TRUNK_REPORT=$(CHECK_DIR)/trunk_wires.txt \
+	  openroad -no_init -no_splash -exit flow/scripts/trunk_wires.tcl > $(CHECK_DIR)/trunk_wires.log 2>&1 \
+	  || { cat $(CHECK_DIR)/trunk_wires.log; exit 1; }
+	cat $(CHECK_DIR)/trunk_wires.txt

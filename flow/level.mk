@@ -143,7 +143,7 @@ $(B)/route.odb: $(B)/route.hash
 -include flow/$(LEVEL)/eco.mk
 ifneq ($(ROUTE_ECO),)
 export FINAL_INPUT = $(B)/eco.odb
-$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_delay.tcl \
+$(B)/eco.hash: $(B)/route.odb flow/scripts/eco.tcl flow/scripts/route_edit.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/clock_delay.tcl \
   flow/scripts/routing.tcl flow/scripts/extract.tcl flow/$(LEVEL)/eco.mk $(SHIFT_SDC) $(if $(FINAL_VIEWS),$(FINAL_VIEWS)/clock_latency_slow.txt) \
   flow/scripts/check_supplies.tcl $(CORNER_LOAD) FORCE
 	$(stamp)
@@ -162,11 +162,12 @@ else
 export FINAL_INPUT = $(B)/route.odb
 endif
 
-# antenna diodes at the macro pins that a level lists, on the database that the ECO left
+# antenna diodes where the router's ratio, with a macro's own, comes within a margin of the limit,
+# on the database that the ECO left
 -include flow/$(LEVEL)/antenna.mk
-ifneq ($(ANTENNA_PINS),)
+ifneq ($(ANTENNA_MARGIN),)
 ANTENNA_INPUT := $(FINAL_INPUT)
-$(B)/antenna.hash: $(ANTENNA_INPUT) flow/scripts/antenna_eco.tcl flow/scripts/wire_hold.tcl flow/scripts/routing.tcl \
+$(B)/antenna.hash: $(ANTENNA_INPUT) flow/scripts/antenna_eco.tcl flow/scripts/antenna_query.py flow/scripts/route_edit.tcl flow/scripts/routing.tcl \
   flow/scripts/extract.tcl flow/scripts/check_supplies.tcl flow/$(LEVEL)/antenna.mk $(CORNER_LOAD) FORCE
 	$(stamp)
 
@@ -175,12 +176,13 @@ $(B)/antenna.odb: $(B)/antenna.hash
 export FINAL_INPUT = $(B)/antenna.odb
 endif
 
-# delay cells ahead of the register inputs that a level lists, last before the final stage
+# delay cells ahead of the endpoints still short of hold in a level's named mode, last before the
+# final stage, on the antenna stage's database and parasitics
 -include flow/$(LEVEL)/patch.mk
-ifneq ($(PATCH_HOLD_PINS),)
+ifneq ($(PATCH_HOLD_MODE),)
 PATCH_INPUT := $(FINAL_INPUT)
-$(B)/patch.hash: $(PATCH_INPUT) flow/scripts/hold_patch.tcl flow/scripts/wire_hold.tcl flow/scripts/routing.tcl \
-  flow/scripts/extract.tcl flow/scripts/check_supplies.tcl flow/$(LEVEL)/patch.mk $(CORNER_LOAD) FORCE
+$(B)/patch.hash: $(PATCH_INPUT) flow/scripts/hold_patch.tcl flow/scripts/route_edit.tcl flow/scripts/routing.tcl \
+  flow/scripts/extract.tcl flow/scripts/check_supplies.tcl flow/$(LEVEL)/patch.mk $(SHIFT_SDC) $(CORNER_LOAD) FORCE
 	$(stamp)
 
 $(B)/patch.odb: $(B)/patch.hash

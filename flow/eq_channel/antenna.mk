@@ -1,5 +1,8 @@
-# SRAM address pins whose nets fail the kit's antenna rule when only diffusion that the lower
-# metals join counts (run S15, the stricter copy of the kit's antenna deck): the burst buffers' bit
-# 7 inputs, at a ratio of 275 (Metal3) and 264 (Metal4) against 200
-export ANTENNA_PINS = u_burst_ram1/u_macro/B_ADDR[7] u_burst_ram0/u_macro/A_ADDR[7]
+# Antenna diodes after the ECO where the router's ratio, with an SRAM pin's own, comes within 10
+# percent of the kit's limit. The margin covers the driver's diffusion, which the router credits
+# from the first layer: it read a top reset net at 197.5 that the strict antenna deck found at 201
+# (run S16). On the partition's database of run S21 it takes 18 pins, and 2 without the margin,
+# the burst buffers' bit 7 address pins at 275.0 and 263.7 (the strict deck: 275.3 and 264.0 in
+# run S15).
+export ANTENNA_MARGIN = 10
 export ANTENNA_DIODE = sg13g2_antennanp

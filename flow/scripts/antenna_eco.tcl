@@ -1,49 +1,49 @@
-# Antenna diodes on the nets into input pins that fail the kit's antenna rule (cumulative metal
-# over gate area, at most 200) when only diffusion of over 0.16 um2 that the metals up to the
-# layer in question join counts as protection. The router and sign-off's antenna check credit the driver on every layer, and
-# leave out the metal that an SRAM's LEF gives inside the macro. Run S15's partition had two such
-# nets, both into SRAM address pins, at 275 and 264, and run S16's top one reset pin at 201.
+# Antenna diodes on the routed database that the ECO left, at the pins whose ratio by the kit's
+# rule may exceed its limit. The router's check passed three nets that the kit's deck, made strict
+# to its rule, failed at 275.3, 264.0 and 201 (runs S15 and S16): it read them at 192.5, 181.3 and
+# 197.5 against 200, since it leaves out the metal inside an SRAM (ANTENNAMAXAREACAR of 82.4 on
+# each of the two address pins) and credits the driver's diffusion on every layer. Its own repair
+# runs only on a failed check, and with a ratio margin of up to 95 percent it found nothing on the
+# partition's routed database, so its margin does not reach the kit's cumulative rule. Here the
+# router's ratio at every pin, plus the macro's own, is held to the limit less a margin.
 set ::clock_tree_built 1
 set stage_input $::env(ANTENNA_INPUT)
 source flow/scripts/load_corners.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-source flow/scripts/routing.tcl
-source flow/scripts/extract.tcl
-source flow/scripts/wire_hold.tcl
-routing_layers
+source flow/scripts/route_edit.tcl
+edit_setup
 
-rename detailed_route detailed_route_full
-proc detailed_route {args} {
-  detailed_route_full {*}$args -droute_end_iter 8
-}
-
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend rule_nets $net
-  }
-}
+set rule_nets [rule_nets]
 set rule_before [geometry $rule_nets]
-set before_insts {}
-foreach inst [$block getInsts] {
-  lappend before_insts $inst
-}
+set before_insts [$block getInsts]
+
+check_antennas -verbose -report_file $::env(BUILD_DIR)/antenna_ratios.rpt
+exec openroad -no_init -no_splash -exit -python flow/scripts/antenna_query.py --db $stage_input \
+  --report $::env(BUILD_DIR)/antenna_ratios.rpt --margin $::env(ANTENNA_MARGIN) \
+  --out $::env(BUILD_DIR)/antenna_pins.txt >@ stdout 2>@ stderr
+file delete $::env(BUILD_DIR)/antenna_ratios.rpt
+set source [open $::env(BUILD_DIR)/antenna_pins.txt]
+set pins [split [string trim [read $source]] \n]
+close $source
 
 global_route -start_incremental
 
-# One diode a pin: a macro's outside its keep-out on the pin's edge, a cell's beside the cell.
-# The names are split on white space alone, since instance names hold backslashes.
+# one diode a pin: a macro's outside its keep-out on the pin's edge, a cell's beside the cell
 set diode [[ord::get_db] findMaster $::env(ANTENNA_DIODE)]
+set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+set touched {}
 set count 0
-foreach name [regexp -all -inline {\S+} $::env(ANTENNA_PINS)] {
+foreach name $pins {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "antenna pin $name is not a connected pin of the database"
   }
   set net [$iterm getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    error "antenna pin $name is on [$net getName], a net with a non-default rule"
+  }
   set pin [$iterm getBBox]
   set owner [[$iterm getInst] getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -58,49 +58,26 @@ foreach name [regexp -all -inline {\S+} $::env(ANTENNA_PINS)] {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   [$cell findITerm A] connect $net
-  odb::dbWire_destroy [$net getWire]
+  dict set touched [$net getName] $net
   puts "antenna: [$cell getName] on [$net getName] at $name"
   incr count
 }
 global_connect
+legalize_new $before_insts
 
-# only the diodes move in legalization
-foreach inst $before_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/antenna_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
 
-set held_nets {}
-foreach net $rule_nets {
-  if {![llength [$net getBTerms]]} {
-    lappend held_nets $net
-  }
-}
-set held [protect $held_nets]
-puts "antenna: [llength $held_nets] nets with a non-default rule held as special wiring in detailed routing"
-detail_route antenna
-release $held
-
-set changed {}
-dict for {name shapes} [geometry $rule_nets] {
-  if {$shapes ne [dict get $rule_before $name]} {
-    lappend changed $name
-  }
-}
+set changed [route_held antenna $rule_nets $rule_before]
 if {[llength $changed]} {
   error "the wires of [llength $changed] nets with a non-default rule differ after the antenna diodes: [lrange $changed 0 4]"
 }
-puts "antenna: $count diodes, [dict size $rule_before] nets with a non-default rule as they were"
+puts "antenna: $count diodes at a margin of $::env(ANTENNA_MARGIN) percent, [dict size $rule_before] nets with a non-default rule as they were"
 write_db $::env(BUILD_DIR)/antenna.odb
 
 extract_corner_spefs $::env(BUILD_DIR)/antenna

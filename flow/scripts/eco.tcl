@@ -7,31 +7,12 @@
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/eco_input_$::env(ECO_ROUND).odb
 set mode $::env(ECO_MODE)
-if {$mode eq "shift"} {
-  set ::other_mode shift
-}
+set ::other_mode $mode
 source flow/scripts/load_corners.tcl
-if {$mode eq "shift"} {
-  utl::teeStringBegin
-  read_sdc $::env(SHIFT_SDC)
-  if {[regexp {not found|no valid objects} [utl::teeStringEnd]]} {
-    error "$::env(SHIFT_SDC) names objects that the netlist does not have"
-  }
-}
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
-source flow/scripts/routing.tcl
-source flow/scripts/extract.tcl
-routing_layers
-
-# The ECO's detailed routing stops after 8 passes. On the rebuilt top's first round it was down
-# to three Metal2 spacing violations by the fourth pass and spent another forty-odd without
-# changing them (run S13).
-rename detailed_route detailed_route_full
-proc detailed_route {args} {
-  detailed_route_full {*}$args -droute_end_iter 8
-}
+source flow/scripts/route_edit.tcl
+edit_setup
 
 proc read_corner_spefs {base} {
   foreach corner {slow fast} {
@@ -47,8 +28,10 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# extracted by eco_extract.tcl in a session of its own
-read_corner_spefs $::env(BUILD_DIR)/eco_before_$::env(ECO_ROUND)
+# Extracted by eco_extract.tcl in a session of its own. Up to run S20 the constraints were read
+# ahead of the parasitics, on unannotated wires, and the shift round read three ingress inputs'
+# hold 0.05 ns above sign-off's figures.
+read_timing $::env(BUILD_DIR)/eco_before_$::env(ECO_ROUND) $mode
 report_state "before ECO round $::env(ECO_ROUND), on extracted wires"
 
 # what each instance is and where it stands, and the pins on each net, before the repair
@@ -74,82 +57,7 @@ foreach net [$block getNets] {
 # Nets with a non-default rule (the clock trunk and the tree's upper nets) are routed once, in the
 # routing stage. Read back from a routed database, the detailed router rewired them: the trunk's six
 # nets were left open at their buffers' inputs in run S9, and one of them still, routed without
-# its rule, in run S10. Here their wires are taken off the nets and stand in as special wiring,
-# which the router treats as an obstacle and does not route, and are put back unchanged after it.
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set item [$shape cget -shape]
-      set box [$item getBox]
-      set point [$shape cget -point]
-      if {[$item isVia]} {
-        set via [expr {[$item getTechVia] ne "NULL" ? [$item getTechVia] : [$item getVia]}]
-        lappend shapes [list via [$via getName] [$point getX] [$point getY] $via]
-      } else {
-        lappend shapes [list wire [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-          [$shape cget -layer]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc geometry {nets} {
-  set shapes {}
-  foreach net $nets {
-    dict set shapes [$net getName] [lsort [lmap shape [wire_shapes $net] {lrange $shape 0 end-1}]]
-  }
-  return $shapes
-}
-
-proc protect {nets} {
-  set held {}
-  foreach net $nets {
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $net] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind name x y via
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        lassign $shape kind name x1 y1 x2 y2 layer
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-      }
-    }
-    set wire [$net getWire]
-    $wire detach
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins $iterm
-      $iterm disconnect
-    }
-    $net setSpecial
-    lappend held $net $wire $pins
-  }
-  return $held
-}
-
-proc release {held} {
-  foreach {net wire pins} $held {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    foreach iterm $pins {
-      $iterm connect $net
-    }
-    $wire attach $net
-  }
-}
-
+# its rule, in run S10. Here they are held by route_held.
 # Drivers over their slew or capacitance limit on the extracted wires, with a tenth more
 # capacitance at the slow corner, go up a size at a time, and one size more for what their new
 # routing adds. repair_design alone leaves them: it judges its
@@ -235,12 +143,7 @@ proc upsize_overloaded {} {
   puts "ECO: [dict size $sized] drivers sized up on extracted wires"
 }
 
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend rule_nets $net
-  }
-}
+set rule_nets [rule_nets]
 set rule_before [geometry $rule_nets]
 
 global_route -start_incremental
@@ -261,21 +164,15 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
 
-# Only new and resized cells move in legalization; the others are locked for it.
-set locked {}
+# only new and resized cells move in legalization
+set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+    lappend kept $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new $kept
 
 # the nets of every new, resized or moved instance, and every net whose pins changed, lose their
 # wires and are routed again
@@ -314,31 +211,17 @@ puts "ECO: [dict size $touched] nets touched, $rerouted of them had wires, which
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
 
+set changed {}
 if {[dict size $touched]} {
-  set held_nets {}
-  # A port's net stays as it is: the router stops on a port whose net it cannot route (DRT-0222), and
-  # crashes on a port without a net. The geometry check below still covers it.
-  foreach net $rule_nets {
-    if {![dict exists $touched [$net getName]] && ![llength [$net getBTerms]]} {
-      lappend held_nets $net
-    }
-  }
-  set held [protect $held_nets]
-  puts "ECO: [llength $held_nets] nets with a non-default rule held as special wiring in detailed routing"
-  detail_route eco_$::env(ECO_ROUND)
-  release $held
+  set changed [route_held eco_$::env(ECO_ROUND) $rule_nets $rule_before [dict keys $touched]]
 }
 
 # the trunk and the tree's upper nets that the ECO did not touch must come out as they went in
 set rule_after [geometry $rule_nets]
 set record [open $::env(BUILD_DIR)/eco_$::env(ECO_ROUND)_rule_nets.txt w]
-set changed {}
 dict for {name shapes} $rule_before {
   set state [expr {[dict exists $touched $name] ? "rerouted" : "kept"}]
   puts $record "$name $state [llength $shapes] shapes before, [llength [dict get $rule_after $name]] after"
-  if {$state eq "kept" && $shapes ne [dict get $rule_after $name]} {
-    lappend changed $name
-  }
 }
 close $record
 if {[llength $changed]} {

@@ -1,47 +1,54 @@
-# A delay cell ahead of each register input that flow/LEVEL/patch.mk lists, on the routed
-# database. Round 3 of the top's ECO (shift) left three ingress sample registers at 0.00 to 0.03 ns
-# of shift-mode hold on the flow's own estimate, where sign-off measured -0.062 ns at the slow
-# corner on the same layout, and repair_timing had not buffered them.
+# A delay cell ahead of each register input whose hold slack, in the mode that a level names, is
+# below the margin on the extracted wires of the antenna stage's database. Up to run S20 the ECO
+# read its constraints ahead of the parasitics, and three ingress sample registers that it left at
+# -0.01 to +0.03 ns of shift-mode hold missed by up to 0.062 ns at sign-off.
 set ::clock_tree_built 1
 set stage_input $::env(PATCH_INPUT)
+set ::other_mode $::env(PATCH_HOLD_MODE)
 source flow/scripts/load_corners.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-source flow/scripts/routing.tcl
-source flow/scripts/extract.tcl
-source flow/scripts/wire_hold.tcl
-routing_layers
+set dbu [$block getDbUnitsPerMicron]
+source flow/scripts/route_edit.tcl
+edit_setup
 
-rename detailed_route detailed_route_full
-proc detailed_route {args} {
-  detailed_route_full {*}$args -droute_end_iter 8
-}
+read_timing [file rootname $stage_input] $::env(PATCH_HOLD_MODE)
+report_worst_slack -min
 
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend rule_nets $net
+# endpoints below the margin at either corner, worst first
+set pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(PATCH_HOLD_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set pin [[$path_end vertex] pin]
+  set name [get_full_name $pin]
+  if {[dict exists $pins $name]} {
+    continue
   }
+  dict set pins $name [$path_end slack]
+  puts [format "patch: %s hold slack %.3f ns" $name [sta::time_sta_ui [$path_end slack]]]
 }
+if {[dict size $pins] > $::env(PATCH_HOLD_LIMIT)} {
+  error "[dict size $pins] endpoints below the hold margin, more than the $::env(PATCH_HOLD_LIMIT) that a patch may take"
+}
+
+set rule_nets [rule_nets]
 set rule_before [geometry $rule_nets]
 set before_insts [$block getInsts]
 
 global_route -start_incremental
 
-# the names hold backslashes and brackets, so they are split on white space and looked up in
-# the database
 set touched {}
 set count 0
-foreach name [regexp -all -inline {\S+} $::env(PATCH_HOLD_PINS)] {
+dict for {name slack} $pins {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "patch pin $name is not a connected pin of the database"
+    error "hold endpoint $name is not a connected pin of the database"
   }
   set net [$iterm getNet]
-  set pin [sta::find_pin $name]
+  if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] eq "CLOCK"} {
+    error "hold endpoint $name is on a clock net"
+  }
   lassign [$iterm getAvgXY] found x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::env(PATCH_HOLD_CELL) -net [$net getName] -load_pins $pin \
+  insert_buffer -buffer_cell $::env(PATCH_HOLD_CELL) -net [$net getName] -load_pins [sta::find_pin $name] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name hold_patch_$count -net_name hold_patch_net_$count
   # insert_buffer may append a number to the names that it is given, so the new net is taken
@@ -53,20 +60,7 @@ foreach name [regexp -all -inline {\S+} $::env(PATCH_HOLD_PINS)] {
   incr count
 }
 global_connect
-
-# only the new cells move in legalization
-set locked {}
-foreach inst $before_insts {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new $before_insts
 
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -76,24 +70,11 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/patch_congestion.rpt -allow_congestion
 source flow/scripts/check_supplies.tcl
 
-set held_nets {}
-foreach net $rule_nets {
-  if {![llength [$net getBTerms]]} {
-    lappend held_nets $net
+if {$count} {
+  set changed [route_held patch $rule_nets $rule_before]
+  if {[llength $changed]} {
+    error "the wires of [llength $changed] nets with a non-default rule differ after the patch: [lrange $changed 0 4]"
   }
-}
-set held [protect $held_nets]
-detail_route patch
-release $held
-
-set changed {}
-dict for {name shapes} [geometry $rule_nets] {
-  if {$shapes ne [dict get $rule_before $name]} {
-    lappend changed $name
-  }
-}
-if {[llength $changed]} {
-  error "the wires of [llength $changed] nets with a non-default rule differ after the patch: [lrange $changed 0 4]"
 }
 puts "patch: $count delay cells, [dict size $rule_before] nets with a non-default rule as they were"
 write_db $::env(BUILD_DIR)/patch.odb
