@@ -59,8 +59,9 @@ which passes ``--release`` to ``signoff run``, and ``RECORD=1`` records the run'
 Release record
 --------------
 
-Release 1.0 is commit ``8ebabbb`` as built and signed off by the release run, tagged ``v1.0`` on the
-commit that adds this record. The release run is ``make signoff RELEASE=1`` on a clean checkout of
+Release 1.0 is commit ``12004dc``, which adds this record to commit ``8ebabbb`` and signs off the
+design of ``8ebabbb`` as the release run built it. The repository holds no tag for it, so the
+release is named by these two commits. The release run is ``make signoff RELEASE=1`` on a clean checkout of
 ``8ebabbb`` with an empty build folder: it built both levels from the committed files, wrote the
 views, ran ``signoff run --release`` on the partition (run S19) and then on the top (run S20), and
 ran every own check of the project on the same databases. The partition's rebuilt views are

@@ -14,7 +14,7 @@ edge and the top's own logic and the four user-state SRAMs in the south strip.
 
 ## Status
 
-**Release 1.0** (tag `v1.0`) is the block as built and signed off on commit `8ebabbb` by the release
+**Release 1.0** is commit `12004dc`, which signs off the design of commit `8ebabbb` as built by the release
 run `make signoff RELEASE=1` from an empty build folder: run S19 (`eq_channel`) and run S20 (`brx`),
 each `signoff run --release`, both **SIGNOFF PASS**, and every own check of the project passes on
 the same databases (`runs/s15_s20_release.rst`). The release commit adds to `8ebabbb` the
@@ -64,7 +64,7 @@ zero-delay simulation cannot show).
 | sign-off, `eq_channel` | release run S19: SIGNOFF PASS (31 checks) |
 | sign-off, `brx` | release run S20: SIGNOFF PASS (32 checks, DRC and LVS among them) |
 | own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop and the strict antenna deck pass on S19 and S20, each with its test on a spoiled input |
-| release | 1.0, tag `v1.0` |
+| release | 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
 
 ## Targets and results
 
