@@ -215,9 +215,11 @@ target                      database                              contents
                                                                   detailed route
 (ECO, ahead of ``final``)   ``build/LEVEL/eco.odb``               repair on the routed database's extracted
                                                                   wires, rounds as ``ECO_MODES`` names
-(antenna stage)             ``build/LEVEL/antenna.odb``           a diode at each pin that
-                                                                  ``flow/LEVEL/antenna.mk`` lists, and
+(antenna stage)             ``build/LEVEL/antenna.odb``           a diode at each pin whose antenna ratio
+                                                                  comes within a margin of the limit, and
                                                                   routing of those nets
+(top's hold patch)          ``build/brx/patch.odb``               a delay cell ahead of each endpoint
+                                                                  under 0.03 ns of shift-mode hold
 ``final-LEVEL``             ``build/LEVEL/final.odb``             fill, DEF, netlist, extracted parasitics
 ``gds-LEVEL``               ``build/LEVEL/final.gds``             layout merged from the DEF and the cells'
                                                                   and macros' layouts
@@ -285,7 +287,9 @@ drives the partition's root, because ``sg13g2_slgcp_1`` alone gave 0.9 ns of sle
 dispatch gate and the ungated tree take their taps from the middle node, and the trunk nets have
 double width and spacing. The stock builder then builds below the taps, and the trees of clk_chn,
 clk_cfg and the ingress word gates, with buffers every 300 um. The trunk is not held to Metal5 and
-TopMetal1, so the router chooses its layers.
+TopMetal1, so the router chooses its layers, Metal2 and Metal3. Holding the clock nets to Metal5
+and TopMetal1 held the tree's upper nets there too, and global routing did not converge (run T2,
+``runs/s21_s22_query_stages.rst``).
 
 The top's own leaves are delayed to the partitions' leaves in a second session on the tree's
 database (``flow/scripts/balance_brx.tcl``), because timing read in the session that built the tree
@@ -300,7 +304,9 @@ The routing stage's estimates do not bound what extraction finds, so at both lev
 repairs the routed database on its extracted wires (``flow/scripts/eco.tcl``, settings in
 ``flow/LEVEL/eco.mk``). Each round extracts the last round's database in a session of its own, as
 sign-off extracts, after renaming every net that shares a name with an instance, since such a net's
-parasitics are not found when the SPEF is read back. The round then sizes up every driver over a
+parasitics are not found when the SPEF is read back. The round reads the parasitics before the constraints, as
+sign-off does, because the port budgets' reference register is chosen by its clock arrival when the
+constraints are read. The round then sizes up every driver over a
 slew or capacitance limit with a tenth more capacitance at the slow corner, and at the top trims
 the clock regions (``flow/scripts/eco_clock.tcl``) and runs ``repair_design``. Setup repair with a
 margin and hold repair follow. Unchanged cells are locked while the new and resized ones are
@@ -315,6 +321,12 @@ first round added on its real wires, and ``shift``, which trims the delay ahead 
 clk_cfg's muxes to the partitions' leaves and repairs shift-mode hold. The partition runs one
 ``func`` round without ``repair_design``.
 
+At the top a last stage before ``final`` (``flow/scripts/hold_patch.tcl``, settings in
+``flow/brx/patch.mk``) reads the antenna stage's extracted wires in the same order, lists every
+endpoint under 0.03 ns of hold in shift mode, and puts an ``sg13g2_dlygate4sd1_1`` ahead of each.
+More than 20 such endpoints stop the stage. The ECO, the antenna stage and the patch share their
+set-up and the handling of the held nets in ``flow/scripts/route_edit.tcl``.
+
 Routing and layout
 ------------------
 
@@ -326,18 +338,24 @@ their capacitance limit once extracted at the maximum RC. Antenna diodes are add
 routing, and again after detailed routing where it leaves a violation.
 
 The router's antenna check, and sign-off's, count the driver's diffusion as protection on every
-layer and leave out the wiring that an SRAM's LEF gives inside the macro
-(``ANTENNAPARTIALMETALAREA``, a ratio of about 73 on each address pin of the two-port SRAM). The
-kit's antenna rule counts only diffusion that the metals up to the layer in question already join.
-``make antenna-strict-LEVEL`` runs the kit's antenna deck with that rule on the level's layout
-(the deck is changed by ``flow/scripts/antenna_strict.sed`` at run time), and every marker fails.
-On the layouts of runs S15 and S16 it found two SRAM address nets in the partition at cumulative
-ratios of 275 (Metal3) and 264 (Metal4) and one register reset pin at the top at 201 (Metal3),
-against 200, all of which the router's check had passed. The antenna stage after the ECO puts a
-``sg13g2_antennanp`` outside the keep-out next to each pin that ``flow/LEVEL/antenna.mk`` lists,
-legalizes it with every other cell locked, and routes again only those nets, with the nets of a
-non-default rule held as in the ECO. ``make antenna-strict-bad`` shows that the check fails on an
-unprotected gate under a Metal3 plate.
+layer and leave out the wiring that an SRAM's LEF gives inside the macro (``ANTENNAMAXAREACAR`` on
+each input pin, 72 to 82 on the address pins of the two-port SRAM). The kit's antenna rule counts
+only diffusion that the metals up to the layer in question already join. ``make
+antenna-strict-LEVEL`` runs the kit's antenna deck with that rule on the level's layout (the deck is
+changed by ``flow/scripts/antenna_strict.sed`` at run time), and every marker fails. On the layouts
+of runs S15 and S16 it found two SRAM address nets in the partition at cumulative ratios of 275
+(Metal3) and 264 (Metal4) and one register reset pin at the top at 201 (Metal3), against 200, all
+of which the router's check had passed at 192.5, 181.3 and 197.5.
+
+The antenna stage after the ECO (``flow/scripts/antenna_eco.tcl``) takes the router's ratio at every
+pin from ``check_antennas -verbose``, adds the macro pin's own ratio, and puts a
+``sg13g2_antennanp`` at every pin within ``ANTENNA_MARGIN`` (``flow/LEVEL/antenna.mk``, 10 percent)
+of the limit (``flow/scripts/antenna_query.py``). The margin covers the driver's diffusion, which
+differed by 1.8 percent on the top's reset net. A macro's diode stands outside the keep-out on the
+pin's edge and a cell's beside the cell. The diodes are legalized with every other cell locked, and
+only their nets are routed again, with the nets of a non-default rule held as in the ECO. On the
+partition of run S21 the stage placed 18 diodes, and the strict deck found no marker.
+``make antenna-strict-bad`` shows that the check fails on an unprotected gate under a Metal3 plate.
 
 The partition's abstract carries antenna values on each signal pin, written from its final
 database by ``flow/scripts/antenna_pins.py``: ``ANTENNAGATEAREA`` sums the gate area of the loads
