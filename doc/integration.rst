@@ -34,8 +34,8 @@ file                          contents
 ``brx.v``                     final netlist, in which each partition is an instance of
                               ``eq_channel``
 ``brx_CORNER.spef``           parasitics of the top for each corner
-``brx_func.sdc``,             constraints of the two modes, as signed off
-``brx_shift.sdc``
+``brx_func.sdc``,             constraints of the two modes as plain SDC, written from those that
+``brx_shift.sdc``             sign-off reads (see Port budgets)
 ============================= ======================================================================
 
 The partition's views (``eq_channel.*`` and its own latency files) serve a flat analysis of the
@@ -192,11 +192,36 @@ analysis.
 In ``shift`` the reset pins reach the registers directly and carry the 20 ns budget of scan_clk in
 both directions.
 
-Sign-off times the block with ``views/brx/brx_func.sdc`` and ``views/brx/brx_shift.sdc``. They set
-the budgets against the mean arrival with the ``at_mean_arrival`` procedure of the sign-off
-command's helper, which measures the block's own registers, so they serve timing of the netlist
-and parasitics. At the chip level the Liberty model stands for the block, and the chip's
+Sign-off times the block with the flow's constraints of each mode, which set these budgets with
+the ``at_mean_arrival`` procedure of the sign-off command's helper. A chip's timing tool does not
+have that procedure, so the views hold the same constraints as plain SDC, one file for each mode.
+
+========== ================================
+mode       file read by the chip's tool
+========== ================================
+``func``   ``views/brx/brx_func.sdc``
+``shift``  ``views/brx/brx_shift.sdc``
+========== ================================
+
+The partition's ``eq_channel_func.sdc`` and ``eq_channel_shift.sdc`` are written in the same way.
+OpenSTA writes each file (``write_sdc``) in a session on the final netlist with the parasitics of
+the slow, typ and fast corners, after reading the flow's constraints of the mode. The helper
+chooses, with all three corners loaded, the register clock pin whose arrival lies nearest the mean
+arrival of its clock, and each budget is written as an input or output delay with that pin as its
+``-reference_pin``. The delay then counts from that register's clock arrival wherever the block's
+netlist and parasitics are timed. As in sign-off, the mean leaves out the SRAM and partition clock
+pins. The clocks are set as propagated. The reset inputs of the top keep their input delays from
+the clock pin, as in the flow. The other constraints are those of the flow in the form that
+``write_sdc`` gives them, with one command for each port and the derates written once for cell
+and net delays together. At the chip level the Liberty model stands for the block, and the chip's
 constraints apply the budgets above.
+
+``make view-sdc-check`` reads each file alone in OpenSTA, with the slow corner's Liberty and the
+final netlist and nothing else defined. It fails on a Tcl error or an unknown command, on any
+warning (a name that matches nothing, for example), on a reference pin that carries no clock, on an
+unconstrained endpoint, and on an input without an input delay unless case analysis keeps that
+input from every register, clock and output. ``make view-sdc-check-bad`` shows that it fails on a
+constraint that names a missing port and on a call of ``at_mean_arrival`` left in the file.
 
 ``make liberty-budgets`` holds the Liberty model of each corner to these budgets, with the SDC's
 5 % derates applied to the model's clock-to-output arcs and to the mean arrival, as a chip's timing
@@ -204,26 +229,35 @@ with the same derates would apply them. On the views of the release run (S20) ev
 meets its budget at every corner, the least by 0.054 ns (the hold of ``out_soft[2]`` at the fast
 corner). The model leaves out the derates inside the block (a model written without them is
 identical), and a setup or hold arc takes no cell derate at the chip, so at the inputs the model
-reads more slack than sign-off. At the slow corner it gives the following worst slack against that
-of sign-off's own timing session of S20 (its netlist, parasitics and constraints, read again with
-OpenSTA and searched by port group). The chip should keep 0.33 ns of margin on the setup of
-``out_ready`` and ``in_*``, 0.15 ns on that of ``cfg_*``, and 0.14 ns on the hold of the inputs.
+reads more slack than sign-off. ``make port-slack`` compares the two by port group: it times the
+top's final netlist with its parasitics and the ``func`` constraints in OpenSTA, one corner a
+session as sign-off does (parasitics first, then constraints), and sets the worst slack of each
+group against the model's (``flow/scripts/port_slack.tcl``, ``flow/scripts/port_slack.py``,
+``build/budgets/port_slack.txt``). The reset pins are left out, since the netlist bounds them by
+``set_max_delay``. The table comes from run S22, the top rebuilt after release 1.0 with the
+flow of release 1.1 and not yet released, and its views. The chip should keep 0.33 ns of margin on
+the setup of ``out_ready``, 0.21 ns on that of ``in_*``, 0.15 ns on that of ``cfg_*``, and 0.17 ns
+on the hold of the inputs.
 
-========== ========= ============================= ============ ================================
-group      check     model's worst port            model (ns)   sign-off (ns), worst port
-========== ========= ============================= ============ ================================
-``in_*``   setup     ``in_valid``                  3.917        3.716, ``in_valid``
-``in_*``   hold      ``in_tag[9]``                 0.506        0.423, ``in_tag[9]``
-``out_*``  setup     ``out_ready``                 0.997        0.675, ``out_ready``
-``out_*``  hold      ``out_soft[2]``               0.196        0.318, ``out_ready``
-``cfg_*``  setup     ``cfg_addr[3]``               9.157        9.013, ``cfg_write``
-``cfg_*``  hold      ``cfg_rdata[2]``              0.462        0.498, ``cfg_rdata[2]``
-scan       setup     ``scan_out[12]``              0.315        0.749, ``scan_out[12]``
-scan       hold      ``scan_in[12]``               0.584        0.451, ``scan_in[17]``
-========== ========= ============================= ============ ================================
+========== ======== ======= ===================== ========== ===================== ========== ===========
+group      check    corner  model's worst port    model (ns) netlist's worst port  netlist    difference
+========== ======== ======= ===================== ========== ===================== ========== ===========
+``in_*``   setup    slow    ``in_valid``          3.823      ``in_valid``          3.614      -0.209
+``in_*``   hold     slow    ``in_i[10]``          0.723      ``in_i[10]``          0.628      -0.095
+``in_*``   hold     fast    ``in_valid``          0.267      ``in_valid``          0.227      -0.040
+``out_*``  setup    slow    ``out_ready``         0.847      ``out_ready``         0.523      -0.324
+``out_*``  hold     slow    ``out_soft[0]``       0.152      ``out_soft[0]``       0.429      +0.277
+``out_*``  hold     fast    ``out_soft[1]``       0.040      ``out_ready``         0.107      +0.067
+``cfg_*``  setup    slow    ``cfg_addr[3]``       9.108      ``cfg_addr[3]``       8.958      -0.150
+``cfg_*``  hold     slow    ``cfg_rdata[11]``     0.472      ``cfg_rdata[11]``     0.533      +0.061
+``cfg_*``  hold     fast    ``cfg_rdata[11]``     0.161      ``cfg_rdata[10]``     0.185      +0.024
+scan       setup    slow    ``scan_out[2]``       0.606      ``scan_out[2]``       1.034      +0.428
+scan       hold     slow    ``scan_out[16]``      0.631      ``scan_in[18]``       0.459      -0.172
+scan       hold     fast    ``scan_in[18]``       0.167      ``scan_in[18]``       0.084      -0.083
+========== ======== ======= ===================== ========== ===================== ========== ===========
 
-The worst output hold of the model is 0.054 ns at the fast corner (``out_soft[2]``, sign-off
-0.177 ns). The model describes ``func`` alone. At the slow corner its clk_core clock tree arcs read
+The table of release 1.0 came from a probe of sign-off's timing session whose script is not in the
+repository, and is replaced by this one. The model describes ``func`` alone. At the slow corner its clk_core clock tree arcs read
 3.338 ns (``min_clock_tree_path``) and 3.625 ns (``max_clock_tree_path``) for the rising edge. The
 budgets count from the mean arrival, so the chip balances against the mean arrival above and not
 against those arcs.

@@ -1,7 +1,8 @@
 SIGNOFF_FLAGS = -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx
-SIGNOFF_STEPS = handoff-eq_channel handoff-brx liberty-budgets liberty-budgets-bad signoff-eq_channel signoff-brx \
+SIGNOFF_STEPS = handoff-eq_channel handoff-brx view-sdc-check view-sdc-check-bad liberty-budgets liberty-budgets-bad \
+  signoff-eq_channel signoff-brx \
   check-floorplan-eq_channel check-floorplan-bad-eq_channel check-floorplan-brx check-floorplan-bad-brx \
   scan-shift-eq_channel scan-shift-brx scan-shift-bad reset-four-state reset-four-state-bad \
   clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad \

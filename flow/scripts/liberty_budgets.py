@@ -10,9 +10,11 @@ parser.add_argument("--config", required=True)
 parser.add_argument("--sdc", required=True)
 parser.add_argument("--mode", required=True)
 parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIB", "LATENCY"))
+parser.add_argument("--table", help="also write each group's worst slack and each clock's mean arrival, tab-separated")
 args = parser.parse_args()
 
 failures = []
+misses = []
 
 
 def fail(text):
@@ -461,7 +463,8 @@ for group, _ in GROUPS:
             slack, port, clock = results[(group, corner, kind)]
             print(f"{group:8} {corner:6} {kind:6} {slack:8.3f}  {port:18} {clock}")
             if slack < 0:
-                fail(f"{group} {corner} {kind}: {port} misses its budget by {-slack:.3f} ns")
+                misses.append(f"{group} {corner} {kind}: {port} misses its budget by {-slack:.3f} ns")
+                fail(misses[-1])
 print()
 if unchecked:
     print(f"not in a port group, so not checked: {' '.join(sorted(set(unchecked)))}")
@@ -470,6 +473,20 @@ if constraints.hold_false:
 for port, bound in sorted(constraints.bounded.items()):
     print(f"set_max_delay {bound} -ignore_clock_latency from {port} not checked, since the model's arcs hold the "
           f"clock latency")
+
+# A budget that is missed is a figure of the table, while any other failure leaves the table
+# incomplete and is written into it.
+if args.table:
+    with open(args.table, "w") as table:
+        for (group, corner, kind), (slack, port, clock) in results.items():
+            table.write(f"slack\t{group}\t{corner}\t{kind}\t{slack:.3f}\t{port}\t{clock}\n")
+        for corner, _, latency in corners:
+            for clock, arrival in latency.items():
+                table.write(f"arrival\t{clock}\t{corner}\t{arrival:.3f}\n")
+        for text in failures:
+            if text not in misses:
+                table.write(f"FAIL\t{text}\n")
+
 if failures:
     print(f"FAIL liberty budgets: {len(failures)} failures")
     sys.exit(1)
