@@ -12,7 +12,7 @@ source flow/scripts/route_edit.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set patterns {clk_core_trunk_* clk_core_h_* clk_core_tap_dispatch clk_core_gated_*}
+set patterns {clk_core_trunk_* clk_core_h_* clk_core_tap_dispatch* clk_core_gated_*}
 set nets {}
 foreach net [$block getNets] {
   foreach pattern $patterns {

@@ -23,6 +23,16 @@ ir-sum`), which was run on the two runs' reports after the release run, and a la
 keeps the outline's aspect; none of these builds or changes a view. `doc/release.rst` holds the release notes and the SHA-256 of each layout,
 and `doc/integration.rst` what a chip team needs to place the block.
 
+**Release 1.1** is not released yet. The flow since release 1.0 finds the antenna stage's pins
+and the top's hold-patch endpoints in the database it works on, reads the ECO's parasitics before
+its constraints, writes the SDC views as plain SDC with `make view-sdc-check` to read them alone in
+OpenSTA, and compares the Liberty model's port slack with the netlist's (`make port-slack`). Runs
+S21 (`eq_channel`) and S22 (`brx`) rebuilt both levels with it from an empty build folder
+(`runs/s21_s22_query_stages.rst`), and the views under `views/` are theirs. Still open for 1.1:
+the clk_core trunk on Metal5 and TopMetal1 (run T2 held the tree's upper nets there too and its
+global routing did not converge, so S22 keeps release 1.0's trunk on Metal2 and Metal3), the top's
+DRC with the kit's extra rules on a 1.1 layout, and the release run itself.
+
 `signoff/pending` holds two rows, both marked as faults of the sign-off command (`tool:`) and both
 notes to `signoff`: its antenna check credits a driver that only a higher metal joins and leaves out
 the wiring inside an SRAM that the SRAM's LEF states, so it passes nets that the kit's antenna rule
@@ -129,15 +139,19 @@ The layout targets are `make gds-brx` (which builds the partition to its final v
 `global_place-`, `place-`, `cts-`, `route-`, `final-` for either level. At both levels the final
 stage first runs the ECO (`flow/scripts/eco.tcl`, settings in `flow/LEVEL/eco.mk`), which repairs
 the routed database on its extracted wires and routes again only the nets that it touched. After
-it, the antenna stage (`flow/scripts/antenna_eco.tcl`, pins in `flow/LEVEL/antenna.mk`) puts a
-diode on each listed net, and at the top a hold patch (`flow/scripts/hold_patch.tcl`, pins in
-`flow/brx/patch.mk`) puts a delay cell ahead of three input registers. The project's own checks on
+it, the antenna stage (`flow/scripts/antenna_eco.tcl`, margin in `flow/LEVEL/antenna.mk`) puts a
+diode at every pin whose antenna ratio, as the router reads it plus a macro pin's own, comes within
+10 percent of the limit, and at the top a hold patch (`flow/scripts/hold_patch.tcl`, settings in
+`flow/brx/patch.mk`) puts a delay cell ahead of every endpoint left under 0.03 ns of hold in shift
+mode. The project's own checks on
 the final netlists and databases are `make scan-shift-eq_channel scan-shift-brx`, `make
 reset-four-state RESET_STAGE=final`, `make clock-report`, `make flat-timing`, `make idle-power`,
 `make utilization`, `make liberty-budgets`, `make check-floorplan-eq_channel check-floorplan-brx`,
 `make antenna-strict-eq_channel antenna-strict-brx` (the kit's antenna deck with its diode test
-made strict to the kit's rule) and, on the two levels' sign-off reports, `make ir-sum`, each with
-a `-bad` target that passes only when the check fails on a spoiled input. `make handoff-LEVEL` writes a
+made strict to the kit's rule), `make view-sdc-check` (each view SDC read alone in OpenSTA) and, on the two levels' sign-off reports, `make ir-sum`, each with
+a `-bad` target that passes only when the check fails on a spoiled input. `make port-slack` and `make
+trunk-wires` are reports: the Liberty model's port slack against the netlist's, and the trunk nets'
+layers, length and extracted capacitance. `make handoff-LEVEL` writes a
 level's views with a manifest into `build/views/LEVEL/`. Sign-off is `signoff run
 signoff/LEVEL.toml`, the partition first; `make signoff` (with `RECORD=1` or `RELEASE=1`) builds
 both levels from the committed files and runs sign-off and every own check. It takes hours, so
