@@ -143,3 +143,48 @@ restated for the chip in the GIENAH-BRX integration notes:
   so the top's model reads up to 0.32 ns more setup slack than sign-off at its inputs.
 - The clock trunk runs on Metal2 and Metal3, where the plan puts it on Metal5 and TopMetal1.
 - Capture in scan mode is timed by neither mode, and power leaves out glitches.
+
+Changes since release 1.0
+-------------------------
+
+These changes are on ``main`` for release 1.1, which is not released yet. Runs S21 and S22 rebuilt
+both levels with them from an empty build folder (``runs/s21_s22_query_stages.rst``), outside a
+release run, and the views under ``views/`` are theirs.
+
+============================================ ================================ ================================
+item                                         release 1.0 (S19, S20)           S21, S22
+============================================ ================================ ================================
+antenna stage                                diodes at three pins listed      diodes at every pin within 10 %
+                                             from the strict deck's findings  of the limit, by the router's
+                                                                              ratio plus a macro pin's own:
+                                                                              18 in the partition, 27 at the
+                                                                              top
+strict antenna deck                          no marker at either level        no marker in the partition;
+                                                                              top: no marker
+top's hold patch                             three ingress registers listed,  every endpoint under 0.03 ns in
+                                             patched                          shift mode, from its own
+                                                                              session: none
+ECO's shift round, worst hold after it       +0.03 ns (ECO), -0.062 ns        +0.03 ns (ECO); sign-off's
+                                             (sign-off, before the patch)     slack check passed (its figure
+                                                                              was not read before the run
+                                                                              was stopped)
+SDC views                                    the flow's SDC, which sources    plain SDC from OpenSTA's
+                                             sign-off's helper                ``write_sdc``, read alone by
+                                                                              ``make view-sdc-check``
+port slack against the Liberty model         probe, script not committed      ``make port-slack``
+clk_core latency, skew (slow, derated)       3.904 ns, 0.515 ns               3.900 ns, 0.471 ns
+gate arrivals, spread                        1.606 to 1.693 ns, 0.035 ns      1.593 to 1.705 ns, 0.052 ns
+flat timing, setup and hold                  +0.131 ns, +0.032 ns             +0.240 ns, +0.026 ns
+clock trunk                                  Metal2 and Metal3                Metal2 and Metal3 (run T2 on
+                                                                              Metal5 and TopMetal1 did not
+                                                                              route globally)
+============================================ ================================ ================================
+
+``signoff run --release`` passed every check on S21 (31 checks, SIGNOFF PASS: setup +0.474 ns,
+hold +0.063 ns, 43.5 mW, IR 0.0235 and 0.0238 %, mutants 30 of 30 and 18 of 20). On S22 it passed
+22 checks, slack, clocks, crossings, antenna, electrical, routing and bench among them, and failed
+``rebuilt`` because it started before S22's views were committed; its DRC, LVS, power, IR, gate-level
+and mutant checks had not ended when the run was stopped, so S22 has no verdict.
+
+Open for release 1.1: the trunk on Metal5 and TopMetal1, the top's DRC with the kit's extra rules
+on a 1.1 layout, a sign-off verdict on the top, and the release run.

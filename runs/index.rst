@@ -34,6 +34,9 @@ S17   eq_channel   ``8ebabbb`` (m)         signed    +0.459     0          +0.06
 S18   brx          ``8ebabbb`` (m)         stopped   not read   not read   not read unread   not read    not read
 S19   eq_channel   ``8ebabbb`` (n)         signed    +0.459     0          +0.062   0        clean (l)   52.1 %
 S20   brx          ``8ebabbb`` (n)         signed    +0.133     0          +0.032   unread   clean (l)   not read
+S21   eq_channel   ``2e5a5cb`` (o)         signed    +0.474     0          +0.063   not read clean (q)   not read
+T2    brx          ``2e5a5cb`` (p)         stopped   not read   not read   not read not ended not run     not read
+S22   brx          ``2e5a5cb`` (o)         stopped   not read   not read   not read 0        not ended   not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -57,7 +60,14 @@ antenna stage and the top's rebuild; S17 said SIGNOFF PASS, with the figures of 
 was lost when the machine was shut down during S18, which stopped before its verdict. (n) the
 release run of release 1.0: ``make signoff RELEASE=1`` on a clean checkout of ``8ebabbb`` with an
 empty build folder, which rebuilt both levels; the views that it built are identical to those
-committed.
+committed. (o) the flow of release 1.1 as far as ``2e5a5cb`` (antenna diodes and hold patch by
+query, the ECO's parasitics ahead of its constraints), from an empty build folder on 4 threads,
+outside a release run. S21's sign-off with ``--release`` ran after the views were committed. S22's
+started before, failed ``rebuilt`` for that reason, passed 22 checks (slack among them) and was
+stopped before its DRC, LVS, power and mutant checks ended, so it has no verdict. (p) S22's tree
+database routed with the clock nets held to Metal5 and TopMetal1; global routing did not converge
+and was stopped (``s21_s22_query_stages.rst``). (q) the kit's main rules only, as at a release; the
+extra rules were not run on the layouts of S21 and S22.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -91,6 +101,8 @@ Records:
   renamed nets, shift-mode hold, the clock trim and the partition's own ECO
 - ``s15_s20_release.rst``: the release runs S15 to S20, the antenna rule as the kit states it, the
   antenna stage, the rebuilt top and its hold patch, and the release run's results
+- ``s21_s22_query_stages.rst``: S21, T2 and S22, the antenna and hold stages by query, the ECO's
+  constraints after its parasitics, and the trunk held to Metal5 and TopMetal1
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).
@@ -100,5 +112,6 @@ Records:
   runs had an output folder of its own, so the top counted its partitions without their reports
   (44.8 mW), and commit ``8ebabbb`` kept S13's 218.701 mW in that row by hand; the run after the
   release wrote 218.818 mW, S20's figure.
-- ``s3_trunk_plan.txt``, ``s10_trunk_plan.txt``, ``s13_trunk_plan.txt``, ``s20_trunk_plan.txt``: the
+- ``s3_trunk_plan.txt``, ``s10_trunk_plan.txt``, ``s13_trunk_plan.txt``, ``s20_trunk_plan.txt``,
+  ``s22_trunk_plan.txt``: the
   trunk plan with the measured latency at each gate, written by ``make clock-report`` (generated)

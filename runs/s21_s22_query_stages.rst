@@ -82,3 +82,37 @@ Run S22 keeps release 1.0's trunk. The next attempt holds only the trunk's own n
 ``trunk_brx.tcl``, not the tree's), routed before the other nets or as special wiring, and gives
 TopMetal1 a non-default rule at its minimum width and spacing (1.64 um, eight times Metal5's 0.20
 um).
+
+Results
+-------
+
+The partition's sign-off with ``--release`` on S21, after its views were committed, said SIGNOFF
+PASS (31 checks): setup +0.474 ns, hold +0.063 ns at the fast corner in both modes, 43.5 mW, static
+IR drop 0.0235 % and 0.0238 %, mutants 30 of 30 and 18 of 20, coverage 99.57 and 99.22 %. S19 had
++0.459 ns and +0.062 ns.
+
+At the top the antenna query took 27 pins (``excerpts/s22_antenna_query.txt``), the ECO's shift
+round left its worst hold at +0.03 ns on its own extraction (-0.35 ns before the round), and the
+hold patch found no endpoint under its margin and added nothing. The strict deck found no marker
+on either layout. The project's own checks on S22:
+
+================================================ ===================== =====================
+figure                                           S20 (release 1.0)     S22
+================================================ ===================== =====================
+clk_core latency, skew (slow, derated)           3.904, 0.515 ns       3.900, 0.471 ns
+clk_core skew without the derates                0.288 ns              0.243 ns
+partition gate arrivals, spread                  1.689 to 1.693 ns,    1.683 to 1.705 ns,
+                                                 0.035 ns              0.052 ns
+dispatch gate arrival, least enable slack        1.606 ns, +2.855 ns   1.593 ns, +3.340 ns
+clk_chn latency, skew                            1.774, 0.201 ns       1.763, 0.219 ns
+clk_cfg latency, skew                            1.304, 0.115 ns       1.383, 0.110 ns
+flat timing, setup (slow) and hold (fast)        +0.131, +0.032 ns     +0.240, +0.026 ns
+view SDC read alone in OpenSTA                   not checked           pass, both levels and
+                                                                       modes
+================================================ ===================== =====================
+
+Sign-off on S22 (``signoff run --release``) started before S22's views were committed and so
+failed ``rebuilt``. It passed 22 checks, among them slack, corners, clocks, crossings, antenna,
+electrical, routing, bench and coverage, and was stopped before its DRC, LVS, power, IR, gate-level
+and mutant checks ended, so S22 has no verdict. The trunk's wires on S22 are in
+``excerpts/s22_trunk_wires.txt``: Metal2 and Metal3, 0.10 to 0.14 fF/um extracted.
