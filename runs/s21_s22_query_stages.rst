@@ -2,7 +2,7 @@ S21, T2 and S22: antenna and hold stages by query, and the trunk on Metal5 and T
 =======================================================================================
 
 Runs S21 (``eq_channel``) and S22 (``brx``) rebuilt both levels from synthesis in an empty build
-folder on 4 threads, with the flow of commit ``8053ff0``: the antenna stage and the top's hold
+folder on 4 threads, with the flow of commit ``2e5a5cb``: the antenna stage and the top's hold
 patch find their objects in the database they work on, the ECO reads its constraints after the
 parasitics, and the three stages that edit a routed database share their set-up in
 ``flow/scripts/route_edit.tcl``. T2 is the top's routing stage with the clock nets held to Metal5
