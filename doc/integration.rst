@@ -8,8 +8,8 @@ port on clk_cfg at its south edge. It contains four copies of the hardened parti
 function, ports and registers are described in the GIENAH-BRX specification and the GIENAH-BRX
 interface, and the floorplan and clock structure in the GIENAH-BRX physical design document.
 
-Release 1.0 is signed off by its release run on commit ``8ebabbb`` (``make signoff RELEASE=1``
-from an empty build folder): run S19 for the partition and run S20 for the top, each ``signoff run
+Release 1.1 is signed off by its release run on commit ``cb973e9`` (``make signoff RELEASE=1``
+from an empty build folder): run S23 for the partition and run S24 for the top, each ``signoff run
 --release`` with SIGNOFF PASS. The figures below are taken from that run, from sign-off's reports
 and from the project's own checks on the same databases, and each names the run and the report or
 check that gave it. The open items are listed at the end.
@@ -49,7 +49,7 @@ Outline and pins
 
 The outline is a rectangle with its origin at the south-west corner. No pin is on the north edge.
 Positions are the centres of the pin shapes, measured along their edge from the origin (abstract
-written from the release run's database, S20).
+written from the release run's database, S24).
 
 =================================== ======= ========= ========================= ===========
 pins                                edge    layer     position (um)             pitch (um)
@@ -71,7 +71,7 @@ pins                                edge    layer     position (um)             
 
 Signal pins are 0.20 x 0.72 um on Metal2 and 0.72 x 0.20 um on Metal3, and the clock pins are
 0.30 x 2.00 um on Metal4. Every signal pin meets a buffer of the top (sign-off's electrical check,
-run S20). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
+run S24). The LEF gives each signal pin the gate and diffusion area on its net, for the chip's
 antenna check.
 
 Layers and blockages
@@ -113,53 +113,55 @@ scan_clk   40 ns      south   every register, in shift mode only
 The port budgets count from the mean clock arrival at the block's registers, so the chip's
 registers that exchange data with the block must be balanced against the clock pin plus this mean
 arrival. The figures are sign-off's mean arrivals at the top's registers
-(``clock_arrival_CLOCK_MODE_CORNER_ns``), from its clocks check in run S20.
+(``clock_arrival_CLOCK_MODE_CORNER_ns``), from its clocks check in run S24.
 
 ========== ============ ============ ============
 clock      slow (ns)    typ (ns)     fast (ns)
 ========== ============ ============ ============
-clk_core   3.526        2.248        1.537
-clk_chn    1.634        1.028        0.674
-clk_cfg    1.207        0.763        0.505
-scan_clk   3.939        2.497        1.700
+clk_core   3.584        2.277        1.548
+clk_chn    1.610        1.013        0.666
+clk_cfg    1.287        0.811        0.534
+scan_clk   3.956        2.497        1.691
 ========== ============ ============ ============
 
 The views' ``clock_latency_CORNER.txt`` files hold the same mean, written with each corner's model
-from the flow's own extraction. In the release views they read clk_core 3.434, 2.197 and 1.509 ns,
-up to 0.092 ns below sign-off's figures. For clk_chn and clk_cfg they are up to 0.121 and 0.208 ns
+from the flow's own extraction. In the release views they read clk_core 3.489, 2.225 and 1.520 ns,
+up to 0.095 ns below sign-off's figures. For clk_chn and clk_cfg they are up to 0.097 and 0.271 ns
 below (slow corner). Budgets checked against the Liberty model should count from the file that was
 written with it.
 
 Latency and skew at the slow corner with the 5 % derate, from the clock report on the release
 run's final netlists (``make clock-report`` in the release run, trunk plan
-``runs/s20_trunk_plan.txt``):
+``runs/s24_trunk_plan.txt``):
 
 =============================================== ============= ========= ================
 point                                           late (ns)     limit     result
 =============================================== ============= ========= ================
-clk_core pin to ``u_gate_channel0``, ``1``      1.693, 1.690  2.2       met
-clk_core pin to ``u_gate_channel2``, ``3``      1.690, 1.689  2.2       met
-clk_core pin to ``u_gate_dispatch``             1.606         2.2       met
-spread over the four partition gates            0.035         0.15      met
-clk_core pin to the 16 ingress word gates       1.095         2.2       met
-clk_core latency, every flop and SRAM           3.904         5.1       met
-clk_core skew, top and partitions               0.515         0.6       met
-clk_core skew without the derates               0.288                   reported
-clk_chn latency, skew                           1.774, 0.201  2.7, 0.5  met
-clk_cfg latency, skew                           1.304, 0.115  2.7, 0.5  met
+clk_core pin to ``u_gate_channel0``, ``1``      1.683, 1.705  2.2       met
+clk_core pin to ``u_gate_channel2``, ``3``      1.697, 1.696  2.2       met
+clk_core pin to ``u_gate_dispatch``             1.593         2.2       met
+spread over the four partition gates            0.052         0.15      met
+clk_core pin to the 16 ingress word gates       1.070         2.2       met
+clk_core latency, every flop and SRAM           3.900         5.1       met
+clk_core skew, top and partitions               0.471         0.6       met
+clk_core skew without the derates               0.243                   reported
+clk_chn latency, skew                           1.763, 0.219  2.7, 0.5  met
+clk_cfg latency, skew                           1.383, 0.110  2.7, 0.5  met
 =============================================== ============= ========= ================
 
 Each regional gate's enable meets its setup at the gate's own clock arrival with at least
-2.855 ns (``u_gate_dispatch``; 3.512 ns at the partition gates, 7.158 ns at the ingress word gates),
-from the same report. The typical and fast corners were not measured by the clock report. Inside a
+3.340 ns (``u_gate_dispatch``; 4.538 ns at the partition gates, 7.148 ns at the ingress word gates),
+from the same report. The trunk runs on Metal2 and Metal3 (``make trunk-wires``: 0.10 to 0.14 fF/um
+extracted); held alone to Metal5 and TopMetal1 it reached the partition gates 0.22 to 0.28 ns later
+at global routing (run T3, ``runs/t3_trunk_upper_layers.rst``). The typical and fast corners were not measured by the clock report. Inside a
 partition, sign-off gives a mean arrival of 1.770 ns (slow), 1.133 ns (typ) and 0.785 ns (fast)
-from its own ``clk_core`` pin (run S19).
+from its own ``clk_core`` pin (run S23).
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1. Each clock mux passes scan_clk, so the
 functional clock pins reach no register, every regional gate and ingress word gate is held open by
 its test enable, and every reset synchronizer passes its pin. Delay cells on the scan_clk inputs of
 the clk_chn and clk_cfg muxes bring those domains to the clk_core leaves. Sign-off's port skew in
-shift mode is 0.114 ns at the slow corner against its limit of 1.2 ns (run S20).
+shift mode is 0.113 ns at the slow corner against its limit of 1.2 ns (run S24).
 
 Port budgets
 ------------
@@ -225,8 +227,8 @@ constraint that names a missing port and on a call of ``at_mean_arrival`` left i
 
 ``make liberty-budgets`` holds the Liberty model of each corner to these budgets, with the SDC's
 5 % derates applied to the model's clock-to-output arcs and to the mean arrival, as a chip's timing
-with the same derates would apply them. On the views of the release run (S20) every port group
-meets its budget at every corner, the least by 0.054 ns (the hold of ``out_soft[2]`` at the fast
+with the same derates would apply them. On the views of the release run (S24) every port group
+meets its budget at every corner, the least by 0.040 ns (the hold of ``out_soft[1]`` at the fast
 corner). The model leaves out the derates inside the block (a model written without them is
 identical), and a setup or hold arc takes no cell derate at the chip, so at the inputs the model
 reads more slack than sign-off. ``make port-slack`` compares the two by port group: it times the
@@ -234,8 +236,7 @@ top's final netlist with its parasitics and the ``func`` constraints in OpenSTA,
 session as sign-off does (parasitics first, then constraints), and sets the worst slack of each
 group against the model's (``flow/scripts/port_slack.tcl``, ``flow/scripts/port_slack.py``,
 ``build/budgets/port_slack.txt``). The reset pins are left out, since the netlist bounds them by
-``set_max_delay``. The table comes from run S22, the top rebuilt after release 1.0 with the
-flow of release 1.1 and not yet released, and its views. The chip should keep 0.33 ns of margin on
+``set_max_delay``. The table comes from the release run's top (S24) and its views. The chip should keep 0.33 ns of margin on
 the setup of ``out_ready``, 0.21 ns on that of ``in_*``, 0.15 ns on that of ``cfg_*``, and 0.17 ns
 on the hold of the inputs.
 
@@ -372,17 +373,19 @@ glitch power is left out.
 =================================================== ============= ======================================
 figure                                              value         source
 =================================================== ============= ======================================
-``brx`` at full load, partitions and SRAMs included 218.8 mW      sign-off power, run S20
-each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S19
-leakage, the top's own cells                        0.0127 mW     sign-off power, run S20
-leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S19
+``brx`` at full load, partitions and SRAMs included 218.6 mW      sign-off power, run S24
+each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S23
+leakage, the top's own cells                        0.0127 mW     sign-off power, run S24
+leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S23
 standard-cell power, idle (no bursts, clocks        11.14 mW      ``make idle-power``, release run
 running)
 standard-cell power, full load                      264.84 mW     ``make idle-power``, release run
 =================================================== ============= ======================================
 
 Idle power is 4.2 % of full-load standard-cell power against the limit of 15 %. In the idle-power
-run 24 of the top's 59,979 nets and one net of each partition had no parasitics.
+run 24 of the top's 59,979 nets and one net of each partition had no parasitics. These two figures
+are release 1.0's (S20): the idle-power check of the release run of 1.1 had not ended when these
+notes were committed.
 
 While idle, each partition's regional gate stops its clock and the partition draws leakage only.
 The two full-load figures come from different analyses and are not to be added: sign-off counts
@@ -394,16 +397,16 @@ Static IR drop
 --------------
 
 Each level was analysed on its own with ideal supplies at its own supply pins: the partition at
-its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S19) and the top at its TopMetal2 straps
-(48 shapes a net, run S20). The drops add, because the top feeds each partition at those pins, and
+its TopMetal1 pin shapes (44 for VDD and 45 for VSS, run S23) and the top at its TopMetal2 straps
+(48 shapes a net, run S24). The drops add, because the top feeds each partition at those pins, and
 ``make ir-sum`` adds them rail by rail from the two runs' reports against the specification's limit
 of 3 % a rail (each level's own limit in sign-off is 1.5 %).
 
 ======= ======================= ======================= ======================= =========
-rail    eq_channel (S19)        brx (S20)               sum                     limit
+rail    eq_channel (S23)        brx (S24)               sum                     limit
 ======= ======================= ======================= ======================= =========
-VDD     0.0235 % (0.282 mV)     0.0374 % (0.449 mV)     0.0609 % (0.731 mV)     3 %
-VSS     0.0239 % (0.287 mV)     0.0411 % (0.493 mV)     0.0650 % (0.780 mV)     3 %
+VDD     0.0235 % (0.282 mV)     0.0328 % (0.394 mV)     0.0563 % (0.676 mV)     3 %
+VSS     0.0238 % (0.286 mV)     0.0356 % (0.427 mV)     0.0594 % (0.713 mV)     3 %
 ======= ======================= ======================= ======================= =========
 
 The chip's own drop to the straps is not included.
@@ -411,33 +414,35 @@ The chip's own drop to the straps is not included.
 Known limits and open items
 ---------------------------
 
-Both levels sign off in the release run, S19 and S20, so nothing of sign-off is open beyond the two
+Both levels sign off in the release run, S23 and S24, so nothing of sign-off is open beyond the two
 rows of ``signoff/pending``. The project's own checks pass on the release databases: the clock
-report gives clk_core skew of 0.515 ns, and flat timing passes in both modes with a worst slack of
-+0.131 ns (setup, slow corner) and +0.032 ns (hold, fast corner).
+report gives clk_core skew of 0.471 ns, and flat timing passes in both modes with a worst slack of
++0.240 ns (setup, slow corner) and +0.026 ns (hold, fast corner, ``shift``; +0.040 ns in
+``func``).
 
 - Sign-off's antenna check passes nets that the kit's antenna rule fails, since it credits a
   driver that only a higher metal joins and leaves out the wiring that an SRAM's LEF states inside
-  the macro (``tool:`` rows ``eq_channel:antenna`` and ``brx:antenna``). Diodes stand on the three
-  nets that the kit's deck, made strict to the rule, found, and ``make antenna-strict-eq_channel
-  antenna-strict-brx`` finds no marker on the release layouts. The chip should run its own antenna
+  the macro (``tool:`` rows ``eq_channel:antenna`` and ``brx:antenna``). A diode stands at every pin
+  whose ratio, as the router reads it plus an SRAM pin's own, comes within 10 % of the limit, and
+  ``make antenna-strict-eq_channel antenna-strict-brx`` (the kit's deck made strict to the rule)
+  finds no marker on the release layouts. The chip should run its own antenna
   check across the block's pins with the areas that the LEF gives.
 - At a release of over 10,000 cells sign-off's DRC runs the kit's 590 main rules without its extra
-  rules. Run without ``--release`` on the release layouts, the deck with its extra rules (862 rules)
-  found no violation in the partition and none at the top in the main rules and five of the six
-  groups of extra rules. The first group was stopped for lack of memory in that run, and its run
-  alone had not ended when these notes were written, so it is open. The layouts carry no metal or
+  rules. Run without ``--release`` on the release layouts, the deck with all its
+  862 rules, extra rules included, found no violation at either level (runs D1 and D2; the top's run
+  took 2 h 7 min with at most 5.2 GB in one process). The layouts carry no metal or
   active fill, density is not checked, and the chip's fill must meet the density rules. DRC and LVS
   treat the SRAM macros as the kit's black boxes.
 - The formal comparison of each level's netlist with its RTL holds ``scan_en`` (and at the top
   ``scan_mode``) at 0 and does not compare ``scan_out``. In the partition, 80 of 12,979 compare
-  points (branch metric registers) rest on 20,000 random cycles and are not proved (run S19).
-- The block is about 211,000 cells at synthesis (41,033 in each partition, run S19) against the
+  points (branch metric registers) rest on 20,000 random cycles and are not proved (run S23).
+- The block is about 211,000 cells at synthesis (41,033 in each partition, run S23) against the
   plan's first estimate of 84,000.
-- The Liberty model leaves out the derates inside the block and reads up to 0.32 ns more input
-  setup slack than sign-off at the slow corner (see Port budgets).
+- The Liberty model leaves out the derates inside the block and reads up to 0.32 ns more setup slack
+  than the netlist at the slow corner (``out_ready``; see Port budgets).
 - The clock trunk runs on Metal2 and Metal3, where the physical design document's plan puts it on
-  Metal5 and TopMetal1.
+  Metal5 and TopMetal1. Held alone to those layers it routed globally only without its non-default
+  rule and reached the partition gates 0.22 to 0.28 ns later on the fitted wire values (run T3).
 - The parasitics of the maximum and minimum RC corners are the kit's nominal extraction with its
   capacitance scaled by 1.12 and 0.88.
 - Capture in scan mode is not timed, and glitch power is not counted.

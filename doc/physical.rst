@@ -289,7 +289,14 @@ double width and spacing. The stock builder then builds below the taps, and the 
 clk_cfg and the ingress word gates, with buffers every 300 um. The trunk is not held to Metal5 and
 TopMetal1, so the router chooses its layers, Metal2 and Metal3. Holding the clock nets to Metal5
 and TopMetal1 held the tree's upper nets there too, and global routing did not converge (run T2,
-``runs/s21_s22_query_stages.rst``).
+``runs/s21_s22_query_stages.rst``). Held alone there, with timing disabled below the taps during
+global routing so that the router counts only the trunk's 17 nets as clock nets, the trunk routed
+globally only once every non-default rule was removed, and on the fitted wire values it reached the
+partition gates 0.22 to 0.28 ns later, 2.119 to 2.178 ns against the 2.2 ns limit (run T3,
+``runs/t3_trunk_upper_layers.rst``). In the kit Metal5 has the sheet resistance of Metal2 to Metal4,
+so only TopMetal1 would lower the trunk's resistance, and the trunk's repeaters make its delay
+follow the wire's capacitance more than its resistance. The trunk therefore stays where the router
+puts it.
 
 The top's own leaves are delayed to the partitions' leaves in a second session on the tree's
 database (``flow/scripts/balance_brx.tcl``), because timing read in the session that built the tree

@@ -1,4 +1,9 @@
 SIGNOFF_FLAGS = -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# sign-off compares a release's figures with the record and so refuses to write the record in the
+# same run: record first (RECORD=1), then release (RELEASE=1)
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD=1 and RELEASE=1 cannot be given together: signoff writes the record in a run of its own)
+endif
 
 SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx
 SIGNOFF_STEPS = handoff-eq_channel handoff-brx view-sdc-check view-sdc-check-bad liberty-budgets liberty-budgets-bad \

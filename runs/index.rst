@@ -35,8 +35,13 @@ S18   brx          ``8ebabbb`` (m)         stopped   not read   not read   not r
 S19   eq_channel   ``8ebabbb`` (n)         signed    +0.459     0          +0.062   0        clean (l)   52.1 %
 S20   brx          ``8ebabbb`` (n)         signed    +0.133     0          +0.032   unread   clean (l)   not read
 S21   eq_channel   ``2e5a5cb`` (o)         signed    +0.474     0          +0.063   not read clean (q)   not read
-T2    brx          ``2e5a5cb`` (p)         stopped   not read   not read   not read not ended not run     not read
+T2    brx          ``2e5a5cb`` (p)         stopped   not read   not read   not read not read not run     not read
 S22   brx          ``2e5a5cb`` (o)         stopped   not read   not read   not read 0        not ended   not read
+T3    brx          ``2e5a5cb`` (r)         gr probe  -0.49 (r)  not read   +0.01    0        not run     not read
+D1    brx          ``2e5a5cb`` (s)         drc       not run    not run    not run  not run  clean (s)   not run
+D2    eq_channel   ``2e5a5cb`` (s)         drc       not run    not run    not run  not run  clean (s)   not run
+S23   eq_channel   ``cb973e9`` (t)         signed    +0.474     0          +0.063   0        clean (l)   52.1 %
+S24   brx          ``cb973e9`` (t)         signed    +0.240     0          +0.040   0        clean (l)   not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -67,7 +72,14 @@ started before, failed ``rebuilt`` for that reason, passed 22 checks (slack amon
 stopped before its DRC, LVS, power and mutant checks ended, so it has no verdict. (p) S22's tree
 database routed with the clock nets held to Metal5 and TopMetal1; global routing did not converge
 and was stopped (``s21_s22_query_stages.rst``). (q) the kit's main rules only, as at a release; the
-extra rules were not run on the layouts of S21 and S22.
+extra rules were not run on the layouts of S21 and S22 in those runs (see D1 and D2). (r) S22's tree
+database routed globally with only the trunk's 17 nets held to Metal5 and TopMetal1 and every
+non-default rule removed; timing is on global-route wires (``t3_trunk_upper_layers.rst``). (s)
+``signoff run --only drc`` without ``--release``, so with the kit's 862 rules, extra rules
+included, on the layouts of S22 (D1) and S21 (D2), which are identical to those of S24 and S23:
+no marker in any group (``s23_s24_release.rst``). (t) the release run of release 1.1: ``make
+signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an empty build folder; it repeated S21
+and S22 exactly.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -103,9 +115,16 @@ Records:
   antenna stage, the rebuilt top and its hold patch, and the release run's results
 - ``s21_s22_query_stages.rst``: S21, T2 and S22, the antenna and hold stages by query, the ECO's
   constraints after its parasitics, and the trunk held to Metal5 and TopMetal1
+- ``t3_trunk_upper_layers.rst``: T3, the trunk's own nets held alone to Metal5 and TopMetal1 at
+  global routing, with their arrivals against release 1.0's trunk
+- ``s23_s24_release.rst``: the release run of release 1.1 (S23, S24), the antenna rows tried again,
+  and the DRC with the kit's extra rules on both layouts (D1, D2)
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).
+  Its rows now come from runs with ``--record --only bench,size,placement,routing,power,slack,exceptions``
+  on the databases of S23 and S24, and the top's power row from ``--record --only power`` after
+  S23's sign-off (``s23_s24_release.rst``). Before release 1.1:
   The rows of the current databases come from runs with ``--only`` on commit ``8ebabbb``: bench,
   size, placement, routing, power, slack and exceptions at each level, and the top's power again
   after the release run, by ``--only power`` in sign-off's own output folder. The first of these
@@ -113,5 +132,5 @@ Records:
   (44.8 mW), and commit ``8ebabbb`` kept S13's 218.701 mW in that row by hand; the run after the
   release wrote 218.818 mW, S20's figure.
 - ``s3_trunk_plan.txt``, ``s10_trunk_plan.txt``, ``s13_trunk_plan.txt``, ``s20_trunk_plan.txt``,
-  ``s22_trunk_plan.txt``: the
+  ``s22_trunk_plan.txt``, ``s24_trunk_plan.txt``: the
   trunk plan with the measured latency at each gate, written by ``make clock-report`` (generated)

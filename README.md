@@ -7,49 +7,48 @@ and returns 4-bit soft values with the burst's tag, while a tracking loop update
 record from its bursts. It is built in IHP SG13G2 as the top `brx`, which holds four copies of the
 hardened partition `eq_channel` and 16 SRAM macros, with clk_core at 120 MHz.
 
-![brx routed](runs/images/brx_final.png)
+![brx routed](runs/images/brx_s24.png)
 
-The picture shows the routed top of run S20 (the release run): the four partitions along the north
-edge and the top's own logic and the four user-state SRAMs in the south strip.
+The picture shows the routed top of run S24 (the release run of release 1.1): the four partitions
+along the north edge and the top's own logic and the four user-state SRAMs in the south strip.
 
 ## Status
 
-**Release 1.0** is commit `12004dc`, which signs off the design of commit `8ebabbb` as built by the release
-run `make signoff RELEASE=1` from an empty build folder: run S19 (`eq_channel`) and run S20 (`brx`),
-each `signoff run --release`, both **SIGNOFF PASS**, and every own check of the project passes on
-the same databases (`runs/s15_s20_release.rst`). The release commit adds to `8ebabbb` the
-documents, the record of those runs with the view manifests, the summed IR drop check (`make
-ir-sum`), which was run on the two runs' reports after the release run, and a layout picture that
-keeps the outline's aspect; none of these builds or changes a view. `doc/release.rst` holds the release notes and the SHA-256 of each layout,
-and `doc/integration.rst` what a chip team needs to place the block.
+**Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
+RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
+run --release`, both **SIGNOFF PASS**, and every own check that the run had finished when this was
+committed passes on the same databases; the idle-power check and the top's strict antenna deck were
+still running (`runs/s23_s24_release.rst`). Its record, the view manifests of S23 and S24 and the
+layout pictures were added in the commits after `cb973e9`; nothing that builds a view changed. Since
+release 1.0 the antenna stage and the top's hold patch find their objects in the database they
+work on, the ECO reads its parasitics before its constraints, the SDC views are plain SDC that
+`make view-sdc-check` reads alone in OpenSTA, and `make port-slack` compares the Liberty model's
+port slack with the netlist's. The clk_core trunk stays on Metal2 and Metal3: held alone to Metal5
+and TopMetal1 (run T3, `runs/t3_trunk_upper_layers.rst`) it routed globally only without its
+non-default rule, and on the fitted wire values it reached the partition gates 0.22 to 0.28 ns
+later, within 0.022 ns of their 2.2 ns limit. The top's DRC with the kit's 862 rules, extra rules included, ran to its end on the release layout (run D1: no marker in any group, 2 h 7 min, at most 5.2 GB in one process), and so did the partition's (D2, no marker). `doc/release.rst` holds the
+release notes and the SHA-256 of each layout, and `doc/integration.rst` what a chip team needs to
+place the block.
 
-**Release 1.1** is not released yet. The flow since release 1.0 finds the antenna stage's pins
-and the top's hold-patch endpoints in the database it works on, reads the ECO's parasitics before
-its constraints, writes the SDC views as plain SDC with `make view-sdc-check` to read them alone in
-OpenSTA, and compares the Liberty model's port slack with the netlist's (`make port-slack`). Runs
-S21 (`eq_channel`) and S22 (`brx`) rebuilt both levels with it from an empty build folder
-(`runs/s21_s22_query_stages.rst`), and the views under `views/` are theirs. Still open for 1.1:
-the clk_core trunk on Metal5 and TopMetal1 (run T2 held the tree's upper nets there too and its
-global routing did not converge, so S22 keeps release 1.0's trunk on Metal2 and Metal3), the top's
-DRC with the kit's extra rules on a 1.1 layout, and the release run itself.
+**Release 1.0** is commit `12004dc`, which signs off the design of commit `8ebabbb` (runs S19 and
+S20, `runs/s15_s20_release.rst`); its figures are kept in `doc/release.rst`.
 
 `signoff/pending` holds two rows, both marked as faults of the sign-off command (`tool:`) and both
 notes to `signoff`: its antenna check credits a driver that only a higher metal joins and leaves out
 the wiring inside an SRAM that the SRAM's LEF states, so it passes nets that the kit's antenna rule
-fails. The antenna stage puts a diode on each such net that the kit's deck, made strict to the
-rule, finds, and `make antenna-strict-eq_channel antenna-strict-brx` stands in for the check; it
-finds no violation on either release layout. Retried with `signoff` 1.6d on each level's database
-from before its diodes, the command's antenna check still finds no net; on the partition's, the
-strict deck finds the two SRAM address nets at ratios of 275.3 and 264.0 against 200.
+fails. The antenna stage puts a diode on every pin within 10 % of the kit's limit, as the router's
+ratio plus an SRAM pin's own reads it, and `make antenna-strict-eq_channel antenna-strict-brx` (the
+kit's deck made strict to the rule) stands in for the check; it finds no violation on either
+release layout. Tried again with `signoff` 1.6d on each level's database from before its diodes,
+the command's antenna check still finds no net; on the partition's, the strict deck finds the two
+SRAM address nets at ratios of 275.3 and 264.0 against 200.
 
 Known deviations, each written in the documents named: the clock trunk runs on Metal2 and Metal3
-where the plan puts it on Metal5 and TopMetal1 (`doc/physical.rst`); the Liberty views leave out
-the 5 % derates, and their mean clock arrival files read up to 0.1 ns below sign-off's
-(`doc/integration.rst`); at a release, sign-off's DRC runs the kit's main rules without its extra
-rules and does not check density; run without `--release` on the release layouts, the extra rules
-found no violation in the partition and in five of their six groups at the top, where the first
-group was stopped for lack of memory and is open (`doc/release.rst`); the layouts carry no metal
-fill.
+where the plan puts it on Metal5 and TopMetal1 (`doc/physical.rst`, `runs/t3_trunk_upper_layers.rst`);
+the Liberty views leave out the 5 % derates, and their mean clock arrival files read up to 0.1 ns
+below sign-off's (`doc/integration.rst`); at a release, sign-off's DRC runs the kit's main rules
+without its extra rules and does not check density (run without `--release` on the release layouts, all 862 rules found no violation at either level, runs D1 and D2, `doc/release.rst`); the
+layouts carry no metal fill.
 
 The RTL was frozen at commit `2ba858c` (`runs/rtl_freeze.rst`). After the freeze, the registers
 that synthesis merged with an equal register were written once (commit `a1b16cc`), with the formal
@@ -58,7 +57,7 @@ comparison's reports as the reason (`runs/rtl_closure.rst`, `runs/rtl_closure_br
 Surviving mutants, within sign-off's bars: in `eq_channel` the estimator's lag-tap enable stuck at
 1 and the traceback's `survivor_read` left unreset; in `brx` bit 4 of the estimator's `op_count`
 stuck at 1 in its correlation phase, the output merge's `last_served` left unreset and an ingress
-word gate's clock inverted (the same in runs S19 and S20). `doc/verification.rst` gives for
+word gate's clock inverted (the same in runs S23 and S24). `doc/verification.rst` gives for
 each why no run catches it (four are equivalent in function, the last a timing fault that
 zero-delay simulation cannot show).
 
@@ -70,47 +69,48 @@ zero-delay simulation cannot show).
 | constraints, `func` and `shift` | written; `signoff --early` passes at both levels |
 | floorplan, power grid, scan, placement | both levels placed; floorplan and scan check passes |
 | clock trees | the partition's by the stock builder, with the pin channel fed from its open end; the top's clk_core trunk and H by script, its regions trimmed to the partitions' leaves on extracted wires, scan_clk balanced over the domains in shift |
-| routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes on the nets that the strict deck finds, and a hold patch at three top inputs in shift; views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
-| sign-off, `eq_channel` | release run S19: SIGNOFF PASS (31 checks) |
-| sign-off, `brx` | release run S20: SIGNOFF PASS (32 checks, DRC and LVS among them) |
-| own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop and the strict antenna deck pass on S19 and S20, each with its test on a spoiled input |
-| release | 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
+| routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes at every pin within 10 % of the kit's limit by the router's ratio plus an SRAM pin's own, and a hold patch at every top endpoint left under 0.03 ns of hold in shift (none in S24); views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
+| sign-off, `eq_channel` | release run S23: SIGNOFF PASS (31 checks) |
+| sign-off, `brx` | release run S24: SIGNOFF PASS (32 checks, DRC and LVS among them) |
+| own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop, the partition's strict antenna deck and the view SDC check pass on S23 and S24, each with its test on a spoiled input; the idle-power check and the top's strict antenna deck had not ended in the release run at this commit (both passed on S20 and S22's identical layout, respectively) |
+| release | 1.1: the design of `cb973e9`, release run S23 and S24; 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
 
 ## Targets and results
 
-Figures are from the release run on commit `8ebabbb` (`make signoff RELEASE=1`): S19 for the
-partition and S20 for the top, each `signoff run --release`, and the project's own checks that the
-same run made on the same databases. Sign-off slack is at the slow corner for setup and the fast
-corner for hold, in mode `func` unless stated.
+Figures are from the release run of release 1.1 on commit `cb973e9` (`make signoff RELEASE=1`): S23
+for the partition and S24 for the top, each `signoff run --release`, and the project's own checks
+that the same run made on the same databases. Sign-off slack is at the slow corner for setup and
+the fast corner for hold, in mode `func` unless stated. The DRC with the kit's extra rules ran on
+the layouts of S21 and S22, which are identical to S23's and S24's (D1, D2).
 
 | target | limit | measured | run, check |
 |---|---|---|---|
-| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S19, S20 |
-| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 27 of 30 (90 %), 20 of 20 | S20 |
-| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 30 of 30, 18 of 20 (90 %) | S19 |
-| line and branch coverage | 90 % | 99.6 %, 99.2 % (`eq_channel`); 99.4 %, 99.1 % (`brx`) | S19, S20 |
-| power at the typical corner, sustained workload | | 43.50 mW a partition; 218.8 mW for `brx`, partitions included | S19, S20 |
-| setup and hold, `eq_channel`, both modes | no negative slack | setup +0.459 ns; hold +0.062 ns (`func` and `shift`) | S19 |
-| setup and hold, `brx`, mode `func` | no negative slack | setup +0.133 ns, hold +0.032 ns | S20 |
-| setup and hold, `brx`, mode `shift` | no negative slack | setup +9.898 ns, hold +0.016 ns | S20 |
-| flat timing across the hierarchy, `func` and `shift` | no negative slack | setup +0.131 ns (slow, `func`), hold +0.032 ns (fast, both modes) | S20, `make flat-timing` |
-| port budgets, `func` and `shift` | met at every port | met in both modes at every corner (sign-off's timing with the budgets as input and output delays); the Liberty model meets the `func` budgets of every port group at every corner, least +0.054 ns (`out_*` hold, fast) | S20, `make liberty-budgets` |
-| clk_core latency, skew over top and partitions | 5.1 ns, 0.6 ns | 3.904 ns, 0.515 ns (0.288 ns without the derates) | S20, `make clock-report` |
-| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.689 to 1.693 ns (partitions), 1.606 ns (`u_gate_dispatch`), spread 0.035 ns | S20, `make clock-report` |
-| regional gate enable setup at the gate's own clock arrival | no negative slack | +2.855 ns at `u_gate_dispatch`, the least; +3.512 ns at the partition gates | S20, `make clock-report` |
-| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.774 ns, 0.201 ns | S20, `make clock-report` |
-| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.304 ns, 0.115 ns | S20, `make clock-report` |
-| partition utilization | 52 % at the final database | 52.1 % (cells and macros over the core; 49.5 % at placement) | S19, `make utilization` |
-| plain channels between partitions | at most 60 um | 60.00, 60.00, 60.00 um, no cell in them | S20's placed database, `make check-floorplan-brx` |
-| die area | 1.90 to 1.95 mm2 (`eq_channel`), at most 11.9 mm2 (`brx`) | 1.9385 mm2, 11.852 mm2 | S19, S20 |
-| static IR drop a level | 1.5 % | `eq_channel` VDD 0.0235 %, VSS 0.0239 %; `brx` VDD 0.0374 %, VSS 0.0411 % (ideal supplies at each level's pins) | S19, S20 |
-| static IR drop a rail, summed over both levels | 3 % | VDD 0.0609 %, VSS 0.0650 % | S19 and S20, `make ir-sum` |
-| idle power against full-load cell power | at most 15 % | 4.2 % (11.142 mW against 264.842 mW) | S20, `make idle-power` |
-| DRC and LVS, `eq_channel` | clean | clean (the kit's 590 main rules; 862 with its extra rules, run without `--release` on the same layout, also clean) | S19 |
-| DRC and LVS, `brx` | clean | clean (the kit's 590 main rules; with the extra rules, run without `--release` on the same layout, no violation in five of their six groups; the first group was stopped for lack of memory, and its run alone had not ended at the release commit) | S20 |
-| antenna ratio by the kit's rule (strict deck) | no marker | no marker at either level | S19 and S20 layouts, `make antenna-strict-eq_channel antenna-strict-brx` |
-| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S20, S19, `make scan-shift-brx scan-shift-eq_channel` |
-| four-state reset | no control output unknown | none (0 of 23 control outputs unknown) | S20, `make reset-four-state` |
+| sustained throughput (`bench_msym_per_s`) | at least 47.5 Msym/s | 48.003 | S23, S24 |
+| mutants caught, `brx` | 85 % of 30, 70 % of 20 | 27 of 30 (90 %), 20 of 20 | S24 |
+| mutants caught, `eq_channel` | 85 % of 30, 70 % of 20 | 30 of 30, 18 of 20 (90 %) | S23 |
+| line and branch coverage | 90 % | 99.6 %, 99.2 % (`eq_channel`); 99.4 %, 99.1 % (`brx`) | S23, S24 |
+| power at the typical corner, sustained workload | | 43.50 mW a partition; 218.6 mW for `brx`, partitions included | S23, S24 |
+| setup and hold, `eq_channel`, both modes | no negative slack | setup +0.474 ns; hold +0.063 ns (`func` and `shift`) | S23 |
+| setup and hold, `brx`, mode `func` | no negative slack | setup +0.240 ns, hold +0.040 ns | S24 |
+| setup and hold, `brx`, mode `shift` | no negative slack | setup +11.486 ns, hold +0.026 ns | S24 |
+| flat timing across the hierarchy, `func` and `shift` | no negative slack | setup +0.240 ns (slow, `func`), hold +0.026 ns (fast, `shift`; +0.040 ns in `func`) | S24, `make flat-timing` |
+| port budgets, `func` and `shift` | met at every port | met in both modes at every corner (sign-off's timing with the budgets as input and output delays); the Liberty model meets the `func` budgets of every port group at every corner, least +0.040 ns (`out_*` hold, fast) | S24, `make liberty-budgets` |
+| clk_core latency, skew over top and partitions | 5.1 ns, 0.6 ns | 3.900 ns, 0.471 ns (0.243 ns without the derates) | S24, `make clock-report` |
+| gate arrivals, spread over the partition gates | 2.2 ns, 0.15 ns | 1.683 to 1.705 ns (partitions), 1.593 ns (`u_gate_dispatch`), spread 0.052 ns | S24, `make clock-report` |
+| regional gate enable setup at the gate's own clock arrival | no negative slack | +3.340 ns at `u_gate_dispatch`, the least; +4.538 ns at the partition gates | S24, `make clock-report` |
+| clk_chn latency and skew | 2.7 ns, 0.5 ns | 1.763 ns, 0.219 ns | S24, `make clock-report` |
+| clk_cfg latency and skew | 2.7 ns, 0.5 ns | 1.383 ns, 0.110 ns | S24, `make clock-report` |
+| partition utilization | 52 % at the final database | 52.1 % (cells and macros over the core; 49.5 % at placement) | S23, `make utilization` |
+| plain channels between partitions | at most 60 um | 60.00, 60.00, 60.00 um, no cell in them | S24's placed database, `make check-floorplan-brx` |
+| die area | 1.90 to 1.95 mm2 (`eq_channel`), at most 11.9 mm2 (`brx`) | 1.9385 mm2, 11.852 mm2 | S23, S24 |
+| static IR drop a level | 1.5 % | `eq_channel` VDD 0.0235 %, VSS 0.0238 %; `brx` VDD 0.0328 %, VSS 0.0356 % (ideal supplies at each level's pins) | S23, S24 |
+| static IR drop a rail, summed over both levels | 3 % | VDD 0.0563 %, VSS 0.0594 % | S23 and S24, `make ir-sum` |
+| idle power against full-load cell power | at most 15 % | not ended in the release run when this was committed; 4.2 % (11.142 mW against 264.842 mW) in S20 | S24, `make idle-power` |
+| DRC and LVS, `eq_channel` | clean | clean (the kit's 590 main rules in S23; all 862 with its extra rules, run without `--release` on the same layout in D2, also clean) | S23; D2 |
+| DRC and LVS, `brx` | clean | clean (the kit's 590 main rules in S24; all 862 with its extra rules, run without `--release` on the same layout in D1, also clean: 0 markers in all nine groups, 2 h 7 min, at most 5.2 GB in one process) | S24; D1 |
+| antenna ratio by the kit's rule (strict deck) | no marker | no marker in the partition (S23); at the top the release run's deck had not ended when this was committed, and on S22's layout, identical to S24's, it found none | S23 and S24 layouts, `make antenna-strict-eq_channel antenna-strict-brx` |
+| scan shift, every chain | every chain shifts at its length | 24 of 24 at the top, 4 of 4 in the partition | S24, S23, `make scan-shift-brx scan-shift-eq_channel` |
+| four-state reset | no control output unknown | none (0 of 23 control outputs unknown) | S24, `make reset-four-state` |
 
 ## Size
 
