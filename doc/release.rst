@@ -61,9 +61,10 @@ Release record
 --------------
 
 Release 1.1 is the design of commit ``cb973e9`` as its release run built it, with this record
-added in the commit that follows it on ``main``. The repository holds no tag for it. The release
-run is ``make signoff RELEASE=1 RECORD=1`` on a clean checkout of ``cb973e9`` with an empty build
-folder: it built both levels from the committed files on 4 threads, wrote the views, ran ``signoff
+added in the commits that follow it on ``main``. The repository holds no tag for it. The release
+run is ``make signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an empty build folder
+(its first pass, with ``RECORD=1`` as well, stopped at sign-off, which refuses the two together; the
+record was then written in runs of its own and the pass repeated in the same checkout): it built both levels from the committed files on 4 threads, wrote the views, ran ``signoff
 run --release`` on the partition (run S23) and then on the top (run S24), and ran the project's own
 checks on the same databases (``runs/s23_s24_release.rst``); the idle-power check and the top's
 strict antenna deck had not ended when this record was committed. Every view that it wrote (LEF,
