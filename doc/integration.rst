@@ -236,7 +236,8 @@ top's final netlist with its parasitics and the ``func`` constraints in OpenSTA,
 session as sign-off does (parasitics first, then constraints), and sets the worst slack of each
 group against the model's (``flow/scripts/port_slack.tcl``, ``flow/scripts/port_slack.py``,
 ``build/budgets/port_slack.txt``). The reset pins are left out, since the netlist bounds them by
-``set_max_delay``. The table comes from the release run's top (S24) and its views. The chip should keep 0.33 ns of margin on
+``set_max_delay``. The table comes from run S22, whose final database and views are identical,
+byte for byte, to those of the release run's top (S24); it was not run again on S24. The chip should keep 0.33 ns of margin on
 the setup of ``out_ready``, 0.21 ns on that of ``in_*``, 0.15 ns on that of ``cfg_*``, and 0.17 ns
 on the hold of the inputs.
 
