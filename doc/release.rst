@@ -66,8 +66,8 @@ run is ``make signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an emp
 (its first pass, with ``RECORD=1`` as well, stopped at sign-off, which refuses the two together; the
 record was then written in runs of its own and the pass repeated in the same checkout): it built both levels from the committed files on 4 threads, wrote the views, ran ``signoff
 run --release`` on the partition (run S23) and then on the top (run S24), and ran the project's own
-checks on the same databases (``runs/s23_s24_release.rst``); the idle-power check and the top's
-strict antenna deck had not ended when this record was committed. Every view that it wrote (LEF,
+checks on the same databases (``runs/s23_s24_release.rst``); the idle-power check had not ended
+when this record was committed. Every view that it wrote (LEF,
 Liberty and SDC of both levels) is identical to those committed under ``views/`` at ``cb973e9``,
 which S21 and S22 had written, and the final databases of both levels are identical, byte for
 byte, to those of S21 and S22. The commits after ``cb973e9`` add the documents, the run records,

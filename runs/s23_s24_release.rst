@@ -81,10 +81,10 @@ check                             result
 ``idle-power``                    had not ended when this record was committed (release 1.0: 4.2 %, S20)
 ``utilization``                   52.1 % of the partition core (cells and macros), 46.0 to 53.0 % allowed
 ``ir-sum``                        VDD 0.0563 % (0.676 mV), VSS 0.0594 % (0.713 mV) over both levels, limit 3 %
-``antenna-strict``                partition: no marker (31 rules); top: had not ended when this record was committed; on S22's identical layout it found no marker
+``antenna-strict``                no marker at either level (31 rules)
 ================================= =========================================================================
 
-Each check's spoiled input failed as it should (``-bad`` targets).
+Each finished check's spoiled input failed as it should (``-bad`` targets).
 
 The antenna rows
 ----------------
