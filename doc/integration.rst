@@ -378,15 +378,14 @@ figure                                              value         source
 each ``eq_channel`` at full load                    43.50 mW      sign-off power, run S23
 leakage, the top's own cells                        0.0127 mW     sign-off power, run S24
 leakage, each ``eq_channel``                        0.0098 mW     sign-off power, run S23
-standard-cell power, idle (no bursts, clocks        11.14 mW      ``make idle-power``, release run
+standard-cell power, idle (no bursts, clocks        11.09 mW      ``make idle-power``, release run
 running)
-standard-cell power, full load                      264.84 mW     ``make idle-power``, release run
+standard-cell power, full load                      264.64 mW     ``make idle-power``, release run
 =================================================== ============= ======================================
 
 Idle power is 4.2 % of full-load standard-cell power against the limit of 15 %. In the idle-power
-run 24 of the top's 59,979 nets and one net of each partition had no parasitics. These two figures
-are release 1.0's (S20): the idle-power check of the release run of 1.1 had not ended when these
-notes were committed.
+run 24 of the top's 59,921 nets and one net of each partition had no parasitics. Both figures are
+from the release run's databases (S23, S24).
 
 While idle, each partition's regional gate stops its clock and the partition draws leakage only.
 The two full-load figures come from different analyses and are not to be added: sign-off counts

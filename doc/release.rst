@@ -66,8 +66,8 @@ run is ``make signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an emp
 (its first pass, with ``RECORD=1`` as well, stopped at sign-off, which refuses the two together; the
 record was then written in runs of its own and the pass repeated in the same checkout): it built both levels from the committed files on 4 threads, wrote the views, ran ``signoff
 run --release`` on the partition (run S23) and then on the top (run S24), and ran the project's own
-checks on the same databases (``runs/s23_s24_release.rst``); the idle-power check had not ended
-when this record was committed. Every view that it wrote (LEF,
+checks on the same databases (``runs/s23_s24_release.rst``); the idle-power check, stopped in that
+run before it ended, was run alone in the same checkout. Every view that it wrote (LEF,
 Liberty and SDC of both levels) is identical to those committed under ``views/`` at ``cb973e9``,
 which S21 and S22 had written, and the final databases of both levels are identical, byte for
 byte, to those of S21 and S22. The commits after ``cb973e9`` add the documents, the run records,
@@ -88,6 +88,7 @@ flat timing (``make flat-timing``)       not applicable           setup +0.240 n
 clk_core latency, skew                   not applicable           3.900 ns, 0.471 ns
 (``make clock-report``)
 power, typ, sustained workload           43.50 mW                 218.6 mW
+idle against full-load cell power        not applicable           4.2 %
 static IR drop, VDD and VSS              0.0235 %, 0.0238 %       0.0328 %, 0.0356 %
 DRC (main rules), LVS                    0 violations, pass       0 violations, pass
 DRC with the extra rules (D2, D1)        0 violations, 862 rules  0 violations, 862 rules

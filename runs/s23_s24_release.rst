@@ -78,13 +78,17 @@ check                             result
                                   ns, least enable slack +3.340 ns (``s24_trunk_plan.txt``)
 ``flat-timing``                   setup +0.240 ns (slow, ``func``), hold +0.026 ns (fast, ``shift``) and
                                   +0.040 ns (fast, ``func``)
-``idle-power``                    had not ended when this record was committed (release 1.0: 4.2 %, S20)
+``idle-power``                    4.2 % (11.092 mW idle against 264.635 mW at full load); each partition's
+                                  clock stopped while idle, leakage only (``excerpts/s24_idle_power.txt``)
 ``utilization``                   52.1 % of the partition core (cells and macros), 46.0 to 53.0 % allowed
 ``ir-sum``                        VDD 0.0563 % (0.676 mV), VSS 0.0594 % (0.713 mV) over both levels, limit 3 %
 ``antenna-strict``                no marker at either level (31 rules)
 ================================= =========================================================================
 
-Each finished check's spoiled input failed as it should (``-bad`` targets).
+Each check's spoiled input failed as it should (``-bad`` targets). The release run's idle-power step
+was stopped before it ended; the pair was then run alone, in the same checkout on the same
+databases (``make HANDOFF_BUILT=1 RESET_STAGE=final idle-power idle-power-bad``), with the machine
+otherwise idle: 43 min wall clock at 8 compile jobs, 6.9 GB at most.
 
 The antenna rows
 ----------------

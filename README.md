@@ -16,8 +16,8 @@ along the north edge and the top's own logic and the four user-state SRAMs in th
 
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
-run --release`, both **SIGNOFF PASS**, and every own check that the run had finished when this was
-committed passes on the same databases; the idle-power check was still running (`runs/s23_s24_release.rst`). Its record, the view manifests of S23 and S24 and the
+run --release`, both **SIGNOFF PASS**, and every own check passes on the same databases
+(`runs/s23_s24_release.rst`; the idle-power check, stopped in the release run, was run alone in the same checkout). Its record, the view manifests of S23 and S24 and the
 layout pictures were added in the commits after `cb973e9`; nothing that builds a view changed. Since
 release 1.0 the antenna stage and the top's hold patch find their objects in the database they
 work on, the ECO reads its parasitics before its constraints, the SDC views are plain SDC that
@@ -71,7 +71,7 @@ zero-delay simulation cannot show).
 | routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes at every pin within 10 % of the kit's limit by the router's ratio plus an SRAM pin's own, and a hold patch at every top endpoint left under 0.03 ns of hold in shift (none in S24); views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
 | sign-off, `eq_channel` | release run S23: SIGNOFF PASS (31 checks) |
 | sign-off, `brx` | release run S24: SIGNOFF PASS (32 checks, DRC and LVS among them) |
-| own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop, the strict antenna deck and the view SDC check pass on S23 and S24, each with its test on a spoiled input; the idle-power check had not ended in the release run at this commit (it passed on S20) |
+| own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop, the strict antenna deck and the view SDC check pass on S23 and S24, each with its test on a spoiled input |
 | release | 1.1: the design of `cb973e9`, release run S23 and S24; 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
 
 ## Targets and results
@@ -104,7 +104,7 @@ the layouts of S21 and S22, which are identical to S23's and S24's (D1, D2).
 | die area | 1.90 to 1.95 mm2 (`eq_channel`), at most 11.9 mm2 (`brx`) | 1.9385 mm2, 11.852 mm2 | S23, S24 |
 | static IR drop a level | 1.5 % | `eq_channel` VDD 0.0235 %, VSS 0.0238 %; `brx` VDD 0.0328 %, VSS 0.0356 % (ideal supplies at each level's pins) | S23, S24 |
 | static IR drop a rail, summed over both levels | 3 % | VDD 0.0563 %, VSS 0.0594 % | S23 and S24, `make ir-sum` |
-| idle power against full-load cell power | at most 15 % | not ended in the release run when this was committed; 4.2 % (11.142 mW against 264.842 mW) in S20 | S24, `make idle-power` |
+| idle power against full-load cell power | at most 15 % | 4.2 % (11.092 mW idle against 264.635 mW at full load) | S24, `make idle-power` |
 | DRC and LVS, `eq_channel` | clean | clean (the kit's 590 main rules in S23; all 862 with its extra rules, run without `--release` on the same layout in D2, also clean) | S23; D2 |
 | DRC and LVS, `brx` | clean | clean (the kit's 590 main rules in S24; all 862 with its extra rules, run without `--release` on the same layout in D1, also clean: 0 markers in all nine groups, 2 h 7 min, at most 5.2 GB in one process) | S24; D1 |
 | antenna ratio by the kit's rule (strict deck) | no marker | no marker at either level (31 rules) | S23 and S24 layouts, `make antenna-strict-eq_channel antenna-strict-brx` |
