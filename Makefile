@@ -5,6 +5,7 @@ include tb/reset/reset.mk
 include flow/checks.mk
 include tb/power/power.mk
 include flow/views.mk
+include flow/mask.mk
 include flow/signoff.mk
 
 SIGNOFF_LEVELS = eq_channel brx

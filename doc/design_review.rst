@@ -152,3 +152,108 @@ showed in the run that the README names.
        expected values are unchanged, at 5,600 cells and 500 flops.
      - Bench runs that check soft values (every modulation and length), the trellis unit
        testbench, and placed timing of the partition.
+
+Channel mask
+------------
+
+The channel mask of release 1.2, made as an ECO on the routed top of release 1.1, was reviewed in
+the same way against the requirements, the plan of the change and the block as released. Findings
+ECO-1 to ECO-3 come from that review. Findings ECO-4 to ECO-8 were found while the specification of
+the mask was written, and the plan was corrected where a row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - Channel 2 fails at chip test with ``status_busy`` stuck at 1, and the host clears enable
+       and writes 0x4 to ``CHANNEL_MASK``. Handled as a configuration write, the write waits for
+       drained, which needs every channel idle, so it is never acknowledged and the register port
+       hangs. Even once the mask is set, ``status_busy`` in the gate request keeps gate 2 open, and
+       a stuck ``soft_valid`` holds the output merge's grant on channel 2, which stops the output
+       of every channel.
+     - serious
+     - The mask is a clk_core register behind the core handshake. A masked channel's
+       ``status_busy``, ``status_free``, ``soft_valid`` and ``meas_valid`` are ignored ahead of
+       its gate request, the idle and drained terms, the output merge, tracking and the
+       dispatcher. Only rst_cfg_n clears the mask, so it survives a core reset. When the write
+       takes effect is corrected by ECO-4.
+     - Bench runs ``mask_stuck`` and ``mask_writes``, ``make mask-stuck-forced`` (``status_busy``,
+       ``soft_valid`` and ``meas_valid`` of a masked channel forced to 1, on the patched RTL and on
+       the ECO netlist), and ``reset_chn +mask``, ``reset_core +mask`` and ``reset_cfg +mask``.
+   * - ECO-2
+     - The four mask flops are hung on a nearby clk_core leaf beside the register file. Those
+       leaves already drive 5 to 8 sinks, so they reach 9 to 12 against the fanout limit of 8 and
+       sign-off's electrical check fails. Resizing the leaf buffer does not lower a fanout count.
+     - moderate
+     - Each flop is hung on the nearest leaf within 150 um that has room under 8 sinks, as the
+       flow's tree does, or else on a clock buffer of its own. clk_core latency and skew are
+       measured again on the ECO top.
+     - Sign-off electrical and clocks checks on the ECO top, and ``make clock-report``.
+   * - ECO-3
+     - The repair of the ECO on extracted wires resizes drivers and locks only unchanged cells, so
+       the detailed placer moves resized cells of the routed top, and sign-off's frozen check fails
+       on placement against the goal of no start cell moved.
+     - moderate
+     - The channel-mask ECO resizes a start cell only where the larger cell fits in place, and then
+       locks it. Elsewhere it adds a buffer.
+     - Sign-off frozen check on the ECO top (``cells_moved`` = 0).
+   * - ECO-4
+     - The plan had a mask write while disabled wait for the block to drain and then take effect.
+       The wait was meant to count only the channels that the new value leaves in service, but
+       drained counts the channels in service under the mask in force, which until then include
+       the channel being masked. With channel 2's ``status_busy`` stuck at 1 the write of 0x4
+       never completes, which is the hang of ECO-1 again. A channel masked while it held work is
+       frozen with its gate closed, so a later write of 0x0 that returns it waits for it to go
+       idle and never completes either, whichever count is used.
+     - serious
+     - The plan was corrected. The mask takes effect in the clk_core cycle after the core takes
+       the write, and the acknowledge is held until drained is 1, counted over the channels in
+       service under the new value. A returned channel resumes its work.
+     - Bench runs ``mask_stuck`` and ``mask_writes``, and ``make mask-stuck-forced``.
+   * - ECO-5
+     - Channel 1 is masked while the third of its burst's words is leaving at ``out_``. The output
+       merge holds its grant until the burst's last word, which never comes because the channel's
+       gate is closed and its ``soft_valid`` is ignored, so no channel's words leave again and
+       drained never rises. The plan did not cover a grant held when the mask takes effect.
+     - serious
+     - The merge drops its grant on a masked channel in the next clk_core cycle, whenever it holds
+       one. The words already taken (at most two) leave, the burst is cut and not counted, and the
+       round robin goes on from the channel after the one served last.
+     - Bench runs ``mask_writes`` (write while the burst's words leave) and ``mask_stuck``, and
+       ``make mask-stuck-forced``.
+   * - ECO-6
+     - With the fix of ECO-4 the mask can take effect while the dispatcher is still loading a burst
+       into the channel being masked, from samples left in the ingress FIFO. If the mask closed the
+       gate outright, ``burst_ready``, which is ANDed with the gate's registered enable, would stay
+       0, the dispatcher would wait forever and drained would never rise.
+     - serious
+     - The gate request of a masked channel keeps the burst transfer offered to it, so a transfer
+       in progress completes, and the gate closes after it.
+     - Bench run ``mask_writes``, with the write made while the dispatcher is loading the channel
+       being masked.
+   * - ECO-7
+     - Channel 1 is masked while it holds a burst. drained does not count it, so a following write
+       of GAIN_TRACK0 and a host write of that burst's user record take effect at once. When the
+       channel is returned to service, its measurement updates the record that the host wrote, with
+       the new gains, and its soft values leave long after the rest of the traffic.
+     - minor
+     - None in the RTL, because a stuck channel must not hold drained. The specification states
+       the outcome, and the host waits for drained before it masks a working channel.
+     - Bench run ``reset_core +mask``, in which a core reset drops the work held by a masked
+       channel. No run returns a channel that holds work to service.
+   * - ECO-8
+     - The plan says that with the mask at 0 the block behaves as release 1.1, but 0x0005 held no
+       register in release 1.1. The ``registers`` run of release 1.1 writes all ones there and
+       expects a read of 0, and a read of 0x0005 now goes to the core and waits during the
+       user-record clear.
+     - minor
+     - Bits 31 to 4 are ignored and a write of 0xF is refused, so that write has no effect on the
+       mask, although it now sets ``write_ignored``. The specification excepts the address itself
+       from the claim.
+     - The bench runs of release 1.1, ``registers`` among them, on the patched RTL.

@@ -59,9 +59,11 @@ Soft values
 
 A word is taken on a rising clk_core edge with out_valid and out_ready both 1. The words of one
 burst leave back to back in symbol order, with no word of another burst between them, and out_valid
-stays 1 while out_ready is 0. A burst's soft values leave only after its whole burst has been
-received and equalized. Bursts from different channels may leave in an order other than the order
-in which they were received, and the tag identifies each word.
+stays 1 while out_ready is 0. The one exception is a burst whose channel is masked while its words
+are leaving, which is cut as the specification describes (Channel mask). A burst's soft values
+leave only after its whole burst has been received and equalized. Bursts from different channels
+may leave in an order other than the order in which they were received, and the tag identifies
+each word.
 
 Register port
 ~~~~~~~~~~~~~
@@ -72,9 +74,9 @@ is never given twice for one request. Every access is acknowledged, also to an a
 no register (reads return 0, writes have no effect).
 
 An access to a clk_cfg register is acknowledged within four clk_cfg cycles of the first rising
-edge that sees cfg_req. An access that needs
-the core (the counters and the user records) crosses to clk_core by a four-phase level handshake
-and is acknowledged after it completes there. While the core is in reset or clearing the user
+edge that sees cfg_req. An access that needs the core (the counters, CHANNEL_MASK and the user
+records) crosses to clk_core by a four-phase level handshake and is acknowledged after it
+completes there. While the core is in reset or clearing the user
 records such an access waits, and it completes after the clear. When rst_cfg_n is asserted during
 an access, the access is abandoned: no cfg_ack is given for it, and a write of the core side that
 was started is either completed once or not done, never repeated.
@@ -93,6 +95,9 @@ address         name         access domain   contents
                                              core_ready, bit 3 drained
 0x0003          ABORT_COUNT  RO     clk_core aborted bursts, 32 bits, wraps
 0x0004          BURST_COUNT  RO     clk_core bursts whose last soft-value word has left, wraps
+0x0005          CHANNEL_MASK RW     clk_core bits 3 to 0, bit k = 1 takes channel k out of
+                                             service. Present from release 1.2, reset by
+                                             rst_cfg_n only
 0x0008          GAIN_TRACK0  RW     clk_cfg  bits 15 to 0 K_d, bits 31 to 16 K_f (signed)
 0x0009          GAIN_TRACK1  RW     clk_cfg  bits 15 to 0 K_r, bits 31 to 16 K_p (signed)
 0x0020 + n      FORMAT[n]    RW     clk_cfg  n = 0 to 31: bits 7 to 0 length_m1, bits 15 to 8
@@ -106,41 +111,111 @@ address         name         access domain   contents
 
 Bits that a register does not hold read 0. core_ready is 1 when the core is out of reset and the
 user-record clear has ended. drained is 1 when the core has seen the enable bit low and holds no
-open burst, no sample in the ingress FIFO, and no work in a channel, the tracking queue or the
-output merge. STATUS bits 2 and 3 are synchronized copies of core flags and lag them by up to three
-clk_cfg cycles.
+open burst, no sample in the ingress FIFO, and no work in a channel in service, the tracking queue
+or the output merge. STATUS bits 2 and 3 are synchronized copies of core flags and lag them by up
+to three clk_cfg cycles.
 
 Writes to GAIN_TRACK0, GAIN_TRACK1, FORMAT and TRAIN are configuration writes. While enable is 1 a
 configuration write is acknowledged without effect and sets write_ignored. While enable is 0 it
 waits until drained is 1, then takes effect and is acknowledged. A write to CONTROL always takes
 effect at once.
 
+Channel mask
+~~~~~~~~~~~~
+
+CHANNEL_MASK is present from release 1.2. In release 1.1 the address 0x0005 held no register. A
+read goes to the core and returns the mask in bits 3 to 0. A write while enable is 1, or a write
+whose bits 3 to 0 are 0xF, is acknowledged within four clk_cfg cycles without effect and sets
+write_ignored. Any other write while enable is 0 goes to the core, takes effect in the clk_core
+cycle after the core takes it, and is acknowledged once drained is 1, counted over the channels in
+service under the new value. The mask is cleared by rst_cfg_n only and survives rst_core_n and
+rst_chn_n. What a masked channel does, and what becomes of the work that it holds, are given in
+the specification (Channel mask).
+
 Requests that meet
 ------------------
 
-============================================ =============================================================
-requests                                     outcome
-============================================ =============================================================
-tracking write and dispatcher read, any user the tracking write is served first
-dispatcher read and register access          the dispatcher read is served first
-tracking read and register access            the tracking read is served first
-any access to user u while u's update is     waits until tracking has written u's record back, and then
-pending (after tracking's read of u)         sees the updated record; a register write then changes the
-                                             updated record
-register write and tracking update of u      the write is applied either before tracking's read of u or
-                                             after its write-back, never lost
-clear after a core reset                     every other user-record access waits until the clear ends
-two bursts ready at the output merge         round robin from the channel after the one served last
-channel assignment                           the lowest-numbered channel with a free buffer
-burst buffer of a channel                    the loading burst, the trellis, the traceback and the
-                                             output each own one buffer at a time; a buffer is
-                                             loaded again only after its soft values have left or
-                                             its burst was aborted
-survivor RAM of a channel                    traceback of a burst reads ahead of the next burst's
-                                             writes, by the even and odd addressing order
-configuration write while enabled            acknowledged without effect, write_ignored set
-configuration write while disabled           waits for drained, then takes effect
-============================================ =============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests
+     - outcome
+   * - tracking write and dispatcher read, any user
+     - the tracking write is served first
+   * - dispatcher read and register access
+     - the dispatcher read is served first
+   * - tracking read and register access
+     - the tracking read is served first
+   * - any access to user u while u's update is pending (after tracking's read of u)
+     - waits until tracking has written u's record back, and then sees the updated record; a
+       register write then changes the updated record
+   * - register write and tracking update of u
+     - the write is applied either before tracking's read of u or after its write-back, never lost
+   * - clear after a core reset
+     - every other user-record access waits until the clear ends
+   * - two bursts ready at the output merge
+     - round robin over the channels in service, from the channel after the one served last
+   * - channel assignment
+     - the lowest-numbered channel in service with a free buffer
+   * - burst buffer of a channel
+     - the loading burst, the trellis, the traceback and the output each own one buffer at a time;
+       a buffer is loaded again only after its soft values have left or its burst was aborted
+   * - survivor RAM of a channel
+     - traceback of a burst reads ahead of the next burst's writes, by the even and odd addressing
+       order
+   * - configuration write while enabled
+     - acknowledged without effect, write_ignored set
+   * - configuration write while disabled
+     - waits for drained, then takes effect
+   * - CHANNEL_MASK write while enabled
+     - acknowledged without effect, write_ignored set
+   * - CHANNEL_MASK write of 0xF in bits 3 to 0
+     - acknowledged without effect, write_ignored set, whatever the enable bit is
+   * - CHANNEL_MASK write while disabled and drained
+     - takes effect when the core takes it and is acknowledged without further wait
+   * - CHANNEL_MASK write while disabled, while a working channel that it masks still holds a burst
+     - The mask takes effect when the core takes the write. The channel keeps the burst and gives
+       no soft values and no measurement while it is masked. The write is acknowledged once the
+       rest of the block is drained.
+   * - CHANNEL_MASK write while the words of that burst are leaving at ``out_``
+     - The output merge drops its grant on the channel in the next clk_core cycle. The words that
+       it has already taken (at most two) leave, and the rest stay in the channel. The burst has no
+       last word at ``out_``, is not counted in BURST_COUNT, and the merge goes on in round-robin
+       order from the channel after the one served last.
+   * - CHANNEL_MASK write that returns a channel holding work to service
+     - The mask takes effect when the core takes the write, which is acknowledged at once if
+       drained was 1 then. The channel resumes its work, and its remaining words and measurement
+       leave.
+   * - CHANNEL_MASK write and a tracking update
+     - The write is acknowledged only after tracking is idle (drained). An update already taken
+       completes and writes its record. A measurement still held by a masked channel is not taken.
+   * - CHANNEL_MASK write and a user-record access
+     - They cannot overlap at the port, which serves one host access at a time. A dispatcher
+       record read while the write waits for drained is served as usual.
+   * - CHANNEL_MASK read, or write while disabled, while the core is in reset or clearing the user
+       records
+     - waits for the end of the clear, then proceeds as at any other time
+   * - ``status_busy``, ``soft_valid`` or ``meas_valid`` of a masked channel held at 1, traffic on
+       the other channels
+     - ignored, so the masked channel's gate stays closed in ``func``, and dispatch, the output
+       merge, tracking and drained go on over the channels in service
+   * - rst_chn_n alone with a mask set
+     - The mask is kept. The ingress FIFO and framing behave as in release 1.1.
+   * - rst_core_n alone with a mask set
+     - The mask is kept. Every channel, masked ones too, is reset, so work held by a masked channel
+       is dropped.
+   * - rst_cfg_n alone with a mask set
+     - The mask returns to 0 and the core is reset, as in release 1.1. An access in flight is
+       abandoned.
+   * - access in the first cycle after rst_chn_n ends
+     - served as at any other time, and a read of CHANNEL_MASK returns the kept mask
+   * - access in the first cycle after rst_core_n ends
+     - an access that goes to the core waits for the user-record clear, then completes, and a read
+       of CHANNEL_MASK returns the kept mask
+   * - access in the first cycle after rst_cfg_n ends
+     - an access that goes to the core waits for the user-record clear, then completes, and a read
+       of CHANNEL_MASK returns 0
 
 Ports of eq_channel
 -------------------

@@ -10,8 +10,9 @@ channel taps from the training sequence, runs a 16-state maximum-likelihood sequ
 frequency and power measurement, from which the tracking unit updates the user's record.
 
 The block is built in IHP SG13G2 as the top ``brx``, which contains four copies of the hardened
-partition ``eq_channel`` (``u_channel0`` to ``u_channel3``). This document is the reference for
-the function. Ports and registers are listed in the interface specification, and the physical
+partition ``eq_channel`` (``u_channel0`` to ``u_channel3``). From release 1.2 the host can take
+any of the channels out of service with a channel mask. This document is the reference for the
+function. Ports and registers are listed in the interface specification, and the physical
 plan is given at the end.
 
 Numbers and notation
@@ -250,7 +251,8 @@ Output format
 Soft values leave in 64-bit words, 16 values a word, value n in bits 4n+3 to 4n, in symbol order.
 A burst of L symbols gives 2L values for pi/4-QPSK and L for GMSK, in ceil(values / 16) words, and
 the unused values of the last word are 0. Every word carries the burst's tag. The words of one
-burst leave together, marked by ``soft_last`` on the last word inside the partition. Bursts from
+burst leave together, marked by ``soft_last`` on the last word inside the partition, except when
+the burst's channel is masked while its words are leaving (see Channel mask). Bursts from
 different channels may leave in any order.
 
 User records and tracking
@@ -279,10 +281,11 @@ dispatcher read of a record therefore returns the record after every update whos
 Channel assignment and output merge
 -----------------------------------
 
-The dispatcher sends each burst to the lowest-numbered channel that reports a free buffer, and
-waits when none does. A channel holds two bursts at most: one loading or in the trellis, and one
-in traceback or output. The output merge takes whole bursts from the channels in round-robin
-order, starting after the channel it served last.
+The dispatcher sends each burst to the lowest-numbered channel in service that reports a free
+buffer, and waits when none does. Every channel is in service unless the channel mask takes it
+out. A channel holds two bursts at most: one loading or in the trellis, and one in traceback or
+output. The output merge takes whole bursts from the channels in service in round-robin order,
+starting after the channel it served last.
 
 Configuration
 -------------
@@ -291,9 +294,11 @@ The configuration (enable, formats, training cores and loop gains) lives in the 
 is static while the enable bit is 1, and the clk_core logic reads it as quasi-static data behind
 the synchronized enable. A configuration write while enable is 1 is acknowledged with no effect
 and sets the sticky status bit ``write_ignored``. A configuration write while enable is 0 waits
-until the core reports that it is drained (enable seen low, no open burst, ingress FIFO empty,
-every channel, the tracking queue and the output merge idle), so that no burst in flight sees its
-format or gains change.
+until the core reports that it is drained, so that no burst in flight sees its format or gains
+change. The core's ``drained`` flag is set after 31 consecutive clk_core cycles in which the core
+is out of reset and clear, has seen enable low, and holds no open burst, no sample in the ingress
+FIFO, and no work in the dispatcher, the tracking unit, the output merge or any channel in service.
+Work held by a masked channel is not counted, so it is outside this rule (see Channel mask).
 
 Clocks, resets and modes
 ------------------------
@@ -315,14 +320,16 @@ rst_chn_n       The ingress FIFO is emptied on both sides. The dispatcher aborts
                 is partly read and counts it in ABORT_COUNT, and the channel that was loading
                 it frees the buffer.
                 ``in_ready`` is low from the reset until both FIFO sides are out of reset.
-rst_core_n      Every clk_core register is reset, the four channels and the counters included,
-                and an open burst is dropped without being counted. The FIFO write
-                side is held empty with ``in_ready`` low. After release the user-state SRAMs are
-                cleared (512 cycles), and ``in_ready`` then rises if the enable bit is 1. The
-                configuration survives. A register access that needs the core waits until the
+rst_core_n      Every clk_core register except ``CHANNEL_MASK`` is reset, the four channels
+                (masked ones too) and the counters included, and an open burst is dropped
+                without being counted. The FIFO write side is held empty with ``in_ready``
+                low. After release the user-state SRAMs are cleared (512 cycles), and
+                ``in_ready`` then rises if the enable bit is 1. The configuration and the
+                channel mask survive. A register access that needs the core waits until the
                 clear has ended.
 rst_cfg_n       The configuration returns to its reset values (enable 0) and an access in
-                flight is abandoned. The core domain is reset as for rst_core_n.
+                flight is abandoned. The core domain is reset as for rst_core_n, and
+                ``CHANNEL_MASK`` returns to 0.
 =============== ============================================================================
 
 The register port uses a four-phase level handshake to the core, which returns to idle from a
@@ -330,6 +337,104 @@ reset of either side without inventing or repeating an access.
 
 In ``shift`` mode scan_mode and scan_en are 1, every clock is scan_clk, every regional clock gate
 is open and every reset synchronizer passes its pin, so that no shifted pattern resets a register.
+
+Channel mask
+------------
+
+From release 1.2 the register ``CHANNEL_MASK`` (address 0x0005) takes channels out of service. A
+masked channel is offered no burst, its outputs are ignored, and its regional clock gate stays
+closed, so its clock tree draws no dynamic power. A channel that fails at chip test can then be
+left out even when its outputs are stuck, and a product with a lighter load can run on fewer
+channels.
+
+Release 1.2 is made as an ECO on the routed top of release 1.1. The partition, the floorplan and
+the clk_core trunk are unchanged, and the ECO adds the register and the mask terms to the top's
+logic (its size is derived under Main sizes and margins). With the mask at 0 the block behaves as
+release 1.1, apart from the address 0x0005 itself, which held no register before.
+
+Register
+~~~~~~~~
+
+Bit k of ``CHANNEL_MASK`` takes channel k (``u_channelK``) out of service when it is 1. Bits 31 to
+4 read 0 and are ignored on a write. The register is held in the core side of the register file,
+in the clk_core domain, and is reached through the register port's handshake to the core, as
+ABORT_COUNT is. An access that goes to the core therefore waits while the core is in reset or
+clearing the user records, and completes after the clear.
+
+The reset value is 0, so every channel is in service after the block is reset. Only rst_cfg_n
+clears the mask, through the synchronized copy of that reset in the clk_core domain
+(``u_clock_reset.u_sync_cfg_core``). rst_core_n alone and rst_chn_n alone leave the mask as it is,
+so a channel that was taken out stays out across a core reset. Note that rst_cfg_n resets the core
+domain as well, so after it the channels, the core and the mask are all reset.
+
+Writes
+~~~~~~
+
+To take a channel out of service or return it, the host clears the enable bit, waits until
+STATUS.drained is 1, writes ``CHANNEL_MASK`` and sets the enable bit again. A write is treated as
+follows.
+
+================================= =================================================================
+write                             outcome
+================================= =================================================================
+while enable is 1                 acknowledged within four clk_cfg cycles without effect, and sets
+                                  ``write_ignored``
+bits 3 to 0 equal to 0xF          acknowledged within four clk_cfg cycles without effect, and sets
+                                  ``write_ignored``, whatever the enable bit is
+any other value while enable is 0 crosses to the core and takes effect in the clk_core cycle after
+                                  the core takes it. The acknowledge is then held until drained
+                                  is 1
+================================= =================================================================
+
+A value of 0xF is refused because with no channel in service the ingress FIFO could never drain.
+``write_ignored`` is cleared by a write to CONTROL, as after a configuration write.
+
+drained is counted in each cycle over the channels in service, so from the cycle after the write
+it counts over the new value. If drained is already 1 when the core takes the write, the
+acknowledge follows at once. A channel that the write masks is not waited for, because a failed
+channel may never report idle. A channel that the write returns to service is waited for only
+through drained. If drained was 1 when the core took the write, the write is acknowledged at once
+and the returned channel resumes whatever work it held.
+
+A masked channel
+~~~~~~~~~~~~~~~~
+
+A masked channel is never offered a burst, because the dispatcher chooses only among the channels
+in service. Its ``status_busy``, ``status_free``, ``soft_valid`` and ``meas_valid`` are ignored
+everywhere in the top: in its gate request, in the idle and drained terms, at the output merge, at
+the tracking unit and at the dispatcher. A stuck output can therefore neither hold its gate open
+nor stall the block.
+
+The gate request of a masked channel is only a burst transfer offered to it. A burst transfer
+already in progress to the channel when the mask takes effect completes, and the gate then
+closes. In ``func`` the gate stays closed from then on. In ``shift`` every gate is open as before,
+because the gate's test enable is scan_en, so the channel's chains still shift.
+
+Work that the channel holds when the mask takes effect (a loaded or equalized burst, soft-value
+words, an untaken measurement) stays frozen in it while it is masked. No soft values leave from it,
+and no measurement is taken from it, so the user's record is not updated for that burst. Nothing is
+counted for it in BURST_COUNT or ABORT_COUNT while the channel is masked. A core reset (rst_core_n
+alone, or rst_cfg_n) clears the held work. If the channel is returned to service without a core
+reset in between, it resumes where it stopped, and its remaining soft-value words and its
+measurement leave then. That measurement is applied with the loop gains and to the record as they
+stand at that time, and writes made while the channel was masked may have changed them, because
+drained did not count the channel. The host avoids all of this by waiting for drained before it
+masks a working channel.
+
+Cut burst
+~~~~~~~~~
+
+If the words of a burst are leaving at ``out_`` when the mask of its channel takes effect, the
+output merge drops its grant on that channel in the next clk_core cycle. The words that the merge
+has already taken (at most two, in the port register and the skid register) still leave. The rest
+of the burst stays in the channel and does not leave while the channel is masked, so the burst has
+no last word at ``out_`` and is not counted in BURST_COUNT. The merge then serves the other
+channels in round-robin order from the channel after the one it served last, because the drop
+leaves that record unchanged. If the channel is returned to service without a core reset, the rest
+of the burst leaves then and is counted when its last word has left.
+
+The merge drops its grant on a masked channel whenever it holds one, so a stuck ``soft_valid``
+cannot hold the merge either.
 
 Main sizes and margins
 ----------------------
@@ -343,6 +448,11 @@ channel completes one such burst every 2,080 cycles. Four channels give 4 x 256 
 at 4 cycles a step (two branch-metric evaluations a cycle), so it takes half the trellis time and
 frees the buffer in time for the next load. 12 branch-metric units would give 6 cycles a step and
 more area for throughput that the input cannot use.
+
+Masked channels. A channel in service carries at most 256 x 120 MHz / 2,080 = 14.8 Msym/s, about
+15 Msym/s. With one channel masked the block therefore carries at most about 45 Msym/s (44.3 by the
+same count), which is below the 48 Msym/s of a full input, so such a load is held back at
+``in_ready``.
 
 Dispatcher. The dispatcher takes one sample a clk_core cycle, 25% above the highest input rate, and
 loses about 7 cycles at each burst start to the record read and the header. The 16-word ingress
@@ -360,6 +470,26 @@ shorter than the 10.9 ms between two bursts of one carrier.
 
 User-record clear. The four SRAMs of 512 words are cleared in parallel in 512 cycles (4.3 us) after
 a core reset.
+
+Channel-mask ECO. The ECO of release 1.2 is estimated at about 100 added standard cells, made up
+as below. Its own sign-off goals are at most twice the estimate, 200 cells added, and no start
+cell moved (``cells_moved`` = 0).
+
+==================== ========= =====================================================================
+part                 cells     contents
+==================== ========= =====================================================================
+mask register        8         4 scan flops and their 4 multiplexers
+clk_cfg side         about 17  address decode, ignore condition, state, acknowledge and
+                               ``write_ignored`` terms
+core side            about 8   decode and the held acknowledge
+core read data       32        28 gates that clear bits 31 to 4, and 4 multiplexers
+channel terms        16        ``status_busy``, ``status_free``, ``soft_valid`` and ``meas_valid``
+                               of the four channels, each gated by its mask bit
+output merge         about 7   the grant drop
+clock                1         one clock buffer for the new flops
+repair               about 10  timing and hold repair
+total                about 100
+==================== ========= =====================================================================
 
 The floorplan, the power grid, the clocking and the derivation of their sizes are given in the
 GIENAH-BRX physical design document.

@@ -1,0 +1,487 @@
+# The channel mask as an ECO on release 1.1's routed top. Every object is found by query in the
+# start database. The logic below is that of the patched RTL: most of it stands between a
+# register and the logic that reads it, so that the start's own logic sees a masked channel's
+# outputs at 0 and a mask access as a record access, and only the mask registers, their read
+# data, write_ignored and the merge's grant get logic of their own.
+set ::clock_tree_built 1
+set stage_input $::env(MASK_ECO_INPUT)
+source flow/scripts/load_corners.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/scripts/route_edit.tcl
+edit_setup
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc is_flop {inst} {
+  return [string match sg13g2_*df* [[$inst getMaster] getName]]
+}
+
+# the one flip-flop that holds a register bit of the start's netlist
+proc flop {register} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$register\$" [plain [$inst getName]]] == 0 && [is_flop $inst]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $register: [llength $found] flip-flops in the start database"
+  }
+  return [lindex $found 0]
+}
+
+proc q_net {register} {
+  return [[[flop $register] findITerm Q] getNet]
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "net $name is already in the database"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# a new cell and the nets on its pins; its output gets a new net of the given name
+set ::new_cells {}
+proc cell {name master pins {output {}}} {
+  set block [ord::get_db_block]
+  set found [[ord::get_db] findMaster $master]
+  if {$found eq "NULL" || [$block findInst $name] ne "NULL"} {
+    error "cannot add $name as $master"
+  }
+  set inst [odb::dbInst_create $block $found $name]
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend ::new_cells $inst
+  if {$output ne ""} {
+    # Verilog has one name space for instances and nets
+    set net [new_net [expr {$output eq $name ? "${name}_net" : $output}]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $net
+      }
+    }
+    return $net
+  }
+  return $inst
+}
+
+# A gate between a register's D pin and the logic that drives it: the old next state goes to the
+# gate's named pin, the gate's output to the D pin.
+proc splice_d {register name master old_pin pins} {
+  set d [[flop $register] findITerm D]
+  set old [$d getNet]
+  set new [cell $name $master [dict merge $pins [list $old_pin $old]] $name]
+  $d disconnect
+  $d connect $new
+  return $new
+}
+
+# The flops that an input pin's logic reaches, through combinational cells only.
+proc reached_flops {iterm} {
+  set seen {}
+  set flops {}
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[is_flop $inst]} {
+      lappend flops [plain [$inst getName]]
+      continue
+    }
+    if {[$inst isBlock]} {
+      lappend flops [plain [$inst getName]]
+      continue
+    }
+    if {[dict size $seen] > 50000} {
+      error "the logic after [plain [[$iterm getInst] getName]] is too large to follow"
+    }
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach next [[$out getNet] getITerms] {
+        if {![$next isOutputSignal] && [[$next getMTerm] getSigType] ne "CLOCK"} {
+          lappend queue [$next getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Moves the loads of a net to another net. The scan path and antenna diodes stay, and so does
+# every load for which the filter, given the pin, returns 0.
+proc move_loads {net new {filter {}}} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [lsearch -exact $::new_cells $inst] >= 0 ||
+        [[$iterm getMTerm] getName] eq "SCD" || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    if {$filter ne "" && ![{*}$filter $iterm]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new
+    incr moved
+  }
+  if {!$moved} {
+    error "no load of [plain [$net getName]] was moved"
+  }
+  return $moved
+}
+
+proc reaches_only {pattern iterm} {
+  set flops [reached_flops $iterm]
+  set hits [lsearch -all -inline $flops $pattern]
+  if {[llength $hits] && [llength $hits] != [llength $flops]} {
+    error "[plain [[$iterm getInst] getName]] reaches $pattern and other registers: $flops"
+  }
+  return [expr {[llength $hits] > 0}]
+}
+
+proc reaches_none {pattern iterm} {
+  return [expr {![reaches_only $pattern $iterm]}]
+}
+
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_list [open $::env(BUILD_DIR)/start_cells.txt w]
+puts $start_list [join [dict keys $before_insts] \n]
+close $start_list
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# mask registers, reset only by the configuration reset's copy in clk_core
+set decode [q_net {u_register_file/core_state[2]}]
+set is_record [q_net u_register_file/core_is_record]
+set offset0 [q_net {u_register_file/core_offset[0]}]
+set offset2 [q_net {u_register_file/core_offset[2]}]
+set core_write [q_net u_register_file/record_write]
+set mask_reset [[[$block findInst u_clock_reset.u_sync_cfg_core.u_bypass] findITerm X] getNet]
+set flop_master sg13g2_sdfrbpq_1
+
+set core_is_mask [cell mask_core_is_mask sg13g2_and2_1 [list A $offset2 B $offset0] mask_core_is_mask]
+set decode_mask [cell mask_decode sg13g2_and2_1 [list A $decode B $core_is_mask] mask_decode]
+set mask_select [cell mask_select sg13g2_nor2b_1 [list A $is_record B_N $decode_mask] mask_select]
+set mask_load [cell mask_load sg13g2_and2_1 [list A $mask_select B $core_write] mask_load]
+
+set mask {}
+foreach bit {0 1 2 3} {
+  set wdata [q_net "u_register_file/record_wdata\[$bit\]"]
+  set q [new_net "u_register_file/channel_mask\\\[$bit\\\]"]
+  set next [new_net mask_next_$bit]
+  set register [cell "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_" $flop_master [list Q $q D $next RESET_B $mask_reset]]
+  cell mask_hold_$bit sg13g2_mux2_1 [list A0 $q A1 $wdata S $mask_load X $next]
+  lappend mask $q
+}
+
+# read data of a mask read
+for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit < 4} {
+    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_mux2_1 A0 [list A1 [lindex $mask $bit] S $mask_select]
+  } else {
+    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_nor2b_1 B_N [list A $mask_select]
+  }
+}
+
+# clk_cfg side: a mask access that is not ignored is decoded as a record access
+set addr {}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  lappend addr [q_net "u_register_file/addr_q\[$bit\]"]
+}
+set write_q [q_net u_register_file/write_q]
+set req_q [q_net u_register_file/req_q]
+set enable [q_net u_register_file/enable]
+set idle [q_net {u_register_file/host_state[3]}]
+set core_request [q_net u_register_file/core_request]
+set drained_cfg [q_net u_register_file/u_sync_drained.q]
+set core_ack_cfg [q_net u_register_file/u_sync_core_ack.q]
+set wdata {}
+foreach bit {0 1 2 3} {
+  lappend wdata [q_net "u_register_file/wdata_q\[$bit\]"]
+}
+
+set zero_low [cell mask_addr_zero_0 sg13g2_nor4_1 [list A [lindex $addr 3] B [lindex $addr 4] C [lindex $addr 5] D [lindex $addr 6]] mask_addr_zero_0]
+set zero_mid [cell mask_addr_zero_1 sg13g2_nor4_1 [list A [lindex $addr 7] B [lindex $addr 8] C [lindex $addr 9] D [lindex $addr 10]] mask_addr_zero_1]
+set zero_high [cell mask_addr_zero_2 sg13g2_nor4_1 [list A [lindex $addr 11] B [lindex $addr 12] C [lindex $addr 13] D [lindex $addr 14]] mask_addr_zero_2]
+set zero_ends [cell mask_addr_zero_3 sg13g2_nor2_1 [list A [lindex $addr 1] B [lindex $addr 15]] mask_addr_zero_3]
+set zeros [cell mask_addr_zeros sg13g2_and4_1 [list A $zero_low B $zero_mid C $zero_high D $zero_ends] mask_addr_zeros]
+set is_mask [cell mask_is_mask sg13g2_and3_1 [list A $zeros B [lindex $addr 0] C [lindex $addr 2]] mask_is_mask]
+
+set all_masked [cell mask_all_masked sg13g2_and4_1 [list A [lindex $wdata 0] B [lindex $wdata 1] C [lindex $wdata 2] D [lindex $wdata 3]] mask_all_masked]
+set refused [cell mask_refused sg13g2_or2_1 [list A $enable B $all_masked] mask_refused]
+set mask_write [cell mask_write sg13g2_and2_1 [list A $is_mask B $write_q] mask_write]
+set ignored [cell mask_ignored sg13g2_and2_1 [list A $mask_write B $refused] mask_ignored]
+set to_core [cell mask_to_core sg13g2_nor2b_1 [list A $ignored B_N $is_mask] mask_to_core]
+
+set record_bit [cell mask_decode_record sg13g2_or2_1 [list A [lindex $addr 12] B $to_core] mask_decode_record]
+move_loads [lindex $addr 12] $record_bit {reaches_none {u_register_file/core_is_record*}}
+
+# the acknowledge of a mask write waits for drained, once the request is up
+set not_drained [cell mask_not_drained sg13g2_inv_1 [list A $drained_cfg] mask_not_drained]
+set waiting [cell mask_waiting sg13g2_and3_1 [list A $mask_write B $core_request C $not_drained] mask_waiting]
+set ack_seen [cell mask_ack_seen sg13g2_nor2b_1 [list A $waiting B_N $core_ack_cfg] mask_ack_seen]
+move_loads $core_ack_cfg $ack_seen
+
+# an ignored mask write sets write_ignored
+set ignored_now [cell mask_ignored_now sg13g2_and3_1 [list A $idle B $req_q C $ignored] mask_ignored_now]
+splice_d u_register_file/write_ignored mask_write_ignored sg13g2_or2_1 A [list B $ignored_now]
+
+# a masked channel's outputs are seen at 0 everywhere in the top
+foreach index {0 1 2 3} {
+  set channel [$block findInst u_channel$index]
+  foreach port {status_free status_busy soft_valid meas_valid} {
+    set net [[$channel findITerm $port] getNet]
+    set seen [cell mask_${port}_$index sg13g2_nor2b_1 [list A [lindex $mask $index] B_N $net] mask_${port}_$index]
+    move_loads $net $seen
+  }
+}
+
+# the output merge drops a grant that a masked channel holds
+set grant {}
+foreach index {0 1 2 3} {
+  lappend grant [q_net "u_output_merge/grant\[$index\]"]
+}
+set kept_low [cell mask_grant_low sg13g2_a22oi_1 [list A1 [lindex $grant 0] A2 [lindex $mask 0] B1 [lindex $grant 1] B2 [lindex $mask 1]] mask_grant_low]
+set kept_high [cell mask_grant_high sg13g2_a22oi_1 [list A1 [lindex $grant 2] A2 [lindex $mask 2] B1 [lindex $grant 3] B2 [lindex $mask 3]] mask_grant_high]
+set drop [cell mask_grant_drop sg13g2_nand2_1 [list A $kept_low B $kept_high] mask_grant_drop]
+foreach index {0 1 2 3} {
+  splice_d "u_output_merge/grant\[$index\]" mask_grant_$index sg13g2_nor2b_1 B_N [list A $drop]
+}
+puts "mask ECO: [llength $::new_cells] cells of logic"
+global_connect
+
+# Each new cell starts at the mean of the pins that it shares with start cells, a block's pin at
+# the pin itself, leaving out the mask's own nets, which run to every partition. Cells that only
+# join new cells follow in a second pass. The legalizer then moves the new cells alone.
+proc is_mask_net {net} {
+  return [string match {u_register_file/channel_mask*} [$net getName]]
+}
+
+proc start_position {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [is_mask_net $net]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ([lsearch -exact $::new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]])} {
+        continue
+      }
+      if {[dict exists $placed [$neighbour getName]]} {
+        lassign [dict get $placed [$neighbour getName]] x y
+      } elseif {[$neighbour isBlock]} {
+        lassign [$other getAvgXY] found x y
+      } else {
+        lassign [$neighbour getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed {}
+foreach pass {1 2 3} {
+  foreach inst $::new_cells {
+    if {[dict exists $placed [$inst getName]]} {
+      continue
+    }
+    set position [start_position $inst $placed]
+    if {[llength $position]} {
+      dict set placed [$inst getName] $position
+    }
+  }
+}
+foreach inst $::new_cells {
+  if {![dict exists $placed [$inst getName]]} {
+    error "no start position for [plain [$inst getName]]"
+  }
+  $inst setLocation {*}[dict get $placed [$inst getName]]
+  $inst setPlacementStatus PLACED
+}
+
+set kept {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_insts [$inst getName]]} {
+    lappend kept $inst
+  }
+}
+legalize_new $kept
+
+# The mask registers' clocks follow the flow's rule for a leaf: the nearest leaf of the top's
+# ungated clk_core tree with room under the fanout limit within 150 um, or else a buffer of their
+# own on the nearest leaf's parent net.
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set drives_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        set drives_flop 1
+      } elseif {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+    if {$drives_flop} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found px py
+  return [expr {hypot($px - $x, $py - $y) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set fanout_limit 8
+set leaf_reach 150.0
+set tap [[[$block findInst clk_core_tap_ungated] findITerm X] getNet]
+set leaves [tree_leaves $tap]
+puts "mask ECO: [llength $leaves] leaves below [$tap getName]"
+foreach bit {0 1 2 3} {
+  set register [$block findInst "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_"]
+  set clock_pin [$register findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  set best NULL
+  foreach leaf $leaves {
+    set sinks [expr {[llength [$leaf getITerms]] - 1}]
+    set reach [distance [driver_of $leaf] $x $y]
+    if {$sinks < $fanout_limit && $reach <= $leaf_reach && ($best eq "NULL" || $reach < $best_reach)} {
+      set best $leaf
+      set best_reach $reach
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no leaf of [$tap getName] with room within $leaf_reach um of mask register $bit"
+  }
+  $clock_pin connect $best
+  puts [format "mask ECO: mask register %d on leaf %s, %d sinks, driver %.1f um away" $bit [$best getName] \
+    [expr {[llength [$best getITerms]] - 1}] $best_reach]
+}
+
+# The four registers join the clk_core chain at the nearest register of that domain, ahead of it.
+set chains [open $::env(MASK_CHAINS_INPUT)]
+set chain_lines [split [string trimright [read $chains] \n] \n]
+close $chains
+set first [$block findInst "u_register_file/channel_mask\\\[0\\\]\$_DFFE_PN0P_"]
+lassign [$first getLocation] x y
+set best {}
+set line_index 0
+foreach line $chain_lines {
+  lassign [regexp -all -inline {\S+} $line] chain domain name
+  if {$domain eq "clk_core"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "scan chain register $name is not in the database"
+    }
+    lassign [$inst getLocation] ix iy
+    set reach [expr {hypot($ix - $x, $iy - $y)}]
+    if {![llength $best] || $reach < [lindex $best 0]} {
+      set best [list $reach $line_index $inst $chain]
+    }
+  }
+  incr line_index
+}
+lassign $best reach line_index next chain
+set scan_in [[$next findITerm SCD] getNet]
+set scan_enable [[$next findITerm SCE] getNet]
+set new_lines {}
+foreach bit {0 1 2 3} {
+  set register [$block findInst "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_"]
+  [$register findITerm SCD] connect $scan_in
+  [$register findITerm SCE] connect $scan_enable
+  set scan_in [[$register findITerm Q] getNet]
+  lappend new_lines "$chain clk_core [$register getName]"
+}
+[$next findITerm SCD] disconnect
+[$next findITerm SCD] connect $scan_in
+set chain_lines [linsert $chain_lines $line_index {*}$new_lines]
+set chains [open $::env(BUILD_DIR)/scan_chains.txt w]
+puts $chains [join $chain_lines \n]
+close $chains
+puts "mask ECO: mask registers in chain $chain ahead of [plain [$next getName]]"
+
+if {[info exists ::env(MASK_ECO_STOP)] && $::env(MASK_ECO_STOP) eq "logic"} {
+  write_db $::env(BUILD_DIR)/mask_logic.odb
+  exit
+}
+
+# Only the nets that the ECO touched lose their wires and are routed again. The trunk and the
+# tree's upper nets keep theirs.
+set rule_nets [rule_nets]
+set rule_before [geometry $rule_nets]
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    error "start cell [plain $name] was changed or moved"
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "mask ECO: [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/mask_congestion.rpt -allow_congestion
+source flow/scripts/check_supplies.tcl
+set changed [route_held mask $rule_nets $rule_before [dict keys $touched]]
+if {[llength $changed]} {
+  error "the wires of [llength $changed] untouched nets with a non-default rule differ after the ECO: [lrange $changed 0 4]"
+}
+write_db $::env(BUILD_DIR)/mask_edit.odb
