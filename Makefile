@@ -6,15 +6,18 @@ include flow/checks.mk
 include tb/power/power.mk
 include flow/views.mk
 include flow/mask.mk
+include tb/mask/mask.mk
 include flow/signoff.mk
+include flow/mask_checks.mk
 
-SIGNOFF_LEVELS = eq_channel brx
+SIGNOFF_LEVELS = eq_channel brx brx_mask
 
 .PHONY: ci model-test function-eq_channel function-brx early-eq_channel early-brx
 
 # the test command of continuous integration
 ci: model-test unit function-eq_channel function-brx early-eq_channel early-brx \
-  check-floorplan-eq_channel check-floorplan-bad-eq_channel scan-placed-eq_channel reset-synth
+  check-floorplan-eq_channel check-floorplan-bad-eq_channel scan-placed-eq_channel reset-synth \
+  function-brx_mask function-brx_mask-release11
 
 # CI does not route, so the partition's chains are shifted in its placed netlist
 .PHONY: scan-placed-eq_channel
@@ -36,6 +39,14 @@ model-test:
 # bench, coverage, mutants and the lock at each level
 function-eq_channel function-brx: function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function_$*
+
+# the channel mask's bench on the patched copy, and release 1.1's bench on the same RTL
+.PHONY: function-brx_mask function-brx_mask-release11
+function-brx_mask: mask-sources
+	signoff run signoff/brx_mask.toml --only lock,design,bench -j 4 --out build/ci/function_brx_mask
+
+function-brx_mask-release11: mask-sources
+	signoff run signoff/brx_mask.toml -D bench=_release11 --only design,bench -j 4 --out build/ci/function_brx_mask_release11
 
 # constraints of each level: the partition on its placed database, the top on its netlist
 early-eq_channel: global_place-eq_channel

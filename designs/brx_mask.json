@@ -94,7 +94,7 @@
       "+test=mixed",
       "+test=backpressure",
       "+test=registers",
-      "+test=lone_carrier"
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

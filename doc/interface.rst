@@ -127,8 +127,8 @@ CHANNEL_MASK is present from release 1.2. In release 1.1 the address 0x0005 held
 read goes to the core and returns the mask in bits 3 to 0. A write while enable is 1, or a write
 whose bits 3 to 0 are 0xF, is acknowledged within four clk_cfg cycles without effect and sets
 write_ignored. Any other write while enable is 0 goes to the core, takes effect in the clk_core
-cycle after the core takes it, and is acknowledged once drained is 1, counted over the channels in
-service under the new value. The mask is cleared by rst_cfg_n only and survives rst_core_n and
+cycle after the core takes it, and is acknowledged once STATUS.drained is 1, counted over the
+channels in service under the new value. The mask is cleared by rst_cfg_n only and survives rst_core_n and
 rst_chn_n. What a masked channel does, and what becomes of the work that it holds, are given in
 the specification (Channel mask).
 

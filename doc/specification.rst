@@ -382,16 +382,17 @@ while enable is 1                 acknowledged within four clk_cfg cycles withou
 bits 3 to 0 equal to 0xF          acknowledged within four clk_cfg cycles without effect, and sets
                                   ``write_ignored``, whatever the enable bit is
 any other value while enable is 0 crosses to the core and takes effect in the clk_core cycle after
-                                  the core takes it. The acknowledge is then held until drained
-                                  is 1
+                                  the core takes it. The register port then holds the acknowledge
+                                  until STATUS.drained is 1
 ================================= =================================================================
 
 A value of 0xF is refused because with no channel in service the ingress FIFO could never drain.
 ``write_ignored`` is cleared by a write to CONTROL, as after a configuration write.
 
 drained is counted in each cycle over the channels in service, so from the cycle after the write
-it counts over the new value. If drained is already 1 when the core takes the write, the
-acknowledge follows at once. A channel that the write masks is not waited for, because a failed
+it counts over the new value. The register port waits on its synchronized copy (STATUS bit 3), which
+lags the core's flag by up to three clk_cfg cycles, and if that copy is already 1 when the core has
+taken the write, the acknowledge follows at once. A channel that the write masks is not waited for, because a failed
 channel may never report idle. A channel that the write returns to service is waited for only
 through drained. If drained was 1 when the core took the write, the write is acknowledged at once
 and the returned channel resumes whatever work it held.

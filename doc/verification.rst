@@ -438,3 +438,238 @@ scan shift simulation.
 Transfers between gated regions are seen only through their results at the ports, and the RTL's
 own assertions check them inside. ``out_soft`` and ``out_tag`` are not required to hold while
 ``out_ready`` is 0, because the interface states this only for ``out_valid``.
+
+Channel mask runs
+-----------------
+
+Release 1.2 adds ``CHANNEL_MASK`` as an ECO, so the committed RTL, model and testbench stay those of
+release 1.1. ``make mask-sources`` copies them into ``build/brx_mask/src`` and applies the patches
+in ``eco``: ``rtl.patch`` for the design, ``model.patch`` for the reference model and the case
+generator, and ``tb.patch`` for ``brx_tb``. Every run below is on that patched copy, and the rules
+are those of the specification (Channel mask) and the interface (Channel mask).
+
+Two sets of runs are kept. ``designs/brx_mask.json`` holds the main bench of twelve runs, on which
+sign-off judges the bench, coverage and mutants of the ECO. ``designs/brx_mask_release11.json``
+holds the twelve runs of release 1.1, with the committed ``tb/brx_tb.sv`` unchanged, on the patched
+RTL, to show that the block with the mask at 0 behaves as release 1.1. The runs ``abort``,
+``idle``, ``lone_carrier`` and the three reset runs without a mask are left out of the main bench
+to make room for the mask runs. The reset runs return there with a mask set, and the
+``mask_writes`` case carries a burst aborted by a new tag. ``scan_mode`` stays, because it alone
+catches a mutant of the reset synchronizer's scan bypass (see Results).
+
+Mask cases
+~~~~~~~~~~
+
+The cases ``mask_stuck`` and ``mask_writes`` are written by the patched generator
+(``build/brx_mask/src/model/gen_cases.py``), and ``make mask-cases-check`` writes them again and
+compares them with ``tests/cases``. ``make mask-cases-check-bad`` changes one soft-value word of a
+copy and passes only when the comparison fails. The ``mask_each`` run uses the ``workload`` case,
+and the reset runs use the cases of release 1.1, because the soft values do not depend on the
+channel and no burst is left in a masked channel.
+
+The model has no timing, so each mask case states which bursts a masked channel holds, from the
+model's channel choice (the lowest-numbered channel in service with a free buffer) and the timing
+of its steps. Two bits are added to the flags of ``bursts.hex``, and ``mask.hex`` lists the steps.
+
+=== ======= ======================================================================================
+bit name    meaning
+=== ======= ======================================================================================
+1   held    a masked channel holds the burst, which gives no word, and ``soft.hex`` holds none
+            for it
+2   cut     the burst's words were leaving when its channel was masked. Only the first of its
+            words may leave, and it must never leave whole
+=== ======= ======================================================================================
+
+``mask.hex`` always has eight lines of ``{kind[3:0], mask[3:0], sample[23:0]}``, and kind 0 marks an
+unused line. Each step is taken before the testbench offers the sample that it names, with
+``in_valid`` low, and ends by reading the mask back and setting the enable bit.
+
+==== ======= =====================================================================================
+kind step    testbench
+==== ======= =====================================================================================
+1    drained waits until every burst sent so far has left, clears enable, polls STATUS until
+             drained is 1 and writes the mask, which must be acknowledged within 4,000 clk_cfg
+             cycles
+2    held    waits 10 us after the last sample of the burst before the step, clears enable and
+             starts the mask write. After 2 us it releases ``out_ready`` if it was held. The write
+             must not be acknowledged while ``out_ready`` is held, nor before every burst of the
+             channels in service has left
+3    cut     waits until the first word of the burst before the step has been taken, holds
+             ``out_ready`` at 0, clears enable and starts the mask write. After 2 us it releases
+             ``out_ready``. The write must not be acknowledged before the release, and at most two
+             words of the burst may follow it
+==== ======= =====================================================================================
+
+The 10 us of a held step follow from the trellis alone. The burst before the step has 256 symbols,
+whose 2,048 trellis cycles take 17.1 us, so it is still inside its channel and unmeasured when the
+mask takes effect. In ``mask_stuck`` the burst of 37 symbols loaded before it into the same channel
+has been equalized by then, so its measurement has been taken and its record is updated, while its
+soft values stay in the channel.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 66 18
+
+   * - run
+     - events and checks beyond those of every run
+     - review findings
+   * - mask_each
+     - The ``workload`` case in four segments of 12 bursts, with channel 0, 1, 2 and 3 masked in
+       turn by a drained step before each. Every burst must match the model. The throughput of each
+       segment is taken at the output, as the symbols of the bursts that leave after the third
+       over the time from the third burst's last word to the last burst's last word, and must lie
+       between 42.75 and 45.0 Msym/s. The lowest is printed as ``three_channel_msym_per_s``.
+     - ECO-1
+   * - mask_stuck
+     - ``out_ready`` is held at 0 from the start. Four bursts of 37 and 256 symbols fill channels
+       0 and 1 in pairs, and a held step masks channel 1 while it holds an equalized burst whose
+       words wait (``status_busy`` and ``soft_valid`` at 1) and a burst in its trellis. The write
+       must wait for the two bursts of channel 0 only. Twelve bursts of mixed formats then run on
+       channels 0, 2 and 3, and the two held bursts must never leave. The record of the equalized
+       burst's user must show its update and that of the other held burst must not.
+     - ECO-1
+   * - mask_writes
+     - Before the enable, the mask reads 0, keeps bits 3 to 0 of 0xFFFFFFF4, and ignores 0xF and
+       0x1234567F within four clk_cfg cycles with ``write_ignored`` set until CONTROL is written.
+       In traffic, writes of 0x4 and 0xF while enabled are ignored. A 256-symbol burst alone in
+       channel 0 is then masked in its trellis (held step), and one alone in channel 1 is masked
+       while its words leave (cut step). Four bursts on channels 2 and 3 follow, one of them
+       aborted by a new tag.
+     - ECO-1
+   * - reset_chn +mask=2, reset_core +mask=4, reset_cfg +mask=8
+     - The reset runs of release 1.1 with the mask written after reset, before the configuration.
+       The first access after each reset reads ``CHANNEL_MASK``, which must return the mask after
+       rst_chn_n and rst_core_n (after the record clear) and 0 after rst_cfg_n. Every other check
+       of these runs is unchanged, and the bursts after the reset must match the model.
+     - ECO-1, DR-5, DR-7
+
+Every run of the patched testbench also reads ``CHANNEL_MASK`` at the end and compares it with the
+last value that took effect. The drained poll at the end of each case shows that a masked channel
+holding work does not keep drained low, and BURST_COUNT shows that held and cut bursts are not
+counted.
+
+What the ports show
+~~~~~~~~~~~~~~~~~~~
+
+The testbench drives the ports only, so it cannot see which channel a burst goes to, nor a gate
+enable. It shows instead that every burst that should leave does so with the model's soft values
+while one channel is masked, that three channels carry about 45 Msym/s where four carry 48, and
+that the bursts of a masked channel neither leave nor hold up the rest. A stuck ``meas_valid`` can
+not be made through the ports, because the tracking unit takes every measurement that is offered.
+The gate enable of a masked channel is covered by the idle-power measurement on the gate-level
+netlist and by the forced testbench below, which may look inside.
+
+Forced testbench
+~~~~~~~~~~~~~~~~
+
+``tb/mask/mask_forced_tb.sv`` is a testbench of its own that forces ``status_busy``, ``soft_valid``
+and ``meas_valid`` of ``u_channel2`` (``+channel`` selects another) to 1 from before reset, as for
+a channel that failed at chip test. The host writes ``CHANNEL_MASK`` first, because every
+configuration write waits for drained. The write must be acknowledged within 4,000 clk_cfg cycles.
+The configuration of the ``workload`` case follows, and its 48 bursts are sent at one sample every
+clk_chn cycle. Every burst must match the model, ABORT_COUNT must read 0, BURST_COUNT 48 and every
+record as the model gives it, so no measurement of the stuck channel was taken. From the
+acknowledge on, the enable pin of the channel's clock gate (``u_clock_reset.u_gate_channel2``) must
+stay 0, and the channel's clock pin must see no rising edge.
+
+``make mask-stuck-forced`` runs it in Verilator on the patched RTL, and with
+``MASK_FORCED_NETLIST=build/brx_mask/final.v`` on the ECO netlist with the partitions as their
+RTL, the cells from the kit's Liberty and the clock gate model of ``tb/power``.
+``make mask-stuck-forced-bad`` writes a mask of 0 and passes only when the mask write is not
+acknowledged, which is the hang of release 1.1.
+
+Results
+~~~~~~~
+
+The runs below are from ``signoff run CONFIG --only design,bench,coverage,mutants -j 4`` with the
+patches applied to a copy of the tree under ``build/verif``, which differs from
+``build/brx_mask/src`` only in its folder, and with ``designs/brx_mask.json`` and
+``designs/brx_mask_release11.json`` pointed at that copy. The CPU time is the one that Verilator
+reports for each run, and the twelve runs of the main bench took 7.9 s of it together.
+
+================== ============== ======== ======
+main bench run     simulated time CPU time result
+================== ============== ======== ======
+workload           344 us         1.74 s   pass
+mask_each          476 us         1.73 s   pass
+mask_stuck         133 us         0.35 s   pass
+mask_writes        179 us         0.41 s   pass
+reset_chn +mask=2  87 us          0.26 s   pass
+reset_core +mask=4 75 us          0.20 s   pass
+reset_cfg +mask=8  92 us          0.25 s   pass
+gmsk               186 us         0.75 s   pass
+mixed              193 us         0.77 s   pass
+backpressure       232 us         0.87 s   pass
+registers          205 us         0.79 s   pass
+scan_mode          25 us          0.05 s   pass
+================== ============== ======== ======
+
+The twelve runs of ``designs/brx_mask_release11.json`` pass on the patched RTL with the committed
+testbench, and the workload run measures 48.003 Msym/s as in release 1.1. In ``mask_each`` each of
+the four segments measured 44.283 Msym/s, against 44.3 Msym/s from the count of the specification
+(Main sizes and margins). In ``mask_writes`` the cut burst left 3 of its 32 words, 2 of them after
+``out_ready`` was released.
+
+The main bench covers 99.4% of the patched RTL's lines (2,130 of 2,143) and 99.0% of its branches
+(1,015 of 1,025). The mutant check catches 26 of 30 mutants over all modules and 20 of 20 in control
+logic. With ``lone_carrier`` in place of ``scan_mode`` it caught 25 of 30, because mutant 2 (the
+clear of the cfg reset synchronizer inverted at its scan bypass multiplexer) then survived. Of the
+twelve runs of release 1.1 only ``scan_mode`` fails on it, because only there do the synchronizers
+pass their pins. The four survivors of the main bench are listed below. None of them is caught by
+``abort``, ``idle`` or ``lone_carrier`` either, and 9, 22 and 26 are the survivors of release 1.1
+under new numbers.
+
+===== =============================================== ===========================================
+draw  survivor                                        reason no run catches it
+===== =============================================== ===========================================
+all   9: bit 4 of the estimator's ``op_count`` stuck  as in release 1.1, equivalent in function
+      at 1 while it correlates (``u_channel3``)
+all   13: ``|meas_in_service`` stuck at 1 in the      holds the dispatch gate open, which
+      dispatch gate request                           changes power only, because every transfer
+                                                      out of the region is qualified by its
+                                                      enable. The idle-power measurement covers
+                                                      the gate
+all   22: ``last_served`` of the output merge never   as in release 1.1, the order after a reset
+      reset                                           is free
+all   26: clock of the gate of FIFO word 1 inverted   as in release 1.1, a timing fault that
+                                                      zero-delay simulation cannot show
+===== =============================================== ===========================================
+
+Probe runs on copies of the patched RTL, which are not part of the testbench, show the mask runs
+failing on a faulty design. With the dispatcher choosing among all four channels, ``mask_each``,
+``mask_writes`` and the reset runs with a mask fail, because bursts are left in the masked channel
+(``mask_each`` then measures 37.1 Msym/s). Without the merge's drop of a masked grant the cut step
+of ``mask_writes`` hangs, and with drained counted over every channel the held steps of
+``mask_stuck`` and ``mask_writes`` hang. A mask cleared by rst_core_n fails ``reset_core +mask=4``
+in its first access. A gate request that ignores the mask fails the forced testbench, on the
+RTL's own assertion ``masked_gate_closed``. Two faults pass every run and the forced testbench: the
+merge or the tracking unit taking ``soft_valid`` or ``meas_valid`` of a masked channel without the
+mask. Both offers are also qualified by the channel's gate enable, which stays 0 for a masked
+channel, so neither fault changes what reaches the merge or the tracking unit.
+
+``make mask-stuck-forced`` passes on the patched RTL. The mask write is acknowledged 5.4 us after
+reset, all 48 bursts leave with the model's soft values at 43.5 Msym/s taken over the whole stream,
+and the records and counters match. The gate enable of channel 2 is 0 in every clk_core cycle
+after the acknowledge, and the channel's clock pin sees no edge. ``make mask-stuck-forced-bad``
+passes, because with a mask of 0 the write is not acknowledged in 4,000 clk_cfg cycles. The
+netlist variant has not been run on the ECO netlist, which did not exist yet. It was built and run
+on release 1.1's netlist ``build/brx/final.v`` to check the probes and the forces, and there it
+fails as release 1.1 should, with the gate enable of channel 2 at 1 in every cycle and the merge
+sending words of the stuck channel.
+
+Limits
+~~~~~~
+
+The held and cut steps rest on timing. A held step comes 10 us after the last sample of a
+256-symbol burst, whose trellis alone takes 17.1 us, and in ``mask_stuck`` the 37-symbol burst
+before it must have been equalized by then (about 7 us after its load, with 10 us to spare in the
+runs above). A much slower estimator would move the measured burst into the held one, and the run
+would then fail on its record. The bound of two words after a cut is checked from the release of
+``out_ready``, not from the cycle in which the mask took effect.
+
+Not run through the ports: a stuck ``meas_valid``, a channel returned to service while it holds
+work, a mask write during the record clear after a core reset, held work of a masked channel
+cleared by rst_core_n, and the order in which the merge goes on after a cut burst.

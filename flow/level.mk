@@ -97,9 +97,10 @@ $(B)/$(DESIGN_NAME).lef: $(B)/abstract.hash
 congestion: $(B)/place.odb flow/scripts/congestion.tcl
 	$(OPENROAD) flow/scripts/congestion.tcl 2>&1 | tee $(B)/congestion.log
 
-# floorplan and scan targets on the placed database
-check-floorplan: $(B)/place.odb flow/check_floorplan.py
-	openroad -no_init -exit -python flow/check_floorplan.py $(B)/place.odb
+# floorplan and scan targets on the placed database, or on the one that FLOORPLAN_DB names
+FLOORPLAN_DB ?= $(B)/place.odb
+check-floorplan: $(FLOORPLAN_DB) flow/check_floorplan.py
+	openroad -no_init -exit -python flow/check_floorplan.py $(FLOORPLAN_DB)
 
 # The same check on a copy with one macro turned must fail, and on that item.
 check-floorplan-bad: $(B)/place.odb flow/check_floorplan.py flow/scripts/turn_macro.tcl

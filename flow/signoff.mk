@@ -5,9 +5,9 @@ ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD=1 and RELEASE=1 cannot be given together: signoff writes the record in a run of its own)
 endif
 
-SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx
+SIGNOFF_BUILD = gds-eq_channel views-eq_channel gds-brx gds-brx_mask
 SIGNOFF_STEPS = handoff-eq_channel handoff-brx view-sdc-check view-sdc-check-bad liberty-budgets liberty-budgets-bad \
-  signoff-eq_channel signoff-brx \
+  signoff-eq_channel signoff-brx handoff-brx_mask signoff-brx_mask signoff-brx_mask-release11 mask-checks \
   check-floorplan-eq_channel check-floorplan-bad-eq_channel check-floorplan-brx check-floorplan-bad-brx \
   scan-shift-eq_channel scan-shift-brx scan-shift-bad reset-four-state reset-four-state-bad \
   clock-report clock-report-bad flat-timing flat-timing-bad idle-power idle-power-bad utilization utilization-bad \
@@ -15,7 +15,7 @@ SIGNOFF_STEPS = handoff-eq_channel handoff-brx view-sdc-check view-sdc-check-bad
 # the strict antenna deck reads only the layouts and takes about 45 minutes, so it runs beside the rest
 SIGNOFF_LAYOUT_STEPS = antenna-strict-eq_channel antenna-strict-brx antenna-strict-bad
 
-.PHONY: signoff signoff-eq_channel signoff-brx
+.PHONY: signoff signoff-eq_channel signoff-brx signoff-brx_mask signoff-brx_mask-release11
 
 # Both levels from this checkout to GDS, the top's ECO included, then every check. It takes hours,
 # so CI never runs it. A failed build stops it; after that every step runs even when one before it
@@ -41,7 +41,14 @@ signoff:
 	echo "signed off: SIGNOFF PASS at every level and every own check passes"
 
 # the partition first, since the top's levels check reads its run
-signoff-eq_channel signoff-brx: signoff-%:
+signoff-eq_channel signoff-brx signoff-brx_mask: signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q '^SIGNOFF PASS'
+
+# release 1.1's bench, unchanged, on the patched RTL and through gate simulation on the ECO's netlist
+signoff-brx_mask-release11:
+	mkdir -p build/signoff
+	signoff run signoff/brx_mask.toml -D bench=_release11 --only design,bench,gatesim $(SIGNOFF_FLAGS) \
+	  --out build/signoff/brx_mask_release11 2>&1 | tee build/signoff/brx_mask_release11.log
+	tail -1 build/signoff/brx_mask_release11.log | grep -q '^SIGNOFF PARTIAL'

@@ -89,9 +89,11 @@ VIEW_SDC_FILES = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),bui
 # Each file read alone, as a chip's timing tool reads it, with the slow Liberty and the final
 # netlist. Any line that starts with Warning or Error in the session's log was printed outside the
 # check's own capture, so it fails too.
+VIEW_CHECK_NETLIST_eq_channel ?= build/eq_channel/final.v
+VIEW_CHECK_NETLIST_brx ?= build/brx/final.v
 define view_sdc_check
 ( log=$(4)/check_$(notdir $(basename $(3))).log; \
-  VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(VIEW_CELLS_slow) $(VIEW_MACROS_$(1)_slow)' VIEW_NETLIST=build/$(1)/final.v \
+  VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_LIBS='$(VIEW_CELLS_slow) $(VIEW_MACROS_$(1)_slow)' VIEW_NETLIST=$(VIEW_CHECK_NETLIST_$(1)) \
     VIEW_SDC=$(3) $(STA) flow/scripts/view_sdc_check.tcl > $$log 2>&1; status=$$?; \
   if grep -q '^\(Warning\|Error\)' $$log; then echo "FAIL $(1) $(2): the session printed a warning or error of its own" >> $$log; status=1; fi; \
   cat $$log; exit $$status )
@@ -145,24 +147,29 @@ views-commit:
 	  sed -n '1,3p' $(VIEWS_DIR)/$$level/MANIFEST.txt; \
 	done
 
-# the top's Liberty model against the port budgets of signoff/brx.toml and the functional constraints
+# the top's Liberty model against the port budgets of signoff/brx.toml and the functional constraints;
+# BUDGET_VIEWS and BUDGET_MODEL name another folder of views and the stem of its Liberty files
 BUDGET_DIR = build/budgets
-BUDGET_CHECK = python3 -B flow/scripts/liberty_budgets.py --config signoff/brx.toml --sdc flow/sdc/brx_func.sdc --mode func
-budget_corners = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(1)/brx_$(corner).lib $(VIEWS_DIR)/brx/clock_latency_$(corner).txt)
-BUDGET_INPUTS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/brx/brx_$(corner).lib $(VIEWS_DIR)/brx/clock_latency_$(corner).txt) \
-  signoff/brx.toml signoff/brx.limits.toml flow/sdc/brx_func.sdc flow/scripts/liberty_budgets.py
+BUDGET_CONFIG ?= signoff/brx.toml
+BUDGET_VIEWS ?= $(VIEWS_DIR)/brx
+BUDGET_MODEL ?= brx
+BUDGET_CHECK = python3 -B flow/scripts/liberty_budgets.py --config $(BUDGET_CONFIG) --sdc flow/sdc/brx_func.sdc --mode func
+budget_corners = $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(1)/$(BUDGET_MODEL)_$(corner).lib $(BUDGET_VIEWS)/clock_latency_$(corner).txt)
+BUDGET_INPUTS = $(foreach corner,$(VIEW_CORNERS),$(BUDGET_VIEWS)/$(BUDGET_MODEL)_$(corner).lib $(BUDGET_VIEWS)/clock_latency_$(corner).txt) \
+  $(BUDGET_CONFIG) signoff/brx.limits.toml flow/sdc/brx_func.sdc flow/scripts/liberty_budgets.py
 
 liberty-budgets: $(BUDGET_INPUTS)
 	mkdir -p $(BUDGET_DIR)
-	$(BUDGET_CHECK) $(call budget_corners,$(VIEWS_DIR)/brx) > $(BUDGET_DIR)/check.log 2>&1; \
+	$(BUDGET_CHECK) $(call budget_corners,$(BUDGET_VIEWS)) > $(BUDGET_DIR)/check.log 2>&1; \
 	  status=$$?; cat $(BUDGET_DIR)/check.log; exit $$status
 
 # A copy whose out_valid is 5 ns slower to its output at the slow corner must fail, and on that port.
 BUDGET_BAD_PIN = out_valid
 liberty-budgets-bad: $(BUDGET_INPUTS) flow/scripts/slow_arc.py
 	mkdir -p $(BUDGET_DIR)/bad
-	cp $(VIEWS_DIR)/brx/brx_typ.lib $(VIEWS_DIR)/brx/brx_fast.lib $(BUDGET_DIR)/bad/
-	python3 -B flow/scripts/slow_arc.py $(VIEWS_DIR)/brx/brx_slow.lib $(BUDGET_BAD_PIN) 5.0 $(BUDGET_DIR)/bad/brx_slow.lib
+	cp $(BUDGET_VIEWS)/$(BUDGET_MODEL)_typ.lib $(BUDGET_VIEWS)/$(BUDGET_MODEL)_fast.lib $(BUDGET_DIR)/bad/
+	python3 -B flow/scripts/slow_arc.py $(BUDGET_VIEWS)/$(BUDGET_MODEL)_slow.lib $(BUDGET_BAD_PIN) 5.0 \
+	  $(BUDGET_DIR)/bad/$(BUDGET_MODEL)_slow.lib
 	if $(BUDGET_CHECK) $(call budget_corners,$(BUDGET_DIR)/bad) > $(BUDGET_DIR)/bad/check.log 2>&1; then \
 	  echo "liberty_budgets passed an arc made 5 ns slower"; exit 1; fi
 	grep '^FAIL' $(BUDGET_DIR)/bad/check.log

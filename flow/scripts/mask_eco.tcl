@@ -248,13 +248,26 @@ move_loads $core_ack_cfg $ack_seen
 set ignored_now [cell mask_ignored_now sg13g2_and3_1 [list A $idle B $req_q C $ignored] mask_ignored_now]
 splice_d u_register_file/write_ignored mask_write_ignored sg13g2_or2_1 A [list B $ignored_now]
 
-# a masked channel's outputs are seen at 0 everywhere in the top
+# A masked channel's outputs are seen at 0 everywhere in the top. Each gate stands beside the
+# logic that it feeds, so that the partition's own driver still drives the long wire from its pin.
+set placed {}
 foreach index {0 1 2 3} {
   set channel [$block findInst u_channel$index]
   foreach port {status_free status_busy soft_valid meas_valid} {
     set net [[$channel findITerm $port] getNet]
-    set seen [cell mask_${port}_$index sg13g2_nor2b_1 [list A [lindex $mask $index] B_N $net] mask_${port}_$index]
+    set seen [cell mask_${port}_$index sg13g2_nor2b_2 [list A [lindex $mask $index] B_N $net] mask_${port}_$index]
     move_loads $net $seen
+    set xs {}
+    set ys {}
+    foreach iterm [$seen getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    dict set placed mask_${port}_$index [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
 }
 
@@ -310,7 +323,6 @@ proc start_position {inst placed} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set placed {}
 foreach pass {1 2 3} {
   foreach inst $::new_cells {
     if {[dict exists $placed [$inst getName]]} {

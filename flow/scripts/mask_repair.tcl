@@ -36,24 +36,58 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set before_insts $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $start_cells $name]} {
-    $inst setDoNotTouch 1
     incr untouched
   }
 }
+# Only nets with a pin on a new cell are repaired: the start's other nets closed at release 1.1
+# and are left as they are.
+set free_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set new 0
+  foreach iterm [$net getITerms] {
+    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+      set new 1
+      break
+    }
+  }
+  if {$new && [$net getSigType] ne "CLOCK"} {
+    incr free_nets
+  } else {
+    $net setDoNotTouch 1
   }
 }
-puts "mask repair: $untouched start cells dont_touch, [expr {[llength [$block getInsts]] - $untouched}] new cells free"
+puts "mask repair: the nets of start cells alone dont_touch, [expr {[llength [$block getInsts]] - $untouched}] new cells and $free_nets nets free"
 
 set rule_nets [rule_nets]
 set rule_before [geometry $rule_nets]
 
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+
+# setup repair may buffer any net, so the nets are free again; it adds buffers only
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence buffer
+
+# A start cell that the repair resized goes back to its own size: the plan allows a larger size
+# only where it fits in place, and the buffers above are the repair's other way.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict exists $before_insts $name] &&
+      [[$inst getMaster] getName] ne [lindex [dict get $before_insts $name] 0]} {
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $before_insts $name] 0]]
+    incr restored
+  }
+}
+puts "mask repair: $restored start cells resized by the repair and given their own size back"
 
 set kept {}
 foreach inst [$block getInsts] {
@@ -62,9 +96,6 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_new $kept
-foreach inst $kept {
-  $inst setDoNotTouch 0
-}
 
 # a start cell that changed would fail the frozen check, so the stage stops on it
 set touched {}
@@ -95,6 +126,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets that the edit stage's routing left in violation are routed again too. A net with a
+# non-default rule is held and keeps its wires, so only the other net of such a pair goes.
+set source [open $::env(BUILD_DIR)/mask_drc.rpt]
+set left 0
+foreach {all name} [regexp -all -inline {net:(\S+)} [read $source]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr left
+  }
+}
+close $source
+puts "mask repair: $left nets in the edit stage's routing violations routed again"
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
