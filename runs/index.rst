@@ -42,6 +42,9 @@ D1    brx          ``2e5a5cb`` (s)         drc       not run    not run    not r
 D2    eq_channel   ``2e5a5cb`` (s)         drc       not run    not run    not run  not run  clean (s)   not run
 S23   eq_channel   ``cb973e9`` (t)         signed    +0.474     0          +0.063   0        clean (l)   52.1 %
 S24   brx          ``cb973e9`` (t)         signed    +0.240     0          +0.040   0        clean (l)   not read
+M1    brx_mask     ``f265b58`` (u)         logic     not run    not run    not run  not run  not run     not read
+M2    brx_mask     ``f265b58`` (u)         routed    -0.566 (v) -61.5 (v)  +0.04    not read 9 (w)       not read
+M3    brx_mask     ``f12837d`` (u)         repaired  +0.080 (x) 0 (x)      +0.04    not read not read    not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -79,7 +82,10 @@ non-default rule removed; timing is on global-route wires (``t3_trunk_upper_laye
 included, on the layouts of S22 (D1) and S21 (D2), which are identical to those of S24 and S23:
 no marker in any group (``s23_s24_release.rst``). (t) the release run of release 1.1: ``make
 signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an empty build folder; it repeated S21
-and S22 exactly.
+and S22 exactly. (u) the channel-mask ECO on S24's database (``m1_m2_mask_eco.rst``). (v) sign-off's
+figures were not read: this is OpenROAD's on the extracted wires after a trial repair. (w) entries
+in the router's report, in two places. (x) the repair's estimate on repaired nets; the run was still
+in its stages.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -119,6 +125,8 @@ Records:
   global routing, with their arrivals against release 1.0's trunk
 - ``s23_s24_release.rst``: the release run of release 1.1 (S23, S24), the antenna rows tried again,
   and the DRC with the kit's extra rules on both layouts (D1, D2)
+- ``m1_m2_mask_eco.rst``: M1 to M3, the channel-mask ECO's logic on release 1.1's top, its
+  equivalence before placement, and its routing and repair trials
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).

@@ -14,6 +14,22 @@ along the north edge and the top's own logic and the four user-state SRAMs in th
 
 ## Status
 
+**Release 1.2, the channel mask, is in progress and not signed off.** It adds the register
+`CHANNEL_MASK` (0x0005), with which the host takes equalizer channels out of service, as an ECO on
+release 1.1's routed top (`doc/specification.rst`, Channel mask; review rows ECO-1 to ECO-8 in
+`doc/design_review.rst`). The committed `rtl/`, `model/` and `tb/` stay release 1.1's; the change is
+in `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, which `make mask-sources` applies to a copy.
+Done so far: on the patched RTL the bench's twelve runs (`designs/brx_mask.json`) and release 1.1's
+twelve runs (`designs/brx_mask_release11.json`) pass, with coverage 99.4 % of lines and 99.0 % of
+branches and mutants 26 of 30 and 20 of 20 (not yet in a sign-off run of the whole configuration);
+the ECO script (`flow/scripts/mask_eco.tcl`) adds 84 cells of logic by query to `build/brx/final.odb`,
+and sign-off's `equiv`, `rtl` and `structure` checks pass on that netlist before placement (run M1,
+`runs/m1_m2_mask_eco.rst`). Open: the ECO's routed stages (edit, repair of new nets, antenna, hold
+patch, final) ran to the repair in run M2 and are being rebuilt; `signoff run
+signoff/brx_mask.toml`, the own checks on the ECO top (`make mask-checks`), the masked-channel power
+(`make mask-power`), the ECO's views and the release run of release 1.2 have not run. The figures
+below are release 1.1's.
+
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
 run --release`, both **SIGNOFF PASS**, and every own check passes on the same databases
@@ -44,8 +60,8 @@ SRAM address nets at ratios of 275.3 and 264.0 against 200.
 
 Known deviations, each written in the documents named: the clock trunk runs on Metal2 and Metal3
 where the plan puts it on Metal5 and TopMetal1 (`doc/physical.rst`, `runs/t3_trunk_upper_layers.rst`);
-the Liberty views leave out the 5 % derates, and their mean clock arrival files read up to 0.1 ns
-below sign-off's (`doc/integration.rst`); at a release, sign-off's DRC runs the kit's main rules
+the Liberty views leave out the 5 % derates, and their mean clock arrival files read up to 0.271 ns
+below sign-off's, for clk_cfg (`doc/integration.rst`); at a release, sign-off's DRC runs the kit's main rules
 without its extra rules and does not check density (run without `--release` on the release layouts, all 862 rules found no violation at either level, runs D1 and D2, `doc/release.rst`); the
 layouts carry no metal fill.
 
