@@ -44,7 +44,7 @@ S23   eq_channel   ``cb973e9`` (t)         signed    +0.474     0          +0.06
 S24   brx          ``cb973e9`` (t)         signed    +0.240     0          +0.040   0        clean (l)   not read
 M1    brx_mask     ``f265b58`` (u)         logic     not run    not run    not run  not run  not run     not read
 M2    brx_mask     ``f265b58`` (u)         routed    -0.566 (v) -61.5 (v)  +0.04    not read 9 (w)       not read
-M3    brx_mask     ``f12837d`` (u)         repaired  +0.080 (x) 0 (x)      +0.04    not read not read    not read
+M3    brx_mask     ``f12837d`` (u)         repaired  -1.823 (x) -244.34    +0.04    not read not read    not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -84,8 +84,8 @@ no marker in any group (``s23_s24_release.rst``). (t) the release run of release
 signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an empty build folder; it repeated S21
 and S22 exactly. (u) the channel-mask ECO on S24's database (``m1_m2_mask_eco.rst``). (v) sign-off's
 figures were not read: this is OpenROAD's on the extracted wires after a trial repair. (w) entries
-in the router's report, in two places. (x) the repair's estimate on repaired nets; the run was still
-in its stages.
+in the router's report, in two places. (x) OpenROAD's on the extracted wires of the repaired database;
+the antenna stage stopped after it.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 

@@ -66,8 +66,42 @@ M3: the ECO's stages
 
 ``make -f flow/level.mk -f flow/mask_stages.mk LEVEL=brx BUILD_DIR=build/brx_mask
 ANTENNA_INPUT=build/brx_mask/mask.odb build/brx_mask/final.gds`` on commit ``f12837d`` with 8
-threads. On the edit's extracted wires the worst setup slack was -1.38 ns (the mask nets' slew);
-repair_design sized 4 new gates and added 16 buffers on 7 nets, after which the estimate read
-+0.080 ns with one endpoint under the 0.15 ns margin, and no start cell was resized. The run was
-still routing when this record was written; its antenna, hold-patch and final stages, its sign-off
+threads. On the edit's extracted wires the worst setup slack was -1.38 ns (the mask nets' slew).
+repair_design sized 4 new gates and added 16 buffers on 7 nets, and on its estimates the worst
+slack read +0.080 ns, so ``repair_timing -sequence buffer`` added nothing. No start cell was
+resized, and 2 nets of the edit's routing violations were routed again with the 32 touched nets.
+
+Routed and extracted, the repair's database misses setup by 1.823 ns (TNS -244.34 ns), read in
+OpenROAD with the parasitics first, as sign-off reads them:
+
+::
+
+    u_register_file/channel_mask[3]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)      4.111
+    fanout23415/X (sg13g2_buf_1)                                          4.471
+    wire23417/X (sg13g2_buf_1)                                            5.330
+    wire23416/X (sg13g2_buf_1)                                            6.363
+    fanout23414/X (sg13g2_buf_1)                                          7.257
+    mask_status_free_3/Y (sg13g2_nor2b_2)                                 7.474
+    ...
+    u_dispatcher/u_framer/head_match$_DFFE_PP_/D                         13.187
+    slack (VIOLATED)                                                     -1.823
+
+The mask register's net runs about 2 mm from the register file to the framer and the partitions'
+pins, and repair_design buffered it with four ``sg13g2_buf_1`` in a row, 3.1 ns from the
+register's output to the gate, where the partition's own ``status_free`` path had the slack of
+release 1.1. The repair's estimate did not see it because the new nets were judged on estimated
+wires. The next attempt plans the mask nets' buffers itself (strong buffers at set distances along
+the route to each partition and to the framer) instead of leaving them to repair_design, and
+judges the repair on the routed wires. A multicycle path is not an option: the mask changes while
+the dispatcher may still be sending bursts.
+
+The antenna stage then stopped:
+
+::
+
+    Error: antenna_eco.tcl, 64 invalid command name "NULL"
+
+The stage names its diodes ``antenna_diode_N`` from 0, and release 1.1's antenna stage had already
+used those names in the start database, so ``odb::dbInst_create`` returned nothing. The stage needs
+names that a second pass cannot repeat. The hold-patch, final and GDS stages, the ECO's sign-off
 and the own checks on its database have not run.

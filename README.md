@@ -25,7 +25,9 @@ branches and mutants 26 of 30 and 20 of 20 (not yet in a sign-off run of the who
 the ECO script (`flow/scripts/mask_eco.tcl`) adds 84 cells of logic by query to `build/brx/final.odb`,
 and sign-off's `equiv`, `rtl` and `structure` checks pass on that netlist before placement (run M1,
 `runs/m1_m2_mask_eco.rst`). Open: the ECO's routed stages (edit, repair of new nets, antenna, hold
-patch, final) ran to the repair in run M2 and are being rebuilt; `signoff run
+patch, final) ran to the repair in run M3, whose database misses setup by 1.823 ns on the mask
+registers' buffered nets, and the antenna stage stopped on diode names that release 1.1's stage
+had used; `signoff run
 signoff/brx_mask.toml`, the own checks on the ECO top (`make mask-checks`), the masked-channel power
 (`make mask-power`), the ECO's views and the release run of release 1.2 have not run. The figures
 below are release 1.1's.
