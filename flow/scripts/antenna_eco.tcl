@@ -35,6 +35,7 @@ set dbu [$block getDbUnitsPerMicron]
 set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
 set touched {}
 set count 0
+set added 0
 foreach name $pins {
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -54,6 +55,10 @@ foreach name $pins {
   } else {
     set y [expr {[$owner yMax] + $halo}]
   }
+  # a database that an earlier antenna stage has passed holds its diodes: their names are skipped
+  while {[$block findInst antenna_diode_$count] ne "NULL"} {
+    incr count
+  }
   set cell [odb::dbInst_create $block $diode antenna_diode_$count]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
@@ -61,6 +66,7 @@ foreach name $pins {
   dict set touched [$net getName] $net
   puts "antenna: [$cell getName] on [$net getName] at $name"
   incr count
+  incr added
 }
 global_connect
 legalize_new $before_insts
@@ -77,7 +83,7 @@ set changed [route_held antenna $rule_nets $rule_before]
 if {[llength $changed]} {
   error "the wires of [llength $changed] nets with a non-default rule differ after the antenna diodes: [lrange $changed 0 4]"
 }
-puts "antenna: $count diodes at a margin of $::env(ANTENNA_MARGIN) percent, [dict size $rule_before] nets with a non-default rule as they were"
+puts "antenna: $added diodes at a margin of $::env(ANTENNA_MARGIN) percent, [dict size $rule_before] nets with a non-default rule as they were"
 write_db $::env(BUILD_DIR)/antenna.odb
 
 extract_corner_spefs $::env(BUILD_DIR)/antenna
