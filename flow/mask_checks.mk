@@ -25,16 +25,18 @@ MASK_CHECK_LIST = scan-shift reset-four-state check-floorplan liberty-budgets vi
   flat-timing idle-power mask-power
 MASK_CHECK_LAYOUT = antenna-strict
 
-# The ECO stitches its four mask registers into chain 16; every other chain keeps its length.
-MASK_CHAIN = 16
-MASK_CHAIN_ADDED = 4
+# The ECO stitches each mask register into the clk_core chain of its nearest register: three into
+# chain 20 and one into chain 19, as chain:added; every other chain keeps its length.
+MASK_CHAIN_PLAN = 19:1 20:3
 MASK_CHAIN_BEFORE = build/brx/scan_chains.txt
 MASK_INPUTS_scan-shift = $(MASK_CHECK_TOP)/final.v $(MASK_CHECK_TOP)/scan_chains.txt $(MASK_CHAIN_BEFORE) \
   $(MASK_CHECK_PARTITION)/final.v $(MASK_CHECK_PARTITION)/scan_chains.txt
 MASK_COMMAND_scan-shift = \
-  awk -v grown=$(MASK_CHAIN) -v added=$(MASK_CHAIN_ADDED) 'NR == FNR {before[$$1]++; next} {after[$$1]++} \
+  awk -v plan='$(MASK_CHAIN_PLAN)' 'BEGIN {count = split(plan, items, " "); \
+      for (item = 1; item <= count; item++) {split(items[item], part, ":"); planned[part[1]] = part[2]}} \
+    NR == FNR {before[$$1]++; next} {after[$$1]++} \
     END {for (chain = 0; chain < 64; chain++) {if (!(chain in before) && !(chain in after)) continue; \
-      change = after[chain] - before[chain]; wanted = chain == grown ? added : 0; failed += change != wanted; \
+      change = after[chain] - before[chain]; wanted = (chain in planned) ? planned[chain] : 0; failed += change != wanted; \
       printf "chain %d: %d flops, %d before the ECO, %+d, %s\n", chain, after[chain], before[chain], change, \
         change == wanted ? "as planned" : "FAIL, " wanted " planned"} exit (failed > 0)}' \
     $(MASK_CHAIN_BEFORE) $(MASK_CHECK_TOP)/scan_chains.txt && \
@@ -74,10 +76,11 @@ MASK_INPUTS_flat-timing = $(MASK_INPUTS_clock-report) $(MASK_CHECK_TOP)/final_fa
   $(MASK_CHECK_PARTITION)/final_fast.spef
 MASK_COMMAND_flat-timing = $(MASK_CHECK_MAKE) CHECK_DIR=$(MASK_CHECKS)/flat-timing $(MASK_FLAT) flat-timing
 
-# Power runs on the ECO's netlist, database and typical parasitics, with the patched RTL giving
-# the windows; mask-power shares its simulators with idle-power.
+# Power runs on the ECO's netlist, database and typical parasitics, with the patched RTL and bench;
+# mask-power shares its simulators with idle-power.
 MASK_POWER_VARIABLES = POWER_DIR=$(MASK_CHECKS)/idle-power POWER_STAGE=final POWER_TOP_NETLIST=$(MASK_CHECK_TOP)/final.v \
-  POWER_TOP_DB=$(MASK_CHECK_TOP)/final.odb POWER_TOP_SPEF=$(MASK_CHECK_TOP)/final.spef POWER_RTL='$(MASK_RTL)'
+  POWER_TOP_DB=$(MASK_CHECK_TOP)/final.odb POWER_TOP_SPEF=$(MASK_CHECK_TOP)/final.spef POWER_RTL='$(MASK_RTL)' \
+  POWER_BENCH='$(MASK_SOURCES)/tb/brx_tb.sv tb/power/power_tb.sv'
 MASK_INPUTS_idle-power = $(MASK_SOURCES)/.done $(MASK_CHECK_TOP)/final.v $(MASK_CHECK_TOP)/final.odb \
   $(MASK_CHECK_TOP)/final.spef $(MASK_CHECK_PARTITION)/final.v $(MASK_CHECK_PARTITION)/final.odb \
   $(MASK_CHECK_PARTITION)/final.spef $(MASK_CHECK_PARTITION)/final/eq_channel_typ.lib
@@ -126,23 +129,20 @@ mask-antenna-strict: $(ANTENNA_DIR)/strict.drc
 	$(call antenna_strict,$(MASK_CHECK_TOP)/final.gds,brx,$(notdir $(MASK_CHECK_TOP)))
 
 # Sustained workload with channel 3 masked against the same workload unmasked, on the ECO's
-# netlist at the typical corner. The unmasked run is idle-power's load window. The masked run
-# starts in a folder of its own, whose workload case writes CHANNEL_MASK before the enable bit, so
-# that the same simulators serve both.
+# netlist at the typical corner. The unmasked run is idle-power's load window; the masked run
+# gives the patched bench +mask, which writes CHANNEL_MASK before the configuration.
 MASK_POWER_MASK = 0x8
 MASK_POWER_PARTITION = u_channel3
 MASK_POWER_DIR = $(MASK_CHECKS)/mask-power
-MASK_POWER_WINDOWS = $(MASK_POWER_DIR)/masked/windows/windows.txt
+MASK_POWER_WINDOWS = $(MASK_POWER_DIR)/masked/windows.txt
 
 mask-power:
 	@$(MAKE) --no-print-directory mask-check-mask-power; status=$$?; \
 	  grep '^mask_power\|^FAIL\|^PASS' $(MASK_POWER_DIR)/output.log; exit $$status
 
-$(MASK_POWER_WINDOWS): $(POWER_RTL_SIM) $(POWER_GATE_SIM) tb/power/mask_case.py tb/power/windows.py \
-  tb/power/saif_window.py $(wildcard tests/cases/workload/*.hex)
-	python3 -B tb/power/mask_case.py tests/cases $(MASK_POWER_MASK) $(MASK_POWER_DIR)/masked
-	cd $(MASK_POWER_DIR)/masked && python3 -B $(abspath tb/power/windows.py) $(abspath $(POWER_RTL_SIM)) \
-	  $(abspath $(POWER_GATE_SIM)) $(abspath $(@D)) $(POWER_PARTITIONS)
+$(MASK_POWER_WINDOWS): $(POWER_RTL_SIM) $(POWER_GATE_SIM) tb/power/windows.py tb/power/saif_window.py
+	POWER_PLUSARGS=+mask=$$(($(MASK_POWER_MASK))) python3 -B tb/power/windows.py $(POWER_RTL_SIM) $(POWER_GATE_SIM) \
+	  $(@D) $(POWER_PARTITIONS)
 
 MASK_POWER_MEASURE = PLATFORM_DIR=$(POWER_PLATFORM) POWER_TOP_LIBS='$(POWER_TOP_LIBS)' \
   POWER_PARTITION_LIBS='$(POWER_PARTITION_LIBS)' POWER_TOP_SDC=flow/sdc/brx_func.sdc \

@@ -34,7 +34,7 @@ gds = "build/brx_mask/final.gds"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own scan flops are swapped and stitched into chains 16 to 23 by the flow after synthesis, and the ECO stitches the mask registers into chain 16"
+reason = "the top's own scan flops are swapped and stitched into chains 16 to 23 by the flow after synthesis, and the ECO stitches each mask register into the chain of its nearest clk_core register (chains 19 and 20)"
 
 # drivers and loads of every port as the constraints set them, and 4.2 ns of its clock for a port that
 # no budget above names (scan and reset ports)

@@ -186,22 +186,44 @@ set decode_mask [cell mask_decode sg13g2_and2_1 [list A $decode B $core_is_mask]
 set mask_select [cell mask_select sg13g2_nor2b_1 [list A $is_record B_N $decode_mask] mask_select]
 set mask_load [cell mask_load sg13g2_and2_1 [list A $mask_select B $core_write] mask_load]
 
+# The registers' reset, load enable and write data run from the register file and the reset
+# synchronizer across the die, each from a buffer at its source: left to repair_design, which
+# judges its buffers on wire-load models here (EST-0027), two of them came out at their
+# capacitance limit once routed (run M4).
+set source_side {}
+set reset_source [$block findInst u_clock_reset.u_sync_cfg_core.u_bypass]
+set mask_reset [cell mask_drive_reset sg13g2_buf_8 [list A $mask_reset] mask_drive_reset]
+dict set source_side mask_drive_reset $reset_source
+set mask_load [cell mask_drive_load sg13g2_buf_8 [list A $mask_load] mask_drive_load]
+
+# Each register stands beside the gates on its partition's outputs, since those paths carry the
+# partition's own timing (run M3: from the register file they came 1.8 ns late). A strong buffer
+# beside the register drives those gates, and a second one the register file's read data and the
+# output merge, whose paths have most of a cycle to spare.
 set mask {}
+set mask_far {}
+set mask_registers {}
 foreach bit {0 1 2 3} {
-  set wdata [q_net "u_register_file/record_wdata\[$bit\]"]
+  set wdata [cell mask_drive_wdata_$bit sg13g2_buf_4 [list A [q_net "u_register_file/record_wdata\[$bit\]"]] mask_drive_wdata_$bit]
+  dict set source_side mask_drive_wdata_$bit [flop "u_register_file/record_wdata\[$bit\]"]
   set q [new_net "u_register_file/channel_mask\\\[$bit\\\]"]
   set next [new_net mask_next_$bit]
   set register [cell "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_" $flop_master [list Q $q D $next RESET_B $mask_reset]]
   cell mask_hold_$bit sg13g2_mux2_1 [list A0 $q A1 $wdata S $mask_load X $next]
-  lappend mask $q
+  lappend mask [cell mask_near_$bit sg13g2_buf_8 [list A $q] mask_near_$bit]
+  lappend mask_far [cell mask_far_$bit sg13g2_buf_4 [list A $q] mask_far_$bit]
+  lappend mask_registers $register
 }
 
-# read data of a mask read
+# read data of a mask read, the select from four buffers of eight loads each under the fanout limit
 for {set bit 0} {$bit < 32} {incr bit} {
+  if {$bit % 8 == 0} {
+    set read_select [cell mask_drive_select_[expr {$bit / 8}] sg13g2_buf_2 [list A $mask_select] mask_drive_select_[expr {$bit / 8}]]
+  }
   if {$bit < 4} {
-    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_mux2_1 A0 [list A1 [lindex $mask $bit] S $mask_select]
+    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_mux2_1 A0 [list A1 [lindex $mask_far $bit] S $read_select]
   } else {
-    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_nor2b_1 B_N [list A $mask_select]
+    splice_d "u_register_file/core_rdata\[$bit\]" mask_read_$bit sg13g2_nor2b_1 B_N [list A $read_select]
   }
 }
 
@@ -271,13 +293,28 @@ foreach index {0 1 2 3} {
   }
 }
 
+# each register, its hold multiplexer and its two buffers start at the mean of its four gates
+foreach index {0 1 2 3} {
+  set xs {}
+  set ys {}
+  foreach port {status_free status_busy soft_valid meas_valid} {
+    lassign [dict get $placed mask_${port}_$index] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre [list [expr {round([tcl::mathop::+ {*}$xs] / 4.0)}] [expr {round([tcl::mathop::+ {*}$ys] / 4.0)}]]
+  foreach name [list [[lindex $mask_registers $index] getName] mask_hold_$index mask_near_$index mask_far_$index] {
+    dict set placed $name $centre
+  }
+}
+
 # the output merge drops a grant that a masked channel holds
 set grant {}
 foreach index {0 1 2 3} {
   lappend grant [q_net "u_output_merge/grant\[$index\]"]
 }
-set kept_low [cell mask_grant_low sg13g2_a22oi_1 [list A1 [lindex $grant 0] A2 [lindex $mask 0] B1 [lindex $grant 1] B2 [lindex $mask 1]] mask_grant_low]
-set kept_high [cell mask_grant_high sg13g2_a22oi_1 [list A1 [lindex $grant 2] A2 [lindex $mask 2] B1 [lindex $grant 3] B2 [lindex $mask 3]] mask_grant_high]
+set kept_low [cell mask_grant_low sg13g2_a22oi_1 [list A1 [lindex $grant 0] A2 [lindex $mask_far 0] B1 [lindex $grant 1] B2 [lindex $mask_far 1]] mask_grant_low]
+set kept_high [cell mask_grant_high sg13g2_a22oi_1 [list A1 [lindex $grant 2] A2 [lindex $mask_far 2] B1 [lindex $grant 3] B2 [lindex $mask_far 3]] mask_grant_high]
 set drop [cell mask_grant_drop sg13g2_nand2_1 [list A $kept_low B $kept_high] mask_grant_drop]
 foreach index {0 1 2 3} {
   splice_d "u_output_merge/grant\[$index\]" mask_grant_$index sg13g2_nor2b_1 B_N [list A $drop]
@@ -289,7 +326,9 @@ global_connect
 # the pin itself, leaving out the mask's own nets, which run to every partition. Cells that only
 # join new cells follow in a second pass. The legalizer then moves the new cells alone.
 proc is_mask_net {net} {
-  return [string match {u_register_file/channel_mask*} [$net getName]]
+  return [expr {[string match {u_register_file/channel_mask*} [$net getName]] ||
+    [string match {mask_near_*} [$net getName]] || [string match {mask_far_*} [$net getName]] ||
+    [string match {mask_drive_*} [$net getName]]}]
 }
 
 proc start_position {inst placed} {
@@ -323,6 +362,10 @@ proc start_position {inst placed} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
+# a buffer at a start cell's output stands beside that cell
+dict for {name source} $source_side {
+  dict set placed $name [$source getLocation]
+}
 foreach pass {1 2 3} {
   foreach inst $::new_cells {
     if {[dict exists $placed [$inst getName]]} {
@@ -350,114 +393,139 @@ foreach inst [$block getInsts] {
 }
 legalize_new $kept
 
-# The mask registers' clocks follow the flow's rule for a leaf: the nearest leaf of the top's
-# ungated clk_core tree with room under the fanout limit within 150 um, or else a buffer of their
-# own on the nearest leaf's parent net.
+# The mask registers' clocks follow the tree stage's rule for a register (cts.tcl): the nearest
+# leaf buffer of the top's ungated clk_core tree with room under the fanout limit within 150 um,
+# measured as the tree stage measures it, or else a buffer of its own beside the register, of the
+# leaf buffers' cell, on the net above the nearest leaf buffer whose net has room.
+proc is_tree_cell {inst} {
+  return [expr {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]}]
+}
+
+# the tree builder's leaf buffers below a net, with the net that each drives
 proc tree_leaves {root} {
   set leaves {}
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    set drives_flop 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[is_flop $inst]} {
-        set drives_flop 1
-      } elseif {[string match {sg13g2_buf_*} [[$inst getMaster] getName]] || [string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
+      if {![is_tree_cell $inst]} {
+        continue
       }
-    }
-    if {$drives_flop} {
-      lappend leaves $net
+      set out [[$inst findITerm X] getNet]
+      set drives_buffer 0
+      foreach load [$out getITerms] {
+        if {![$load isOutputSignal] && [is_tree_cell [$load getInst]]} {
+          set drives_buffer 1
+        }
+      }
+      if {$drives_buffer} {
+        lappend queue $out
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        lappend leaves $inst $out
+      }
     }
   }
   return $leaves
 }
 
-proc driver_of {net} {
+proc input_count {net} {
+  set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+    if {![$iterm isOutputSignal]} {
+      incr count
     }
   }
-  return NULL
-}
-
-proc distance {iterm x y} {
-  lassign [$iterm getAvgXY] found px py
-  return [expr {hypot($px - $x, $py - $y) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return $count
 }
 
 set fanout_limit 8
-set leaf_reach 150.0
+set leaf_reach [expr {150 * $dbu}]
 set tap [[[$block findInst clk_core_tap_ungated] findITerm X] getNet]
 set leaves [tree_leaves $tap]
-puts "mask ECO: [llength $leaves] leaves below [$tap getName]"
-foreach bit {0 1 2 3} {
-  set register [$block findInst "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_"]
+puts "mask ECO: [expr {[llength $leaves] / 2}] leaf buffers below [$tap getName]"
+foreach bit {0 1 2 3} register $mask_registers {
   set clock_pin [$register findITerm CLK]
-  lassign [$clock_pin getAvgXY] found x y
+  lassign [$register getLocation] x y
   set best NULL
-  foreach leaf $leaves {
-    set sinks [expr {[llength [$leaf getITerms]] - 1}]
-    set reach [distance [driver_of $leaf] $x $y]
-    if {$sinks < $fanout_limit && $reach <= $leaf_reach && ($best eq "NULL" || $reach < $best_reach)} {
-      set best $leaf
+  set parent NULL
+  foreach {leaf net} $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {[input_count $net] < $fanout_limit && ($best eq "NULL" || $reach < $best_reach)} {
+      set best $net
       set best_reach $reach
     }
+    set above [[$leaf findITerm A] getNet]
+    if {[input_count $above] < $fanout_limit && ($parent eq "NULL" || $reach < $parent_reach)} {
+      set parent $above
+      set parent_master [$leaf getMaster]
+      set parent_reach $reach
+    }
   }
-  if {$best eq "NULL"} {
-    error "no leaf of [$tap getName] with room within $leaf_reach um of mask register $bit"
+  if {$best ne "NULL" && $best_reach <= $leaf_reach} {
+    $clock_pin connect $best
+    puts [format "mask ECO: mask register %d on leaf %s, now %d sinks, buffer %.0f um away" $bit [$best getName] \
+      [input_count $best] [expr {double($best_reach) / $dbu}]]
+    continue
   }
-  $clock_pin connect $best
-  puts [format "mask ECO: mask register %d on leaf %s, %d sinks, driver %.1f um away" $bit [$best getName] \
-    [expr {[llength [$best getITerms]] - 1}] $best_reach]
+  if {$parent eq "NULL"} {
+    error "mask register $bit: no leaf of [$tap getName] with room within 150 um, nor a net above a leaf with room"
+  }
+  set buffer [cell mask_clkreg_$bit [$parent_master getName] [list A $parent]]
+  set own_net [new_net mask_clkreg_${bit}_net]
+  $own_net setSigType CLOCK
+  [$buffer findITerm X] connect $own_net
+  $clock_pin connect $own_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "mask ECO: mask register %d on a buffer of its own on %s (nearest leaf with room: %s)" $bit \
+    [$parent getName] [expr {$best eq "NULL" ? "none" : [format "%.0f um away" [expr {double($best_reach) / $dbu}]]}]]
 }
 
-# The four registers join the clk_core chain at the nearest register of that domain, ahead of it.
+global_connect
+legalize_new $kept
+
+# Each register joins a clk_core chain ahead of the nearest register of that domain in a chain.
 set chains [open $::env(MASK_CHAINS_INPUT)]
 set chain_lines [split [string trimright [read $chains] \n] \n]
 close $chains
-set first [$block findInst "u_register_file/channel_mask\\\[0\\\]\$_DFFE_PN0P_"]
-lassign [$first getLocation] x y
-set best {}
-set line_index 0
-foreach line $chain_lines {
-  lassign [regexp -all -inline {\S+} $line] chain domain name
-  if {$domain eq "clk_core"} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "scan chain register $name is not in the database"
+set mask_names [lmap register $mask_registers {$register getName}]
+foreach bit {0 1 2 3} register $mask_registers {
+  lassign [$register getLocation] x y
+  set best {}
+  set line_index 0
+  foreach line $chain_lines {
+    lassign [regexp -all -inline {\S+} $line] chain domain name
+    if {$domain eq "clk_core" && $name ni $mask_names} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan chain register $name is not in the database"
+      }
+      lassign [$inst getLocation] ix iy
+      set reach [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {![llength $best] || $reach < [lindex $best 0]} {
+        set best [list $reach $line_index $inst $chain]
+      }
     }
-    lassign [$inst getLocation] ix iy
-    set reach [expr {hypot($ix - $x, $iy - $y)}]
-    if {![llength $best] || $reach < [lindex $best 0]} {
-      set best [list $reach $line_index $inst $chain]
-    }
+    incr line_index
   }
-  incr line_index
-}
-lassign $best reach line_index next chain
-set scan_in [[$next findITerm SCD] getNet]
-set scan_enable [[$next findITerm SCE] getNet]
-set new_lines {}
-foreach bit {0 1 2 3} {
-  set register [$block findInst "u_register_file/channel_mask\\\[$bit\\\]\$_DFFE_PN0P_"]
+  lassign $best reach line_index next chain
+  set scan_in [[$next findITerm SCD] getNet]
   [$register findITerm SCD] connect $scan_in
-  [$register findITerm SCE] connect $scan_enable
-  set scan_in [[$register findITerm Q] getNet]
-  lappend new_lines "$chain clk_core [$register getName]"
+  [$register findITerm SCE] connect [[$next findITerm SCE] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect [[$register findITerm Q] getNet]
+  set chain_lines [linsert $chain_lines $line_index "$chain clk_core [$register getName]"]
+  puts [format "mask ECO: mask register %d in chain %s ahead of %s, %.0f um away" $bit $chain [plain [$next getName]] \
+    [expr {double($reach) / $dbu}]]
 }
-[$next findITerm SCD] disconnect
-[$next findITerm SCD] connect $scan_in
-set chain_lines [linsert $chain_lines $line_index {*}$new_lines]
 set chains [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $chains [join $chain_lines \n]
 close $chains
-puts "mask ECO: mask registers in chain $chain ahead of [plain [$next getName]]"
 
 if {[info exists ::env(MASK_ECO_STOP)] && $::env(MASK_ECO_STOP) eq "logic"} {
   write_db $::env(BUILD_DIR)/mask_logic.odb

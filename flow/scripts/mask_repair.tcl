@@ -1,6 +1,6 @@
-# Repair of the channel-mask ECO on the extracted wires of its routed database. Start cells keep
-# their size and place: they are marked dont_touch, so the repair sizes only the ECO's own cells
-# and otherwise adds buffers, and only new cells move in legalization.
+# Repair of the channel-mask ECO on the extracted wires of its routed database: setup repair by
+# buffers only, start cells given back any size that it changed, and only new cells moved in
+# legalization. The nets that the edit stage left in routing violations are routed again.
 set ::clock_tree_built 1
 set stage_input $::env(BUILD_DIR)/eco_input_$::env(ECO_ROUND).odb
 set ::other_mode func
@@ -39,41 +39,21 @@ foreach inst [$block getInsts] {
     incr untouched
   }
 }
-# Only nets with a pin on a new cell are repaired: the start's other nets closed at release 1.1
-# and are left as they are.
-set free_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set new 0
-  foreach iterm [$net getITerms] {
-    if {![dict exists $start_cells [[$iterm getInst] getName]]} {
-      set new 1
-      break
-    }
-  }
-  if {$new && [$net getSigType] ne "CLOCK"} {
-    incr free_nets
-  } else {
-    $net setDoNotTouch 1
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   }
 }
-puts "mask repair: the nets of start cells alone dont_touch, [expr {[llength [$block getInsts]] - $untouched}] new cells and $free_nets nets free"
+puts "mask repair: [expr {[llength [$block getInsts]] - $untouched}] new cells"
 
 set rule_nets [rule_nets]
 set rule_before [geometry $rule_nets]
 
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_REPAIR_MARGIN) -cap_margin $::env(ECO_REPAIR_MARGIN)
-
-# setup repair may buffer any net, so the nets are free again; it adds buffers only
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-  }
-}
+# No repair_design: the ECO script buffers its long nets and its fanout itself. Here repair_design
+# judges on wire-load models (EST-0027) and counts the router's antenna diodes as fanout, and in
+# run M5 it answered a load-enable net of four multiplexers and six diodes with a buf_1 that then
+# drove the whole net at 3.04 ns of slew and 0.48 pF (limits 2.51 ns and 0.30 pF).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence buffer
 
 # A start cell that the repair resized goes back to its own size: the plan allows a larger size

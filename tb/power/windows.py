@@ -5,6 +5,7 @@ start and to the end of each window, and the RTL runs to the same times, so that
 testbench at both ends can be compared.
 """
 
+import os
 import re
 import subprocess
 import sys
@@ -13,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 PERIOD = "+period_ns=8.333"
+# plusargs that every run takes as well, such as a channel mask
+PLUSARGS = os.environ.get("POWER_PLUSARGS", "").split()
 WINDOWS = {
     "idle": ("idle", "idle_start_ns", "idle_end_ns"),
     "load": ("workload", "steady_start_ns", "steady_end_ns"),
@@ -46,7 +49,7 @@ record = []
 spans = {}
 for window, (test, first, last) in WINDOWS.items():
     log = output / f"rtl_{window}.log"
-    code, text, _ = run([rtl_sim, f"+test={test}", PERIOD], log)
+    code, text, _ = run([rtl_sim, f"+test={test}", PERIOD, *PLUSARGS], log)
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", text, re.M))
     if code != 0 or not re.search(r"^BENCH PASS$", text, re.M) or "BENCH FAIL" in text:
         sys.exit(f"windows: the RTL run of {test} does not pass, see {log}")
@@ -60,9 +63,9 @@ jobs = []
 for window, (test, start, end) in spans.items():
     for end_name, stop in (("start", start), ("end", end)):
         stem = f"{window}_{end_name}"
-        jobs.append((stem, [rtl_sim, f"+test={test}", PERIOD, f"+stop_ns={stop}"], output / f"rtl_{stem}.log"))
-        jobs.append((stem, [gate_sim, f"+test={test}", PERIOD, f"+stop_ns={stop}", f"+saif={output / stem}.saif"],
-                     output / f"gate_{stem}.log"))
+        jobs.append((stem, [rtl_sim, f"+test={test}", PERIOD, *PLUSARGS, f"+stop_ns={stop}"], output / f"rtl_{stem}.log"))
+        jobs.append((stem, [gate_sim, f"+test={test}", PERIOD, *PLUSARGS, f"+stop_ns={stop}",
+                            f"+saif={output / stem}.saif"], output / f"gate_{stem}.log"))
 
 for window in spans:
     for end_name in ("start", "end"):
