@@ -527,6 +527,74 @@ set chains [open $::env(BUILD_DIR)/scan_chains.txt w]
 puts $chains [join $chain_lines \n]
 close $chains
 
+# A start net that the ECO's loads take over Liberty's fanout limit of 8 (antenna diodes not
+# counted) hands those loads to a net of the same signal with room: one behind a buffer among its
+# loads or ahead of the buffer that drives it. In run M6 three nets reached 9 so: a read address
+# bit and the two scan nets that two mask registers took over.
+proc real_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc same_signal_nets {net} {
+  set found {}
+  set seen [dict create [$net getName] 1]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::new_cells $inst] >= 0 || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set other [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "X"}]] getNet]
+      if {$other ne "NULL" && ![dict exists $seen [$other getName]] && [$other getSigType] ni {POWER GROUND CLOCK}} {
+        dict set seen [$other getName] 1
+        lappend found $other
+        lappend queue $other
+      }
+    }
+  }
+  return $found
+}
+
+foreach net [$block getNets] {
+  if {![dict exists $before_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set excess [expr {[real_loads $net] - $fanout_limit}]
+  if {$excess <= 0} {
+    continue
+  }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [lsearch -exact $::new_cells [$iterm getInst]] >= 0} {
+      lappend new_loads $iterm
+    }
+  }
+  foreach iterm [lrange $new_loads 0 [expr {$excess - 1}]] {
+    set target NULL
+    foreach other [same_signal_nets $net] {
+      if {[real_loads $other] < $fanout_limit} {
+        set target $other
+        break
+      }
+    }
+    if {$target eq "NULL"} {
+      error "[plain [$net getName]] is over the fanout limit with the ECO's loads, and no net of the same signal has room"
+    }
+    $iterm disconnect
+    $iterm connect $target
+    puts [format "mask ECO: %s/%s moved from %s (%d loads) to %s (now %d loads)" [plain [[$iterm getInst] getName]] \
+      [[$iterm getMTerm] getName] [plain [$net getName]] [real_loads $net] [plain [$target getName]] [real_loads $target]]
+  }
+}
+
 if {[info exists ::env(MASK_ECO_STOP)] && $::env(MASK_ECO_STOP) eq "logic"} {
   write_db $::env(BUILD_DIR)/mask_logic.odb
   exit
