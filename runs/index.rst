@@ -45,6 +45,10 @@ S24   brx          ``cb973e9`` (t)         signed    +0.240     0          +0.04
 M1    brx_mask     ``f265b58`` (u)         logic     not run    not run    not run  not run  not run     not read
 M2    brx_mask     ``f265b58`` (u)         routed    -0.566 (v) -61.5 (v)  +0.04    not read 9 (w)       not read
 M3    brx_mask     ``f12837d`` (u)         repaired  -1.823 (x) -244.34    +0.04    not read not read    not read
+M4    brx_mask     ``c145890``, edits (y)  repaired  +0.21 (z)  0          +0.04    not read not read    not read
+M5    brx_mask     ``c145890``, edits (y)  repaired  +0.19 (z)  0          +0.04    not read not read    not read
+M6    brx_mask     ``8f1405e`` (y)         routed    +0.20 (z)  0          +0.04    not read not read    not read
+M7    brx_mask     ``15cd96f`` (y)         running   not read   not read   not read not read not read    not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -85,7 +89,10 @@ signoff RELEASE=1`` on a clean checkout of ``cb973e9`` with an empty build folde
 and S22 exactly. (u) the channel-mask ECO on S24's database (``m1_m2_mask_eco.rst``). (v) sign-off's
 figures were not read: this is OpenROAD's on the extracted wires after a trial repair. (w) entries
 in the router's report, in two places. (x) OpenROAD's on the extracted wires of the repaired database;
-the antenna stage stopped after it.
+the antenna stage stopped after it. (y) ``m4_m7_mask_eco.rst``; M4 and M5 ran on the working tree
+between ``c145890`` and ``8f1405e``. (z) OpenROAD's on the extracted wires of the stage, where it reads
++0.21 ns on S24's database; M4 ended with two buffers at their capacitance limit and M5 with one
+over its slew and capacitance limits, M6 with three start nets at 9 loads.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -127,6 +134,8 @@ Records:
   and the DRC with the kit's extra rules on both layouts (D1, D2)
 - ``m1_m2_mask_eco.rst``: M1 to M3, the channel-mask ECO's logic on release 1.1's top, its
   equivalence before placement, and its routing and repair trials
+- ``m4_m7_mask_eco.rst``: M4 to M7, the mask registers beside the gates that they drive, their
+  drivers, clock and scan, and the repair stage without ``repair_design``
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).

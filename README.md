@@ -22,15 +22,18 @@ in `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, which `make mask-sourc
 Done so far: on the patched RTL the bench's twelve runs (`designs/brx_mask.json`) and release 1.1's
 twelve runs (`designs/brx_mask_release11.json`) pass, with coverage 99.4 % of lines and 99.0 % of
 branches and mutants 26 of 30 and 20 of 20 (not yet in a sign-off run of the whole configuration);
-the ECO script (`flow/scripts/mask_eco.tcl`) adds 84 cells of logic by query to `build/brx/final.odb`,
-and sign-off's `equiv`, `rtl` and `structure` checks pass on that netlist before placement (run M1,
-`runs/m1_m2_mask_eco.rst`). Open: the ECO's routed stages (edit, repair of new nets, antenna, hold
-patch, final) ran to the repair in run M3, whose database misses setup by 1.823 ns on the mask
-registers' buffered nets, and the antenna stage stopped on diode names that release 1.1's stage
-had used; `signoff run
-signoff/brx_mask.toml`, the own checks on the ECO top (`make mask-checks`), the masked-channel power
-(`make mask-power`), the ECO's views and the release run of release 1.2 have not run. The figures
-below are release 1.1's.
+the ECO script (`flow/scripts/mask_eco.tcl`) adds its logic by query to `build/brx/final.odb`, and
+sign-off's `equiv`, `rtl` and `structure` checks passed on its first netlist before placement (run
+M1, `runs/m1_m2_mask_eco.rst`). Since run M3, whose repaired database missed setup by 1.823 ns, the
+mask registers stand beside the gates that they drive, with drivers, clock buffers and scan
+stitching of the script's own, and the repair stage no longer runs `repair_design`: on the edit's
+extracted wires OpenROAD reads setup +0.20 ns and hold +0.04 ns (run M6, where it reads +0.21 ns
+and +0.04 ns on release 1.1's database) with no pin over its slew or capacitance limit
+(`runs/m4_m7_mask_eco.rst`). Open: run M7 (commit `15cd96f`, the ECO's stages to GDS with the
+fanout fix that M6 called for) had not ended when this was written; `signoff run
+signoff/brx_mask.toml`, the ECO's views, the own checks on the ECO top (`make mask-checks`), the
+masked-channel power (`make mask-power`), the forced bench on the ECO's netlist and the release run
+of release 1.2 have not run. The figures below are release 1.1's.
 
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
