@@ -48,7 +48,7 @@ M3    brx_mask     ``f12837d`` (u)         repaired  -1.823 (x) -244.34    +0.04
 M4    brx_mask     ``c145890``, edits (y)  repaired  +0.21 (z)  0          +0.04    not read not read    not read
 M5    brx_mask     ``c145890``, edits (y)  repaired  +0.19 (z)  0          +0.04    not read not read    not read
 M6    brx_mask     ``8f1405e`` (y)         routed    +0.20 (z)  0          +0.04    not read not read    not read
-M7    brx_mask     ``15cd96f`` (y)         running   not read   not read   not read not read not read    not read
+M7    brx_mask     ``15cd96f`` (y)         final     +0.20 (z)  0          +0.04    not read not read    not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow

@@ -83,4 +83,19 @@ M7
 Commit ``15cd96f``: after the logic, clock and scan steps, an ECO load on a start net over the
 fanout limit moves to a net of the same signal behind or ahead of a buffer. In the logic step it
 moved the decode's pin to ``u_register_file/net21422`` (8 loads) and the two scan-enable pins to
-``net22392`` and ``net22753`` (5 loads each). The run was started at 22:51 UTC.
+``net22392`` and ``net22753`` (5 loads each). The run was started at 22:51 UTC and wrote
+``build/brx_mask/final.gds`` at about 00:21 UTC. On the repaired database's extracted wires setup
+and hold read +0.20 ns and +0.04 ns; the repair found no setup violation, and the antenna stage put
+2 diodes (release 1.1's diode names skipped, commit ``c145890``); the hold patch found no endpoint
+under its margin, and the final stage's wires read +0.20 ns and +0.04 ns again. Sign-off, the
+views and the own checks have not run on this database.
+
+Release 1.1 from the same checkout
+----------------------------------
+
+A build of ``eq_channel`` and ``brx`` alone (``make gds-eq_channel views-eq_channel gds-brx`` on
+4 threads, a clean checkout of ``c145890`` with an empty build folder, ``/var/cache``, started at
+19:06 UTC) gave final databases identical, byte for byte, to those of S24's release run
+(SHA-256 ``8c05d629...`` for ``eq_channel``, ``da14d215...`` for ``brx``): the antenna stage's
+change of ``c145890`` leaves release 1.1's build as it was. That build folder is kept for the
+release run of release 1.2, whose record will say so.

@@ -29,8 +29,10 @@ mask registers stand beside the gates that they drive, with drivers, clock buffe
 stitching of the script's own, and the repair stage no longer runs `repair_design`: on the edit's
 extracted wires OpenROAD reads setup +0.20 ns and hold +0.04 ns (run M6, where it reads +0.21 ns
 and +0.04 ns on release 1.1's database) with no pin over its slew or capacitance limit
-(`runs/m4_m7_mask_eco.rst`). Open: run M7 (commit `15cd96f`, the ECO's stages to GDS with the
-fanout fix that M6 called for) had not ended when this was written; `signoff run
+(`runs/m4_m7_mask_eco.rst`). Run M7 (commit `15cd96f`, with the fanout fix that M6 called for)
+took the ECO to its final database and GDS at +0.20 ns and +0.04 ns on OpenROAD's extracted wires,
+and release 1.1's two levels built again from the same checkout are byte-identical to S24's. Open:
+`signoff run
 signoff/brx_mask.toml`, the ECO's views, the own checks on the ECO top (`make mask-checks`), the
 masked-channel power (`make mask-power`), the forced bench on the ECO's netlist and the release run
 of release 1.2 have not run. The figures below are release 1.1's.
