@@ -489,6 +489,140 @@ foreach bit {0 1 2 3} register $mask_registers {
 global_connect
 legalize_new $kept
 
+# The nets with a non-default rule that the ECO leaves alone keep their wires, and detailed
+# routing holds them as special wiring (route_held), so a new cell whose signal pin lies under or
+# beside one of their Metal1 or Metal2 shapes cannot be reached without a short. In run M8 the
+# write gate mask_write stood with its pin B under a Metal2 wire of clknet_2_2_0_cfg_clock, and
+# that short stayed through every stage to sign-off. Such a cell moves along its row to the
+# nearest free site where every signal pin is at least the Metal2 spacing away from those shapes.
+proc held_rule_shapes {before_nets} {
+  set boxes {}
+  foreach net [rule_nets] {
+    set ids [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $before_nets [$net getName]] || [dict get $before_nets [$net getName]] ne $ids} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set item [$shape cget -shape]
+        if {[$item isVia]} {
+          set via [expr {[$item getTechVia] ne "NULL" ? [$item getTechVia] : [$item getVia]}]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape cget -layer] getName]
+        }
+        if {$layer in {Metal1 Metal2}} {
+          set box [$item getBox]
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# the held shape that a signal pin of inst would meet with the cell moved by dx, or {}
+proc pin_conflict {inst dx shapes margin} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x1 [expr {[$pin xMin] + $dx - $margin}]
+    set x2 [expr {[$pin xMax] + $dx + $margin}]
+    set y1 [expr {[$pin yMin] - $margin}]
+    set y2 [expr {[$pin yMax] + $margin}]
+    foreach shape $shapes {
+      lassign $shape sx1 sy1 sx2 sy2 name
+      if {$sx1 < $x2 && $sx2 > $x1 && $sy1 < $y2 && $sy2 > $y1} {
+        return [list [$iterm getMTerm] $name]
+      }
+    }
+  }
+  return {}
+}
+
+proc clear_held_shapes {cells before_nets} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.21 * [$block getDbUnitsPerMicron])}]
+  set shapes [held_rule_shapes $before_nets]
+  set moved 0
+  foreach inst $cells {
+    set conflict [pin_conflict $inst 0 $shapes $margin]
+    if {![llength $conflict]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] cx1 cy1 cx2 cy2
+    set row NULL
+    foreach candidate [$block getRows] {
+      set rbox [$candidate getBBox]
+      if {[$rbox yMin] == $cy1 && [$rbox xMin] <= $cx1 && [$rbox xMax] >= $cx2} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} {
+      error "[plain [$inst getName]]: no row under it"
+    }
+    set site [[$row getSite] getWidth]
+    set rbox [$row getBBox]
+    set reach [expr {100 * $site}]
+    # what stands in the row within reach: cells, macros and placement blockages
+    set taken {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$obox yMin] < $cy2 && [$obox yMax] > $cy1 &&
+          [$obox xMax] > $cx1 - $reach && [$obox xMin] < $cx2 + $reach} {
+        lappend taken [list [$obox xMin] [$obox xMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set obox [$blockage getBBox]
+      if {[$obox yMin] < $cy2 && [$obox yMax] > $cy1} {
+        lappend taken [list [$obox xMin] [$obox xMax]]
+      }
+    }
+    set found {}
+    for {set step 1} {$step <= 100 && ![llength $found]} {incr step} {
+      foreach dx [list [expr {$step * $site}] [expr {-$step * $site}]] {
+        set nx1 [expr {$cx1 + $dx}]
+        set nx2 [expr {$cx2 + $dx}]
+        if {$nx1 < [$rbox xMin] || $nx2 > [$rbox xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 0] < $nx2 && [lindex $span 1] > $nx1} {
+            set free 0
+            break
+          }
+        }
+        if {$free && ![llength [pin_conflict $inst $dx $shapes $margin]]} {
+          set found $dx
+          break
+        }
+      }
+    }
+    if {![llength $found]} {
+      error "[plain [$inst getName]]: pin [[lindex $conflict 0] getName] meets [lindex $conflict 1], and no free site within 100 sites clears it"
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $found}] $y
+    puts [format "mask ECO: %s moved %+.2f um along its row, its pin %s having met %s" [plain [$inst getName]] \
+      [expr {double($found) / [$block getDbUnitsPerMicron]}] [[lindex $conflict 0] getName] [lindex $conflict 1]]
+    incr moved
+  }
+  puts "mask ECO: $moved new cells moved clear of the held wires"
+}
+
+clear_held_shapes $::new_cells $before_nets
+check_placement -verbose
+
 # Each register joins a clk_core chain ahead of the nearest register of that domain in a chain.
 set chains [open $::env(MASK_CHAINS_INPUT)]
 set chain_lines [split [string trimright [read $chains] \n] \n]
