@@ -49,6 +49,8 @@ M4    brx_mask     ``c145890``, edits (y)  repaired  +0.21 (z)  0          +0.04
 M5    brx_mask     ``c145890``, edits (y)  repaired  +0.19 (z)  0          +0.04    not read not read    not read
 M6    brx_mask     ``8f1405e`` (y)         routed    +0.20 (z)  0          +0.04    not read not read    not read
 M7    brx_mask     ``15cd96f`` (y)         final     +0.20 (z)  0          +0.04    not read not read    not read
+M8    brx_mask     ``ec1d7a8`` (aa)        stopped   +0.21 (ab) 0          +0.040   not read 1 short     not read
+M9    brx_mask     ``8fc971f`` (aa)        recorded  +0.208     0          +0.040   not read not run     not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -92,7 +94,10 @@ in the router's report, in two places. (x) OpenROAD's on the extracted wires of 
 the antenna stage stopped after it. (y) ``m4_m7_mask_eco.rst``; M4 and M5 ran on the working tree
 between ``c145890`` and ``8f1405e``. (z) OpenROAD's on the extracted wires of the stage, where it reads
 +0.21 ns on S24's database; M4 ended with two buffers at their capacitance limit and M5 with one
-over its slew and capacitance limits, M6 with three start nets at 9 loads.
+over its slew and capacitance limits, M6 with three start nets at 9 loads. (aa) ``m8_m9_mask_signoff.rst``: the
+whole build from empty folders, then the ECO top's sign-off; M9's figures are those of its record run
+(``--record --only bench,size,placement,routing,power,slack,exceptions``). (ab) the setup and hold of
+flat timing on M8; sign-off failed ``routing`` and ``lvs`` on one short and was stopped after LVS.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -136,6 +141,9 @@ Records:
   equivalence before placement, and its routing and repair trials
 - ``m4_m7_mask_eco.rst``: M4 to M7, the mask registers beside the gates that they drive, their
   drivers, clock and scan, and the repair stage without ``repair_design``
+- ``m8_m9_mask_signoff.rst``: M8 and M9, the build from empty folders, release 1.1 byte for byte,
+  the short that M8's sign-off found, the new cells moved clear of held wires, and M9's record and
+  own checks
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).

@@ -1,4 +1,4 @@
-Channel-mask ECO: runs M8 and M9, the ECO top built from an empty folder and signed off
+Channel-mask ECO: runs M8 and M9, the ECO top built from an empty folder and recorded
 =====================================================================================
 
 The build folders of M7 and of the release prebuild were gone at the start of the session of
@@ -68,3 +68,61 @@ alone (the nets that the routing holds), and a new cell whose signal pin comes w
 spacing (0.21 um) of one moves along its row to the nearest free site where none does. Run on
 M8's own final database it finds ``mask_write`` alone, with both pins A and B against the clock
 wire at x = 2433.98 to 2434.18 um, and moves it 1.44 um (three sites); a second pass finds nothing.
+
+M9: the ECO of ``8fc971f``
+--------------------------
+
+Both folders ran ``make NUM_CORES=4 gds-brx_mask`` again from 06:52 UTC; only the ECO's stages ran,
+since the partition's and the top's inputs were unchanged, and both wrote ``final.gds`` at 07:39 UTC
+with identical final databases (SHA-256 ``e1c67d87aad9da01...``). The edit moved ``mask_write``
+1.44 um along its row, its pin A having met ``clknet_2_2_0_cfg_clock``, and no other cell; its
+routing report no longer holds the short (one Metal2 spacing entry between two clk_chn nets with a
+non-default rule remains, as in M8, which sign-off's routing check passed). The repair routed one
+net again and changed no cell, the antenna stage put 3 diodes (``antenna_diode_27`` to ``29``, on
+``u_register_file/addr_q[3]``, ``addr_q[0]`` and ``core_request``) and the hold patch none. On the
+final wires OpenROAD read setup +0.21 ns and hold +0.04 ns. The pin-clearance pass run on M9's
+final database finds no new cell against a held wire. The ECO top holds 124 cells more than
+release 1.1's: 102 of logic and buffers, 4 clock buffers (``sg13g2_buf_16``), and 18 antenna diodes
+(3 from the antenna stage and 15 that the detailed router put in).
+
+``make handoff-brx_mask HANDOFF_BUILT=1 RUN_brx_mask=M9`` wrote the views, which are committed under
+``views/brx_mask`` (commit ``41408a1``). ``signoff run signoff/brx_mask.toml --record --only
+bench,size,placement,routing,power,slack,exceptions`` passed all seven groups (routing 6 of 6, the
+short gone) and wrote the ECO top's rows of ``runs/signoff.csv``:
+
+================================== =============== ===============
+figure                             S24 (``brx``)   M9 (``brx_mask``)
+================================== =============== ===============
+setup slack, slow, ``func``        +0.240 ns       +0.208 ns
+hold slack, fast                   +0.026 ns       +0.040 ns
+power, typ, sustained workload     218.648 mW      218.789 mW
+cell area                          830,810 um2     832,517 um2
+wire length                        4.099 m         4.129 m
+synthesis cells                    47,354          47,958
+sustained throughput               48.003 Msym/s   48.003 Msym/s
+throughput with one channel masked                 44.283 Msym/s
+================================== =============== ===============
+
+Own checks on M9 (``make mask-check-NAME``, one by one):
+
+================== ====== ===================================================================
+check              result figures
+================== ====== ===================================================================
+scan-shift         pass   24 of 24 chains; chain 19 at 604 (+1), chain 20 at 604 (+3), every
+                          other chain as before the ECO
+reset-four-state   pass   0 of 23 control outputs and 0 of 27 data outputs unknown
+check-floorplan    pass   4,920 scan flops on scan_en, 16 chains through the partitions
+liberty-budgets    pass   every port group meets its budget at every corner
+view-sdc-check     pass   both modes
+clock-report       pass   clk_core latency 3.919 ns (S24 3.900), skew 0.482 ns (0.471), 0.253 ns
+                          without the derates; gates 1.692 to 1.716 ns, spread 0.054 ns;
+                          ``u_gate_dispatch`` 1.601 ns; least enable slack +3.255 ns
+                          (``u_gate_dispatch``; S24 +3.340 ns) and +4.331 ns at the partition
+                          gates; clk_chn 1.764 ns and 0.220 ns; clk_cfg 1.384 ns and 0.111 ns
+flat-timing        pass   setup +0.208 ns (slow, ``func``); hold +0.040 ns (fast, ``func`` and
+                          ``shift``)
+================== ====== ===================================================================
+
+The forced bench on M9's netlist passed (``make mask-stuck-forced`` with
+``MASK_FORCED_NETLIST=build/brx_mask/final.v``), and its spoiled run with the mask left at 0
+failed on the unacknowledged write, as ``mask-stuck-forced-bad`` requires.

@@ -14,28 +14,28 @@ along the north edge and the top's own logic and the four user-state SRAMs in th
 
 ## Status
 
-**Release 1.2, the channel mask, is in progress and not signed off.** It adds the register
-`CHANNEL_MASK` (0x0005), with which the host takes equalizer channels out of service, as an ECO on
-release 1.1's routed top (`doc/specification.rst`, Channel mask; review rows ECO-1 to ECO-8 in
-`doc/design_review.rst`). The committed `rtl/`, `model/` and `tb/` stay release 1.1's; the change is
-in `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, which `make mask-sources` applies to a copy.
-Done so far: on the patched RTL the bench's twelve runs (`designs/brx_mask.json`) and release 1.1's
-twelve runs (`designs/brx_mask_release11.json`) pass, with coverage 99.4 % of lines and 99.0 % of
-branches and mutants 26 of 30 and 20 of 20 (not yet in a sign-off run of the whole configuration);
-the ECO script (`flow/scripts/mask_eco.tcl`) adds its logic by query to `build/brx/final.odb`, and
-sign-off's `equiv`, `rtl` and `structure` checks passed on its first netlist before placement (run
-M1, `runs/m1_m2_mask_eco.rst`). Since run M3, whose repaired database missed setup by 1.823 ns, the
-mask registers stand beside the gates that they drive, with drivers, clock buffers and scan
-stitching of the script's own, and the repair stage no longer runs `repair_design`: on the edit's
-extracted wires OpenROAD reads setup +0.20 ns and hold +0.04 ns (run M6, where it reads +0.21 ns
-and +0.04 ns on release 1.1's database) with no pin over its slew or capacitance limit
-(`runs/m4_m7_mask_eco.rst`). Run M7 (commit `15cd96f`, with the fanout fix that M6 called for)
-took the ECO to its final database and GDS at +0.20 ns and +0.04 ns on OpenROAD's extracted wires,
-and release 1.1's two levels built again from the same checkout are byte-identical to S24's. Open:
-`signoff run
-signoff/brx_mask.toml`, the ECO's views, the own checks on the ECO top (`make mask-checks`), the
-masked-channel power (`make mask-power`), the forced bench on the ECO's netlist and the release run
-of release 1.2 have not run. The figures below are release 1.1's.
+**Release 1.2, the channel mask, is built and recorded, and its release run is under way; it is
+not yet signed off.** It adds the register `CHANNEL_MASK` (0x0005), with which the host takes
+equalizer channels out of service, as an ECO on release 1.1's routed top (`doc/specification.rst`,
+Channel mask; review rows ECO-1 to ECO-8 in `doc/design_review.rst`). The committed `rtl/`, `model/`
+and `tb/` stay release 1.1's; the change is in `eco/rtl.patch`, `eco/model.patch` and
+`eco/tb.patch`, which `make mask-sources` applies to a copy, and the ECO top is built by `make
+gds-brx_mask` (`flow/scripts/mask_eco.tcl` on `build/brx/final.odb`, then repair, antenna, hold
+patch and final stages). The ECO top of commit `8fc971f` (run M9, `runs/m8_m9_mask_signoff.rst`)
+adds 102 cells of logic and buffers, 4 clock buffers, 3 antenna diodes and 15 diodes that the
+router put in, and moves no start cell; its views are committed under `views/brx_mask` and its
+figures recorded in `runs/signoff.csv` (setup +0.208 ns, hold +0.040 ns, 218.789 mW, 44.283 Msym/s
+with one channel masked). On M9 the own checks that have run pass: scan shift (chains 19 and 20
+at 604), four-state reset, floorplan and scan targets, Liberty budgets, the view SDC check, the
+clock report (clk_core latency 3.919 ns, skew 0.482 ns, partition gates 1.692 to 1.716 ns) and
+flat timing (+0.208 ns setup, +0.040 ns hold in both modes); so does the forced bench on the ECO's
+netlist, and its spoiled run fails as it should. The first build of this ECO, M8, failed sign-off's
+`routing` and `lvs` checks on one short between a new gate's pin and a held clk_cfg wire, which
+`8fc971f` removes. Open: sign-off of the ECO top as a whole (`signoff run signoff/brx_mask.toml`),
+idle power, masked-channel power, the strict antenna deck and the summed IR drop on M9, and the
+release run of release 1.2, which was started on commit `41408a1` in a clean checkout whose build
+folder was filled from empty by the same commands (`runs/m8_m9_mask_signoff.rst`). Until it ends,
+the figures below are release 1.1's.
 
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
