@@ -411,6 +411,50 @@ VSS     0.0238 % (0.286 mV)     0.0356 % (0.427 mV)     0.0594 % (0.713 mV)     
 
 The chip's own drop to the straps is not included.
 
+The ECO top of release 1.2
+--------------------------
+
+Release 1.2 (in progress, not yet signed off) delivers the ECO top ``brx_mask``: release 1.1's
+routed top with the channel mask added by an ECO (the GIENAH-BRX specification, Channel mask). The
+cell in its views is still ``brx``, and its outline, pins and pin order, supply grid, partitions and
+SRAMs are release 1.1's, so everything above this section holds for it, with the figures below in
+place of S24's where they differ. Its figures are those of run M9 (commit ``8fc971f``,
+``runs/m8_m9_mask_signoff.rst``).
+
+Views. ``make handoff-brx_mask`` writes them into ``build/views/brx_mask/`` with their manifest:
+``brx_mask.gds``, ``brx_mask.lef``, ``brx_mask_CORNER.lib``, ``clock_latency_CORNER.txt``,
+``brx_mask.v``, ``brx_mask_CORNER.spef``, ``brx_mask_func.sdc`` and ``brx_mask_shift.sdc``. The
+LEF, Liberty and SDC are committed under ``views/brx_mask``. The partition's views are release
+1.1's, unchanged.
+
+Register. ``CHANNEL_MASK`` at 0x0005 holds one bit per channel in bits 3 to 0; a 1 takes the
+channel out of service. It is reset to 0 by ``rst_cfg_n`` only and survives ``rst_core_n`` and
+``rst_chn_n``. The host writes it with the enable bit at 0: a write while enabled, or of 0xF, is
+acknowledged without effect and sets ``write_ignored``; any other value takes effect in the core
+and is acknowledged once STATUS.drained is 1 over the channels still in service (the GIENAH-BRX
+interface, Channel mask). A masked channel is offered no burst, its outputs are ignored, and its
+regional clock gate stays closed in ``func``; in ``shift`` its gate is open, so its chains shift.
+With one channel masked the block carries 44.283 Msym/s of the sustained workload (run M9's
+bench), against 48.003 Msym/s with all four.
+
+Scan. Each of the four mask registers is a scan flop in the clk_core chain of its nearest
+register: chain 19 is 604 flops long (603 in release 1.1) and chain 20 is 604 (601); every other
+chain keeps the length given under Scan. ``make mask-check-scan-shift`` shifts every chain of the
+ECO top at these lengths.
+
+Clocks. The mask registers hang on clock buffers of their own on the ungated clk_core tree. From
+the clock report on M9 (``make mask-check-clock-report``), at the slow corner with the derates:
+clk_core latency 3.919 ns and skew 0.482 ns (0.253 ns without the derates), partition gates 1.692
+to 1.716 ns with a spread of 0.054 ns, ``u_gate_dispatch`` 1.601 ns, least gate enable setup slack
++3.255 ns (``u_gate_dispatch``; +4.331 ns at the partition gates), clk_chn 1.764 ns and 0.220 ns,
+clk_cfg 1.384 ns and 0.111 ns, all within the limits above. Sign-off's mean arrivals of the ECO top
+have not yet been read from a full sign-off run.
+
+Timing and power. Flat timing on M9 gives setup +0.208 ns (slow, ``func``) and hold +0.040 ns (fast,
+``func`` and ``shift``). Sign-off's power at the typical corner under the sustained workload is
+218.789 mW (M9's record). The masked-channel power (``make mask-power``: channel 3 masked under the
+same workload, against the unmasked run) and idle power on the ECO top have not yet been measured.
+
 Known limits and open items
 ---------------------------
 

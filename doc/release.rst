@@ -7,6 +7,47 @@ that rebuilds them. The views are written from the final database of each level 
 ``make handoff-LEVEL`` and are listed, with their sizes and SHA-256, in the level's
 ``MANIFEST.txt``. How the chip uses them is described in the GIENAH-BRX integration notes.
 
+Release 1.2, the channel mask (in progress)
+-------------------------------------------
+
+Release 1.2 adds the register ``CHANNEL_MASK`` (0x0005) as an ECO on release 1.1's routed top
+(the GIENAH-BRX specification, Channel mask). The partition, the floorplan, the pins and the clock
+trunk are release 1.1's; the ECO top is built by ``make gds-brx_mask`` from release 1.1's
+``build/brx/final.odb`` and delivered under the name ``brx_mask`` (the cell in its views is
+``brx``), with its text views committed under ``views/brx_mask``. It is not released yet: its
+release run (S25 for the partition, S26 for release 1.1's top, S27 for the ECO top) was started on
+commit ``41408a1`` and has not ended. The figures below are those of run M9 (commit ``8fc971f``,
+``runs/m8_m9_mask_signoff.rst``), whose database the release run's build repeats byte for byte;
+sign-off of the ECO top as a whole has not yet given a verdict.
+
+============================================ ========================== ==========================
+item                                         release 1.1 (S24)          ECO top (M9)
+============================================ ========================== ==========================
+cells added to release 1.1's top             none                       124: 102 of logic and
+                                                                        buffers, 4 clock buffers,
+                                                                        18 antenna diodes
+start cells moved or resized                 none                       none (``frozen`` passed its
+                                                                        5 items on M8)
+nets touched by the edit and routed again    none                       211, and 1 by the repair
+setup slack, slow, ``func`` (sign-off)       +0.240 ns                  +0.208 ns
+hold slack, fast (sign-off)                  +0.026 ns                  +0.040 ns
+flat timing, setup and hold                  +0.240 ns, +0.026 ns       +0.208 ns, +0.040 ns
+clk_core latency, skew                       3.900 ns, 0.471 ns         3.919 ns, 0.482 ns
+partition gate arrivals, spread              1.683 to 1.705, 0.052 ns   1.692 to 1.716, 0.054 ns
+least gate enable setup slack                +3.340 ns                  +3.255 ns
+clk_chn, clk_cfg latency                     1.763 ns, 1.383 ns         1.764 ns, 1.384 ns
+power, typ, sustained workload (sign-off)    218.648 mW                 218.789 mW
+cell area, wire length                       830,810 um2, 4.099 m       832,517 um2, 4.129 m
+clk_core scan chains 19 and 20               603 and 601 flops          604 and 604 flops
+sustained throughput, four channels          48.003 Msym/s              48.003 Msym/s
+throughput with one channel masked           not applicable             44.283 Msym/s
+============================================ ========================== ==========================
+
+The figures of S24 are those of its release run; those of M9 come from its record run
+(``signoff run --record --only bench,size,placement,routing,power,slack,exceptions``) and the
+project's own checks on its database. Idle power, the masked-channel power, the summed IR drop, the
+strict antenna deck, DRC and LVS on M9 are not yet read.
+
 Contents
 --------
 
