@@ -67,9 +67,10 @@ signoff-eq_channel signoff-brx signoff-brx_mask: signoff-%:
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
 	tail -1 build/signoff/$*.log | grep -q '^SIGNOFF PASS'
 
-# release 1.1's bench, unchanged, on the patched RTL and through gate simulation on the ECO's netlist
+# release 1.1's bench, unchanged, on the patched RTL and through gate simulation on the ECO's netlist;
+# a part of the checks, so never --release (refused with --only) nor --record (the rows are the ECO's)
 signoff-brx_mask-release11:
 	mkdir -p build/signoff
-	signoff run signoff/brx_mask.toml -D bench=_release11 --only design,bench,gatesim $(SIGNOFF_FLAGS) \
+	signoff run signoff/brx_mask.toml -D bench=_release11 --only design,bench,gatesim -j 4 \
 	  --out build/signoff/brx_mask_release11 2>&1 | tee build/signoff/brx_mask_release11.log
 	tail -1 build/signoff/brx_mask_release11.log | grep -q '^SIGNOFF PARTIAL'

@@ -34,6 +34,7 @@ brx_mask,period_ns,8.333
 brx_mask,power_mw,218.789
 brx_mask,setup_slack_ns,0.207887
 brx_mask,synth_cells,47958
+brx_mask,timed_endpoints,24198
 brx_mask,wire_length_um,4.12912e+06
 eq_channel,bench_idle_end_ns,71508.3
 eq_channel,bench_idle_start_ns,51508.3
