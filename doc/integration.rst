@@ -452,8 +452,28 @@ have not yet been read from a full sign-off run.
 
 Timing and power. Flat timing on M9 gives setup +0.208 ns (slow, ``func``) and hold +0.040 ns (fast,
 ``func`` and ``shift``). Sign-off's power at the typical corner under the sustained workload is
-218.789 mW (M9's record). The masked-channel power (``make mask-power``: channel 3 masked under the
-same workload, against the unmasked run) and idle power on the ECO top have not yet been measured.
+218.789 mW (M9's record). ``make mask-power`` on M9 runs the same workload on the ECO's netlist with
+channel 3 masked and without a mask, at the typical corner on the final parasitics:
+
+=============================== ================ ==================
+standard-cell power, typ        no mask          channel 3 masked
+=============================== ================ ==================
+whole block                     264.797 mW       219.375 mW
+top's own cells                 54.809 mW        52.883 mW
+``u_channel0`` to ``2``         54.099 to        55.228 to
+                                54.425 mW        55.585 mW
+``u_channel3``                  47.042 mW        0.156 mW (leakage
+                                                 0.009 mW, clock
+                                                 stopped)
+throughput over the window      48.003 Msym/s    43.080 Msym/s
+=============================== ================ ==================
+
+The masked partition's share falls from 17.8 % of the block's standard-cell power to 0.07 %; the
+other three carry the traffic at a little more power each. The masked run's window is longer and
+counts the bursts' start and end, so its throughput reads lower than the bench's 44.283 Msym/s in
+steady state. Idle power on the ECO top (``make mask-check-idle-power``) is 11.235 mW against
+264.797 mW at full load, 4.2 % against the limit of 15 %. These are gate-level figures without cell
+delays, so glitch power is left out, and they are not to be added to sign-off's figure.
 
 Known limits and open items
 ---------------------------

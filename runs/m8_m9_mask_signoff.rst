@@ -121,8 +121,15 @@ clock-report       pass   clk_core latency 3.919 ns (S24 3.900), skew 0.482 ns (
                           gates; clk_chn 1.764 ns and 0.220 ns; clk_cfg 1.384 ns and 0.111 ns
 flat-timing        pass   setup +0.208 ns (slow, ``func``); hold +0.040 ns (fast, ``func`` and
                           ``shift``)
+idle-power         pass   11.235 mW idle against 264.797 mW at full load, 4.2 % (26 min 34 s)
+mask-power         pass   channel 3 masked: 219.375 mW against 264.797 mW; ``u_channel3``
+                          0.156 mW against 47.042 mW, its clock stopped (10 min 17 s)
+antenna-strict     pass   no marker on the ECO top's layout (37 min 53 s)
 ================== ====== ===================================================================
 
 The forced bench on M9's netlist passed (``make mask-stuck-forced`` with
 ``MASK_FORCED_NETLIST=build/brx_mask/final.v``), and its spoiled run with the mask left at 0
 failed on the unacknowledged write, as ``mask-stuck-forced-bad`` requires.
+
+``make mask-power-bad``, which gives the masked run the masked partition's activity from the
+unmasked run, failed on that partition's clock alone, as it should.
