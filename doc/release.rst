@@ -14,11 +14,12 @@ Release 1.2 adds the register ``CHANNEL_MASK`` (0x0005) as an ECO on release 1.1
 (the GIENAH-BRX specification, Channel mask). The partition, the floorplan, the pins and the clock
 trunk are release 1.1's; the ECO top is built by ``make gds-brx_mask`` from release 1.1's
 ``build/brx/final.odb`` and delivered under the name ``brx_mask`` (the cell in its views is
-``brx``), with its text views committed under ``views/brx_mask``. It is not released yet: its
-release run (S25 for the partition, S26 for release 1.1's top, S27 for the ECO top) was started on
-commit ``41408a1`` and has not ended. The figures below are those of run M9 (commit ``8fc971f``,
-``runs/m8_m9_mask_signoff.rst``), whose database the release run's build repeats byte for byte;
-sign-off of the ECO top as a whole has not yet given a verdict.
+``brx``), with its text views committed under ``views/brx_mask``. It is not released yet. The ECO
+top of run M9 (commit ``8fc971f``, ``runs/m8_m9_mask_signoff.rst``) gives SIGNOFF PASS with
+``signoff run --release`` (33 checks), and every own check passes on it, but the first pass of the
+release run (S25 to S27, on ``41408a1``) failed the ECO top's ``record`` check and release 1.1's
+bench step, both fixed in ``08a6544``, so the release run is to be made again in one pass. The
+figures below are those of M9, whose database the release run's build repeats byte for byte.
 
 ============================================ ========================== ==========================
 item                                         release 1.1 (S24)          ECO top (M9)

@@ -50,7 +50,7 @@ M5    brx_mask     ``c145890``, edits (y)  repaired  +0.19 (z)  0          +0.04
 M6    brx_mask     ``8f1405e`` (y)         routed    +0.20 (z)  0          +0.04    not read not read    not read
 M7    brx_mask     ``15cd96f`` (y)         final     +0.20 (z)  0          +0.04    not read not read    not read
 M8    brx_mask     ``ec1d7a8`` (aa)        stopped   +0.21 (ab) 0          +0.040   not read 1 short     not read
-M9    brx_mask     ``8fc971f`` (aa)        recorded  +0.208     0          +0.040   not read not run     not read
+M9    brx_mask     ``8fc971f`` (aa)        signed    +0.208     0          +0.040   not read clean (l)   not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow

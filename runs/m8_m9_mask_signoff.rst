@@ -133,3 +133,33 @@ failed on the unacknowledged write, as ``mask-stuck-forced-bad`` requires.
 
 ``make mask-power-bad``, which gives the masked run the masked partition's activity from the
 unmasked run, failed on that partition's clock alone, as it should.
+
+M9's sign-off
+-------------
+
+After the timed endpoints were recorded (``signoff run --record --only constrained``: 24,198, commit
+``08a6544``), ``make signoff-brx_mask RELEASE=1`` in the working checkout at ``08a6544`` gave
+**SIGNOFF PASS** on M9: 33 checks passed, ``faults`` not applicable. Among them ``frozen`` (5 of 5),
+the goals (``cells_added`` 106 against at most 200, ``cells_moved`` 0, 48.003 Msym/s, die area),
+``drc`` and ``lvs`` (the kit's main rules, as at a release), ``equiv``, ``gatesim``, ``mutants``,
+``coverage`` and ``record`` (20 of 20). Sign-off's ``cells_added`` leaves out the antenna diodes
+that this record counts among the 124. ``make signoff-brx_mask-release11`` (release 1.1's twelve
+runs on the patched RTL, and gate simulation on the ECO netlist) passed ``design``, ``bench`` and
+``gatesim``. ``make mask-check-ir-sum`` on the partition's and M9's reports: VDD 0.0572 %
+(0.686 mV), VSS 0.0594 % (0.713 mV) against 3 %.
+
+The release run, first pass
+---------------------------
+
+``make signoff RELEASE=1 RUN_eq_channel=S25 RUN_brx=S26 RUN_brx_mask=S27`` on the release clone at
+``41408a1``, whose build folder the same build commands had filled from empty at ``ec1d7a8`` and
+whose ECO stages had run again at ``8fc971f``, started at 08:04 UTC and ended at 10:05 UTC (1 h 51
+min of wall clock, the middle groups side by side). Its build step rebuilt nothing. Each step's
+times are in its ``build/signoff/steps.txt``; the partition's sign-off took 16 min 54 s, the top's
+29 min 26 s, the ECO top's 29 min 9 s, idle power 25 min 51 s and the ECO's own checks 48 min 7 s.
+S25 (``eq_channel``) and S26 (release 1.1's top) gave SIGNOFF PASS with ``--release``, and every
+own check passed, the ECO top's among them, and the strict antenna deck with its spoiled input.
+S27 failed ``record`` alone (32 passed), since the timed endpoints of the ECO top were not in the
+record, and the step of release 1.1's bench was refused by sign-off (``--release`` with
+``--only``). Both are fixed in ``08a6544``, so this pass does not sign off release 1.2, and the
+release run is to be made again in one pass on the release commit.

@@ -14,28 +14,33 @@ along the north edge and the top's own logic and the four user-state SRAMs in th
 
 ## Status
 
-**Release 1.2, the channel mask, is built and recorded, and its release run is under way; it is
-not yet signed off.** It adds the register `CHANNEL_MASK` (0x0005), with which the host takes
-equalizer channels out of service, as an ECO on release 1.1's routed top (`doc/specification.rst`,
-Channel mask; review rows ECO-1 to ECO-8 in `doc/design_review.rst`). The committed `rtl/`, `model/`
-and `tb/` stay release 1.1's; the change is in `eco/rtl.patch`, `eco/model.patch` and
-`eco/tb.patch`, which `make mask-sources` applies to a copy, and the ECO top is built by `make
-gds-brx_mask` (`flow/scripts/mask_eco.tcl` on `build/brx/final.odb`, then repair, antenna, hold
-patch and final stages). The ECO top of commit `8fc971f` (run M9, `runs/m8_m9_mask_signoff.rst`)
-adds 102 cells of logic and buffers, 4 clock buffers, 3 antenna diodes and 15 diodes that the
-router put in, and moves no start cell; its views are committed under `views/brx_mask` and its
-figures recorded in `runs/signoff.csv` (setup +0.208 ns, hold +0.040 ns, 218.789 mW, 44.283 Msym/s
-with one channel masked). On M9 the own checks that have run pass: scan shift (chains 19 and 20
-at 604), four-state reset, floorplan and scan targets, Liberty budgets, the view SDC check, the
-clock report (clk_core latency 3.919 ns, skew 0.482 ns, partition gates 1.692 to 1.716 ns) and
-flat timing (+0.208 ns setup, +0.040 ns hold in both modes); so does the forced bench on the ECO's
-netlist, and its spoiled run fails as it should. The first build of this ECO, M8, failed sign-off's
-`routing` and `lvs` checks on one short between a new gate's pin and a held clk_cfg wire, which
-`8fc971f` removes. Open: sign-off of the ECO top as a whole (`signoff run signoff/brx_mask.toml`),
-idle power, masked-channel power, the strict antenna deck and the summed IR drop on M9, and the
-release run of release 1.2, which was started on commit `41408a1` in a clean checkout whose build
-folder was filled from empty by the same commands (`runs/m8_m9_mask_signoff.rst`). Until it ends,
-the figures below are release 1.1's.
+**Release 1.2, the channel mask: the ECO top signs off; its one-pass release run is still open.**
+It adds the register `CHANNEL_MASK` (0x0005), with which the host takes equalizer channels out of
+service, as an ECO on release 1.1's routed top (`doc/specification.rst`, Channel mask; review rows
+ECO-1 to ECO-8 in `doc/design_review.rst`). The committed `rtl/`, `model/` and `tb/` stay release
+1.1's; the change is in `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, which `make
+mask-sources` applies to a copy, and `make gds-brx_mask` builds the ECO top from
+`build/brx/final.odb` (`flow/scripts/mask_eco.tcl`, then repair, antenna, hold patch and final).
+The ECO top of run M9 (design commit `8fc971f`, `runs/m8_m9_mask_signoff.rst`, picture
+`runs/images/brx_mask_m9.png`) gives **SIGNOFF PASS** with `signoff run signoff/brx_mask.toml
+--release` (33 checks, `frozen` and the goals among them: 106 cells added against 200, 0 start
+cells moved; setup +0.208 ns, hold +0.040 ns, 218.79 mW), run on the database that the build from
+an empty folder wrote, in the working checkout at commit `08a6544`. Release 1.1's bench passes on
+the patched RTL and through gate simulation on the ECO netlist. Every own check passes on M9:
+scan shift (chains 19 and 20 at 604), four-state reset, floorplan and scan targets, Liberty
+budgets, view SDC, clock report (clk_core latency 3.919 ns, skew 0.482 ns, gates 1.692 to 1.716 ns),
+flat timing (+0.208 ns, +0.040 ns), idle power (4.2 %), summed IR drop (VDD 0.0572 %, VSS
+0.0594 %), the strict antenna deck, and the forced bench on the ECO netlist. With channel 3 masked
+the block's standard-cell power falls from 264.797 mW to 219.375 mW and the partition's from
+47.042 mW to 0.156 mW (`make mask-power`). The ECO's first build, M8, failed sign-off's `routing`
+and `lvs` on a short between a new gate's pin and a held clk_cfg wire, which `8fc971f` removes.
+Open: the release run. `make signoff RELEASE=1` on a clean checkout of `41408a1` continued a build
+folder filled from empty by the same build commands at `ec1d7a8` (the ECO's stages again at
+`8fc971f`); it rebuilt nothing, and eq_channel (S25) and release 1.1's top (S26) passed, with every
+own check of release 1.1 that had ended, but the ECO top's sign-off failed `record` (its timed
+endpoints were not yet recorded) and release 1.1's bench step was refused (`--release` with
+`--only`); both are fixed in `08a6544`, and the release run is to be made again, in one pass, on
+the release commit. Until then the figures below are release 1.1's.
 
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
@@ -94,6 +99,7 @@ zero-delay simulation cannot show).
 | routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes at every pin within 10 % of the kit's limit by the router's ratio plus an SRAM pin's own, and a hold patch at every top endpoint left under 0.03 ns of hold in shift (none in S24); views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
 | sign-off, `eq_channel` | release run S23: SIGNOFF PASS (31 checks) |
 | sign-off, `brx` | release run S24: SIGNOFF PASS (32 checks, DRC and LVS among them) |
+| sign-off, `brx_mask` (release 1.2's ECO top) | run M9: SIGNOFF PASS with `--release` (33 checks), outside a one-pass release run |
 | own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop, the strict antenna deck and the view SDC check pass on S23 and S24, each with its test on a spoiled input |
 | release | 1.1: the design of `cb973e9`, release run S23 and S24; 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
 
