@@ -141,7 +141,7 @@ clk_core pin to ``u_gate_channel0``, ``1``      1.683, 1.705  2.2       met
 clk_core pin to ``u_gate_channel2``, ``3``      1.697, 1.696  2.2       met
 clk_core pin to ``u_gate_dispatch``             1.593         2.2       met
 spread over the four partition gates            0.052         0.15      met
-clk_core pin to the 16 ingress word gates       1.070         2.2       met
+clk_chn pin to the 16 ingress word gates        1.070         2.2       met
 clk_core latency, every flop and SRAM           3.900         5.1       met
 clk_core skew, top and partitions               0.471         0.6       met
 clk_core skew without the derates               0.243                   reported
@@ -354,12 +354,14 @@ What the block needs from the chip
 ============= ============ ========== ===================================== =========================
 mode          scan_mode    scan_en    clocks                                resets
 ============= ============ ========== ===================================== =========================
-``func``      0            0          clk_core 120 MHz, clk_chn up to       as described under Resets
+``func``      0            0          clk_core 120 MHz, clk_chn 24 MHz to   as described under Resets
                                       96 MHz, clk_cfg up to 50 MHz;
                                       scan_clk may be stopped
 ``shift``     1            1          scan_clk at 25 MHz; the functional    held at 1
                                       clocks reach no register
 ============= ============ ========== ===================================== =========================
+
+The lowest clk_chn rate is derived in the specification (Clocks, resets and modes).
 
 The supply is 1.2 V nominal on the TopMetal2 straps, and the block is timed from 1.08 V (slow
 corner) to 1.32 V (fast corner).

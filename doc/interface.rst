@@ -11,7 +11,7 @@ Ports of brx
 port             width clock     meaning
 ================ ===== ========= ====================================================================
 clk_core         1               main clock, 120 MHz
-clk_chn          1               sample clock, 96 MHz
+clk_chn          1               sample clock, 24 MHz to 96 MHz
 clk_cfg          1               register port clock, 50 MHz
 scan_clk         1               shift clock, 25 MHz
 rst_core_n       1               core reset, active low, asynchronous assertion
@@ -52,14 +52,18 @@ Samples
 A sample is taken on a rising clk_chn edge with in_valid and in_ready both 1. in_ready is 0 while
 either side of the ingress FIFO is in reset, while the core is in reset or clearing the user
 records, while the enable bit is 0, and while the FIFO is full. The sender may change its
-sample only after it has been taken. Framing is described in the specification.
+sample only after it has been taken. in_ready falls within three clk_chn cycles after rst_core_n
+or rst_cfg_n is asserted, and samples taken in those cycles are dropped with the open burst. It
+falls within four clk_core and four clk_chn cycles after cfg_ack of the write that clears the
+enable bit, and samples taken until then are processed normally. Framing is described in the
+specification.
 
 Soft values
 ~~~~~~~~~~~
 
 A word is taken on a rising clk_core edge with out_valid and out_ready both 1. The words of one
-burst leave back to back in symbol order, with no word of another burst between them, and out_valid
-stays 1 while out_ready is 0. The one exception is a burst whose channel is masked while its words
+burst leave in symbol order, with no word of another burst between them, and out_valid may be 0
+between two words of a burst. A word that is offered stays offered while out_ready is 0. The one exception is a burst whose channel is masked while its words
 are leaving, which is cut as the specification describes (Channel mask). A burst's soft values
 leave only after its whole burst has been received and equalized. Bursts from different channels
 may leave in an order other than the order in which they were received, and the tag identifies
@@ -77,7 +81,10 @@ An access to a clk_cfg register is acknowledged within four clk_cfg cycles of th
 edge that sees cfg_req. An access that needs the core (the counters, CHANNEL_MASK and the user
 records) crosses to clk_core by a four-phase level handshake and is acknowledged after it
 completes there. While the core is in reset or clearing the user
-records such an access waits, and it completes after the clear. When rst_cfg_n is asserted during
+records such an access waits, and it completes after the clear. An access to the core that is in
+flight when rst_core_n is asserted is acknowledged once. If the core completed it before the
+reset, cfg_ack can follow the assertion by up to three clk_cfg cycles and the clear erases a record
+that it wrote. Otherwise it completes after the clear. When rst_cfg_n is asserted during
 an access, the access is abandoned: no cfg_ack is given for it, and a write of the core side that
 was started is either completed once or not done, never repeated.
 
@@ -154,8 +161,13 @@ Requests that meet
      - the write is applied either before tracking's read of u or after its write-back, never lost
    * - clear after a core reset
      - every other user-record access waits until the clear ends
+   * - access to the core in flight when rst_core_n is asserted
+     - acknowledged once. If the core completed it before the reset, cfg_ack can follow the
+       assertion by up to three clk_cfg cycles and the clear erases a record that it wrote.
+       Otherwise it completes after the clear.
    * - two bursts ready at the output merge
-     - round robin over the channels in service, from the channel after the one served last
+     - round robin over the channels in service, from the channel after the one served last,
+       that is, the one whose burst's last word the merge took last
    * - channel assignment
      - the lowest-numbered channel in service with a free buffer
    * - burst buffer of a channel

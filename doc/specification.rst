@@ -74,8 +74,10 @@ sample. This restores framing after a reset in mid-burst when only one carrier
 is active, because bursts of one carrier are milliseconds apart. Gaps inside a burst must stay
 shorter than that.
 
-When the enable bit is cleared, samples already in the ingress FIFO are processed normally, and an
-open burst is aborted once the FIFO is empty. No new sample is accepted while the enable bit is 0.
+When the enable bit is cleared, ``in_ready`` falls within four clk_core and four clk_chn cycles
+after cfg_ack of the write that clears it, and samples taken until then are processed normally.
+An open burst is aborted once the FIFO has been empty for 16 clk_core cycles. A sample that arrives
+after that opens a burst of its own, which is aborted and counted in the same way.
 
 Dispatcher signal path
 ----------------------
@@ -220,8 +222,7 @@ The 4-bit soft value is two's complement, positive for a decided 0 bit (symbol v
 
     m = min(D >> 8, 7),   soft = +m for a decided 0 and -m for a decided 1
 
-The shift puts a clean decision on a tap of the nominal size (components of about 8,192) near the
-top of the range, so that noisier decisions keep lower magnitudes.
+The magnitude that a clean decision reaches is derived under Main sizes and margins.
 
 A pi/4-QPSK symbol gives two soft values, the I bit first. A GMSK symbol gives one.
 
@@ -251,7 +252,8 @@ Output format
 Soft values leave in 64-bit words, 16 values a word, value n in bits 4n+3 to 4n, in symbol order.
 A burst of L symbols gives 2L values for pi/4-QPSK and L for GMSK, in ceil(values / 16) words, and
 the unused values of the last word are 0. Every word carries the burst's tag. The words of one
-burst leave together, marked by ``soft_last`` on the last word inside the partition, except when
+burst leave with no word of another burst between them, marked by ``soft_last`` on the last word
+inside the partition, except when
 the burst's channel is masked while its words are leaving (see Channel mask). Bursts from
 different channels may leave in any order.
 
@@ -285,7 +287,7 @@ The dispatcher sends each burst to the lowest-numbered channel in service that r
 buffer, and waits when none does. Every channel is in service unless the channel mask takes it
 out. A channel holds two bursts at most: one loading or in the trellis, and one in traceback or
 output. The output merge takes whole bursts from the channels in service in round-robin order,
-starting after the channel it served last.
+starting after the channel it served last, that is, the one whose burst's last word it took last.
 
 Configuration
 -------------
@@ -303,8 +305,10 @@ Work held by a masked channel is not counted, so it is outside this rule (see Ch
 Clocks, resets and modes
 ------------------------
 
-clk_core (120 MHz), clk_chn (96 MHz) and clk_cfg (50 MHz) are asynchronous to each other. Each
-passes a clock mux that selects scan_clk when scan_mode is 1. Each domain has its own active-low
+clk_core (120 MHz), clk_chn (24 MHz to 96 MHz) and clk_cfg (50 MHz) are asynchronous to each
+other. clk_chn must not be slower, because below 24 MHz a sample taken in the three clk_chn cycles
+after admission stops can reach the core after drained has risen or after a core reset has ended.
+Each clock passes a clock mux that selects scan_clk when scan_mode is 1. Each domain has its own active-low
 reset, asserted asynchronously and released through a two-stage synchronizer. A reset that a
 domain takes from another domain is synchronized on both edges and applied as a synchronous clear,
 because the domain keeps running and an asynchronous clear in mid-cycle would leave its logic
@@ -322,14 +326,17 @@ rst_chn_n       The ingress FIFO is emptied on both sides. The dispatcher aborts
                 ``in_ready`` is low from the reset until both FIFO sides are out of reset.
 rst_core_n      Every clk_core register except ``CHANNEL_MASK`` is reset, the four channels
                 (masked ones too) and the counters included, and an open burst is dropped
-                without being counted. The FIFO write side is held empty with ``in_ready``
-                low. After release the user-state SRAMs are cleared (512 cycles), and
-                ``in_ready`` then rises if the enable bit is 1. The configuration and the
+                without being counted. The FIFO write side is held empty. ``in_ready``
+                falls within three clk_chn cycles after the assertion, and samples taken
+                in those cycles are dropped with the open burst. After release the
+                user-state SRAMs are cleared (512 cycles), and ``in_ready`` then rises if
+                the enable bit is 1. The configuration and the
                 channel mask survive. A register access that needs the core waits until the
                 clear has ended.
 rst_cfg_n       The configuration returns to its reset values (enable 0) and an access in
-                flight is abandoned. The core domain is reset as for rst_core_n, and
-                ``CHANNEL_MASK`` returns to 0.
+                flight is abandoned. The core domain is reset as for rst_core_n, ``in_ready``
+                falls and samples are dropped in the same way, and ``CHANNEL_MASK`` returns
+                to 0.
 =============== ============================================================================
 
 The register port uses a four-phase level handshake to the core, which returns to idle from a
@@ -406,15 +413,16 @@ everywhere in the top: in its gate request, in the idle and drained terms, at th
 the tracking unit and at the dispatcher. A stuck output can therefore neither hold its gate open
 nor stall the block.
 
-The gate request of a masked channel is only a burst transfer offered to it. A burst transfer
-already in progress to the channel when the mask takes effect completes, and the gate then
-closes. In ``func`` the gate stays closed from then on. In ``shift`` every gate is open as before,
+The gate request of a masked channel is only a burst transfer offered to it. A burst that the
+dispatcher is loading into a channel when the mask takes effect is loaded to its last symbol or
+its abort and then held, and the gate then closes. In ``func`` the gate stays closed from then on. In ``shift`` every gate is open as before,
 because the gate's test enable is scan_en, so the channel's chains still shift.
 
 Work that the channel holds when the mask takes effect (a loaded or equalized burst, soft-value
 words, an untaken measurement) stays frozen in it while it is masked. No soft values leave from it,
-and no measurement is taken from it, so the user's record is not updated for that burst. Nothing is
-counted for it in BURST_COUNT or ABORT_COUNT while the channel is masked. A core reset (rst_core_n
+and no measurement is taken from it, so the user's record is not updated for that burst. An abort of
+a burst being loaded is counted as usual, and nothing is counted for the work that a masked
+channel holds. A core reset (rst_core_n
 alone, or rst_cfg_n) clears the held work. If the channel is returned to service without a core
 reset in between, it resumes where it stopped, and its remaining soft-value words and its
 measurement leave then. That measurement is applied with the loop gains and to the record as they
@@ -430,8 +438,8 @@ output merge drops its grant on that channel in the next clk_core cycle. The wor
 has already taken (at most two, in the port register and the skid register) still leave. The rest
 of the burst stays in the channel and does not leave while the channel is masked, so the burst has
 no last word at ``out_`` and is not counted in BURST_COUNT. The merge then serves the other
-channels in round-robin order from the channel after the one it served last, because the drop
-leaves that record unchanged. If the channel is returned to service without a core reset, the rest
+channels in round-robin order from the channel after the one it served last, because a cut
+burst's channel does not count as served. If the channel is returned to service without a core reset, the rest
 of the burst leaves then and is counted when its last word has left.
 
 The merge drops its grant on a masked channel whenever it holds one, so a stuck ``soft_valid``
@@ -462,9 +470,9 @@ FIFO absorbs that loss, so ``in_ready`` stays 1 on back-to-back 256-symbol burst
 Path metrics. With branch metrics of at most 1016, the spread of the 16 path metrics stays below
 4 x 1016 = 4,064 for memory 4, which a 14-bit modular metric (half range 8,192) orders exactly.
 
-Soft values. A decision on a tap of the nominal size (components of about 8,192) with one bit
-inverted costs one saturated branch metric, about 1,000, in each step that holds the symbol, so
-D >> 8 reaches the top of the 3-bit magnitude only for clean decisions.
+Soft values. A clean decision on one tap of the nominal size (components of about 8,192) costs
+one saturated branch metric (1016), so its magnitude is 3 for pi/4-QPSK and about 4 for GMSK.
+Magnitudes above that need the symbol's energy in more than one tap.
 
 Idle abort. 8,192 clk_core cycles (68 us) are far longer than any gap inside a burst and far
 shorter than the 10.9 ms between two bursts of one carrier.
