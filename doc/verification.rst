@@ -480,7 +480,7 @@ bit name    meaning
             words may leave, and it must never leave whole
 === ======= ======================================================================================
 
-``mask.hex`` always has eight lines of ``{kind[3:0], mask[3:0], sample[23:0]}``, and kind 0 marks an
+``mask.hex`` always has 32 lines of ``{kind[3:0], mask[3:0], sample[23:0]}``, and kind 0 marks an
 unused line. Each step is taken before the testbench offers the sample that it names, with
 ``in_valid`` low, and ends by reading the mask back and setting the enable bit.
 
@@ -498,6 +498,16 @@ kind step    testbench
              ``out_ready`` at 0, clears enable and starts the mask write. After 2 us it releases
              ``out_ready``. The write must not be acknowledged before the release, and at most two
              words of the burst may follow it
+4    cut and waits until every burst sent so far has left. The burst after the step is loaded alone
+     return  into the lowest channel in service, and the step's mask adds that channel. Once the
+             burst's third word has entered the port register, with ``out_ready`` at 1, the mask is
+             written, held for 200 ns, in which no word may leave, and written back. Every word must
+             then leave once and in order
+5    measure as kind 4, but ``out_ready`` is held at 0 until 500 ns after the mask write's
+     and     request edge, so that the first two words wait in the port and skid registers. The
+     return  mask is written 50 to 110 ns after the first word has entered the port register, and
+             written back after its acknowledge. Every word must then leave, and the user's record
+             must hold the update of the burst's measurement
 ==== ======= =====================================================================================
 
 The 10 us of a held step follow from the trellis alone. The burst before the step has 256 symbols,
@@ -505,6 +515,17 @@ whose 2,048 trellis cycles take 17.1 us, so it is still inside its channel and u
 mask takes effect. In ``mask_stuck`` the burst of 37 symbols loaded before it into the same channel
 has been equalized by then, so its measurement has been taken and its record is updated, while its
 soft values stay in the channel.
+
+The return steps look for a single clk_core edge. A channel is clocked once more after its mask
+takes effect, because its gate enable is registered, and the readies into it must then be 0, or it
+hands over a word or its measurement that the top does not take. The mask write
+reaches the core only from a clk_cfg edge, 2.4 clk_core periods apart, so each step picks the
+clk_cfg edge for its request that best fills the gaps left by the steps before it. For kind 4 the
+request times are taken modulo the word cycle (8 clk_core cycles for pi/4-QPSK), and for kind 5
+within the window after the first word. The measurement of a 37-symbol burst is offered 150 ns after
+its first word enters the port register and a mask write takes effect about 80 ns after its request
+edge, so the hand-over lies near 78 ns, and the window leaves three clk_core cycles on each side. At
+the end of the run every gap must be shorter than a clk_core period (8.333 ns), or the run fails.
 
 Runs
 ~~~~
@@ -529,7 +550,9 @@ Runs
        words wait (``status_busy`` and ``soft_valid`` at 1) and a burst in its trellis. The write
        must wait for the two bursts of channel 0 only. Twelve bursts of mixed formats then run on
        channels 0, 2 and 3, and the two held bursts must never leave. The record of the equalized
-       burst's user must show its update and that of the other held burst must not.
+       burst's user must show its update and that of the other held burst must not. Then 24
+       bursts of 37 symbols, one at a time in channel 0, are each masked when the measurement is
+       due and returned (kind 5), and each user's record must show the update.
      - ECO-1
    * - mask_writes
      - Before the enable, the mask reads 0, keeps bits 3 to 0 of 0xFFFFFFF4, and ignores 0xF and
@@ -537,7 +560,8 @@ Runs
        In traffic, writes of 0x4 and 0xF while enabled are ignored. A 256-symbol burst alone in
        channel 0 is then masked in its trellis (held step), and one alone in channel 1 is masked
        while its words leave (cut step). Four bursts on channels 2 and 3 follow, one of them
-       aborted by a new tag.
+       aborted by a new tag. Then 16 bursts of 61 symbols (eight words), one at a time in channel
+       2, are each masked while their words leave and returned (kind 4).
      - ECO-1
    * - reset_chn +mask=2, reset_core +mask=4, reset_cfg +mask=8
      - The reset runs of release 1.1 with the mask written after reset, before the configuration.
@@ -670,6 +694,20 @@ runs above). A much slower estimator would move the measured burst into the held
 would then fail on its record. The bound of two words after a cut is checked from the release of
 ``out_ready``, not from the cycle in which the mask took effect.
 
-Not run through the ports: a stuck ``meas_valid``, a channel returned to service while it holds
-work, a mask write during the record clear after a core reset, held work of a masked channel
+The return steps rest on timing as well. The window of kind 5 holds the hand-over of the
+measurement only while it stays within three clk_core cycles of 78 ns after the first word, and a
+change of the measurement's latency or of the register port's crossing beyond that leaves the sweep
+passing without reaching the hand-over. The sweeps are checked for gaps, but not for where the
+hand-over lies.
+
+A write that returns a channel holding work is not always acknowledged at once when drained was 1
+as the core took it, as the specification (Channel mask, Writes) says. The core raises its
+acknowledge one clk_core cycle before drained falls for the returned channel's work, both cross to
+clk_cfg through two-stage synchronizers, and at about 58 % of the clock phases tried the register
+port sees drained already at 0 and holds the acknowledge until that work has left. The return steps
+wait for the acknowledge and do not check when it comes, so this difference stays open and no run
+fails on it.
+
+Not run through the ports: a stuck ``meas_valid``, a channel that holds a burst in its trellis or a
+burst loaded but not yet equalized when it is returned to service, a mask write during the record clear after a core reset, held work of a masked channel
 cleared by rst_core_n, and the order in which the merge goes on after a cut burst.

@@ -1,6 +1,6 @@
 diff -ruN a/model/README.rst b/model/README.rst
---- a/model/README.rst	2026-12-23 09:38:07.797950969 +0000
-+++ b/model/README.rst	2026-12-23 09:49:01.287090153 +0000
+--- a/model/README.rst	2026-12-24 18:57:03.243075095 +0000
++++ b/model/README.rst	2026-12-24 19:31:12.799096358 +0000
 @@ -21,7 +21,8 @@
  channel.py        training symbols, channel estimation, tap table, branch metrics, trellis, best
                    state, traceback, soft values, word packing, measurement
@@ -11,7 +11,7 @@ diff -ruN a/model/README.rst b/model/README.rst
  synthesis.py      training cores and the signal generator used for the cases
  directed.py       pi/4-QPSK bursts whose received symbols are chosen exactly, for the directed
                    bursts of the backpressure case
-@@ -101,9 +102,26 @@
+@@ -101,9 +102,28 @@
                                      estimator returns their taps
  near_ties_are_one_unit              the received symbols of the near-tie burst put the two codes
                                      of each tie at most one metric unit apart
@@ -24,23 +24,25 @@ diff -ruN a/model/README.rst b/model/README.rst
 +                                    soft values, and its record is updated only where its
 +                                    measurement was taken before the mask
 +mask_cases_hold_the_masked_channel  the held and cut bursts of the mask cases are the ones that the
-+                                    channel choice puts in the channel that each step masks
++                                    channel choice puts in the channel that each step masks, and a
++                                    return step masks the channel that takes the burst after it
  case_files_are_current              every file in tests/cases equals a fresh generation
  =================================== ============================================================
  
 +The model has no timing, so which bursts a masked channel holds is given by each mask case, from
 +the channel choice and the timing of its steps. A held burst gives no soft values. Its record is
 +not updated unless its measurement was taken before the mask (``measured``), and a burst whose
-+words were leaving (``cut``) gives only the first of its words. Soft values do not depend on the
-+channel, so every other burst gives what it gives with the mask at 0, and the cases of release 1.1
-+are generated unchanged.
++words were leaving (``cut``) gives only the first of its words. A burst whose channel is masked and
++returned to service by a return step is not held, because all of its words and its measurement leave
++after the return. Soft values do not depend on the channel, so every other burst gives what it gives
++with the mask at 0, and the cases of release 1.1 are generated unchanged.
 +
  The decision checks leave out the last symbols of a burst. The centre tap places the energy of
  a[k] in y[k+1] (of b[k] in y[k+2] for GMSK), and y[L-1] is interpolated from samples beyond the
  burst, taken as 0, whenever the delay is one sample or more. The cubic interpolator alone loses up
 diff -ruN a/model/brx_model.py b/model/brx_model.py
---- a/model/brx_model.py	2026-12-23 09:38:07.798053051 +0000
-+++ b/model/brx_model.py	2026-12-23 09:39:48.699081152 +0000
+--- a/model/brx_model.py	2026-12-24 18:57:03.243167438 +0000
++++ b/model/brx_model.py	2026-12-24 18:57:03.268861594 +0000
 @@ -10,12 +10,16 @@
  from tracking import Gains, Record, update_record
  
@@ -166,8 +168,8 @@ diff -ruN a/model/brx_model.py b/model/brx_model.py
      if clears:
          records = {}
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-23 09:38:07.798288102 +0000
-+++ b/model/gen_cases.py	2026-12-23 09:45:31.975861368 +0000
+--- a/model/gen_cases.py	2026-12-24 18:57:03.243496744 +0000
++++ b/model/gen_cases.py	2026-12-24 19:31:12.797820629 +0000
 @@ -10,7 +10,7 @@
  import directed
  import synthesis
@@ -185,8 +187,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +FLAG_OPTIONAL = 1
 +FLAG_HELD = 2
 +FLAG_CUT = 4
-+MASK_STEPS = 8
-+STEP_CODES = {"drained": 1, "held": 2, "cut": 3}
++MASK_STEPS = 32
++STEP_CODES = {"drained": 1, "held": 2, "cut": 3, "cut_return": 4, "measure_return": 5}
 +LONGEST_QPSK = Format(256, 115, 0, MOD_PI4QPSK)
 +
  
@@ -201,7 +203,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      rng: np.random.RandomState = None
  
  
-@@ -222,6 +232,55 @@
+@@ -222,6 +232,78 @@
      return case
  
  
@@ -211,6 +213,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +# been equalized by then, and its measurement has been taken.
 +SHORT_SLOT = 12
 +LONG_SLOT = 0
++
++# Each return step acts on the burst that it comes before, and the testbench spreads its mask writes
++# over the timing of that burst, so the sweep needs several bursts. Their plans draw from a generator
++# of their own, so that the samples of the bursts before them stay as they were.
++CUT_SLOT = 30
++CUT_RETURN_BURSTS = 16
++MEASURE_RETURN_BURSTS = 24
 +
 +
 +def case_mask_stuck():
@@ -228,6 +237,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.mask_steps = [(4, "held", 1 << masked)]
 +
 +    add_bursts(case, rng, mixed_slots(rng, 12), snr_db=18, tracked=True, flat=lambda number: number % 4 == 0)
++
++    # short bursts alone in the lowest channel in service, each masked while its measurement is due
++    # and returned, so every one of them must leave whole and update its record
++    mask = case.mask_steps[-1][2]
++    step_mask = mask | 1 << choose_channel([True] * 4, mask)
++    first = len(case.plans)
++    add_bursts(case, np.random.RandomState(113), [SHORT_SLOT] * MEASURE_RETURN_BURSTS, snr_db=18, tracked=True)
++    case.mask_steps += [(number, "measure_return", step_mask) for number in range(first, len(case.plans))]
 +    return case
 +
 +
@@ -251,13 +268,21 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # the two channels left, and an abort by a new tag
 +    add_bursts(case, rng, mixed_slots(rng, 4), snr_db=20, tracked=False)
 +    case.cuts[10] = case.plans[10].length
++
++    # bursts of 61 symbols (eight words) alone in the lowest channel left, each masked while its words
++    # leave and returned
++    mask = case.mask_steps[-1][2]
++    step_mask = mask | 1 << choose_channel([True] * 4, mask)
++    first = len(case.plans)
++    add_bursts(case, np.random.RandomState(114), [CUT_SLOT] * CUT_RETURN_BURSTS, snr_db=20, tracked=False)
++    case.mask_steps += [(number, "cut_return", step_mask) for number in range(first, len(case.plans))]
 +    return case
 +
 +
  CASE_BUILDERS = {
      "workload": case_workload,
      "gmsk": case_gmsk,
-@@ -233,6 +292,8 @@
+@@ -233,6 +315,8 @@
      "idle": case_idle,
      "backpressure": case_backpressure,
      "lone_carrier": case_lone_carrier,
@@ -266,7 +291,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  }
  
  
-@@ -257,6 +318,7 @@
+@@ -257,6 +341,7 @@
      event_index = 0
      events = {}
      starts = {}
@@ -274,7 +299,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for number, plan in enumerate(case.plans):
          if isinstance(plan, directed.DirectedBurst):
              samples = plan.samples
-@@ -267,13 +329,14 @@
+@@ -267,13 +352,14 @@
          if number == case.event_burst:
              event_index = len(stream)
          starts[len(stream)] = plan
@@ -290,7 +315,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def hex_lines(values, digits):
-@@ -297,11 +360,12 @@
+@@ -297,11 +383,12 @@
      for address, data in writes:
          config.write(address, data)
  
@@ -305,7 +330,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      burst_entries = []
      soft_words = []
-@@ -312,8 +376,15 @@
+@@ -312,8 +399,15 @@
          if result is None:
              continue
          optional = case.reset_domain in ("core", "cfg") and burst.start < event_index
@@ -323,7 +348,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          soft_magnitudes.update(abs(v) for v in result.soft)
  
          # decisions against the symbols sent, leaving out the last symbol, which only the early tap sees
-@@ -348,6 +419,10 @@
+@@ -348,6 +442,10 @@
      if events:
          files["events.hex"] = hex_lines([EVENT_CODES[domain] << 24 | index for index, domain in sorted(events.items())],
                                          8)
@@ -335,8 +360,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 09:38:07.798395864 +0000
-+++ b/model/test_model.py	2026-12-23 09:45:31.977164072 +0000
+--- a/model/test_model.py	2026-12-24 18:57:03.243632859 +0000
++++ b/model/test_model.py	2026-12-24 19:31:21.620376658 +0000
 @@ -11,7 +11,8 @@
  import dispatcher
  import gen_cases
@@ -347,7 +372,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  from brx_pkg import (BM_MAX, GMSK_MAP_IM, GMSK_MAP_RE, METRIC_BITS, MOD_GMSK, MOD_PI4QPSK, branch_metric,
                       gmsk_coefficient)
  from tracking import Record
-@@ -278,6 +279,80 @@
+@@ -278,6 +279,87 @@
          assert abs(branch_metric(received, directed.centre(0)) - branch_metric(received, directed.centre(1))) <= 1
  
  
@@ -415,12 +440,19 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +def test_mask_cases_hold_the_masked_channel():
 +    for name in ("mask_stuck", "mask_writes"):
 +        case = gen_cases.CASE_BUILDERS[name]()
++        in_force = 0
 +        for number, kind, mask in case.mask_steps:
 +            assert mask != ALL_MASKED, (name, number)
++            if kind in ("cut_return", "measure_return"):
++                # the burst after a return step is loaded alone, and the step masks its channel and returns it
++                assert number not in case.held, (name, number)
++                assert mask == in_force | 1 << choose_channel([True] * 4, in_force), (name, number)
++                continue
 +            if kind != "drained":
 +                assert case.held.get(number - 1) == ("cut" if kind == "cut" else "whole"), (name, number)
++            in_force = mask
 +    stuck = gen_cases.case_mask_stuck()
-+    (number, _, mask), = stuck.mask_steps
++    (number, _, mask), = [step for step in stuck.mask_steps if step[1] == "held"]
 +    channels = fill_channels(number, 0)
 +    assert sorted(stuck.held) == [n for n, channel in enumerate(channels) if mask >> channel & 1]
 +

@@ -1,6 +1,6 @@
 diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
---- a/tb/brx_tb.sv	2026-12-23 09:38:07.800210138 +0000
-+++ b/tb/brx_tb.sv	2026-12-23 09:57:37.042554138 +0000
+--- a/tb/brx_tb.sv	2026-12-24 18:57:03.248533186 +0000
++++ b/tb/brx_tb.sv	2026-12-24 19:33:21.211956405 +0000
 @@ -17,6 +17,7 @@
    localparam logic [15:0] ADDR_STATUS = 16'h0002;
    localparam logic [15:0] ADDR_ABORT_COUNT = 16'h0003;
@@ -9,16 +9,18 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    localparam logic [15:0] ADDR_GAIN_TRACK0 = 16'h0008;
    localparam logic [15:0] ADDR_GAIN_TRACK1 = 16'h0009;
    localparam logic [15:0] ADDR_FORMAT = 16'h0020;
-@@ -60,6 +61,26 @@
+@@ -60,6 +61,43 @@
    localparam int DONE = 2;
    localparam int CUT = 3;
  
 +  // channel mask steps of mask.hex, taken before the sample that each names
-+  localparam int MASK_STEPS = 8;
++  localparam int MASK_STEPS = 32;
 +  localparam int STEP_NONE = 0;
 +  localparam int STEP_DRAINED = 1;
 +  localparam int STEP_HELD = 2;
 +  localparam int STEP_CUT = 3;
++  localparam int STEP_CUT_RETURN = 4;
++  localparam int STEP_MEASURE_RETURN = 5;
 +  localparam logic [3:0] ALL_MASKED = 4'hf;
 +
 +  // A held step waits this long after the last sample of the burst before it, which has 256
@@ -26,6 +28,21 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
 +  localparam real HELD_WAIT_NS = 10000.0;
 +  localparam real MASK_SETTLE_NS = 2000.0;
 +  localparam int CUT_WORDS_AFTER = 2;
++
++  // A return step masks the channel of a burst while the channel hands over a word or its
++  // measurement, and then returns it. A hand-over takes one clk_core edge and a mask write reaches
++  // the core only from a clk_cfg edge, so the steps of a run spread their request edges over the word
++  // cycle, or over a window after the first word, until no gap is as long as a clk_core period.
++  localparam int REQUEST_CHOICES = 10;
++  localparam real MASKED_HOLD_NS = 200.0;
++  localparam real MEASURE_SETTLE_NS = 500.0;
++  localparam real RETURN_LIMIT_NS = 20000.0;
++
++  // The measurement of a 37-symbol burst is offered 150 ns after its first word enters the port
++  // register, and a mask write takes effect about 80 ns after the clk_cfg edge that sees the
++  // request, so the hand-over falls near 78 ns. The window leaves three clk_core cycles on each side.
++  localparam real MEASURE_FIRST_NS = 50.0;
++  localparam real MEASURE_LAST_NS = 110.0;
 +
 +  // three channels of 15 Msym/s
 +  localparam int SEGMENT_BURSTS = 12;
@@ -36,7 +53,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    logic clk_core = 1'b0;
    logic clk_chn = 1'b0;
    logic clk_cfg = 1'b0;
-@@ -130,6 +151,7 @@
+@@ -130,6 +168,7 @@
    logic [63:0] soft_entry [MAX_WORDS];
    logic [79:0] record_entry [MAX_RECORDS];
    logic [31:0] event_entry [MAX_EVENTS];
@@ -44,7 +61,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    int config_count = 0;
    int sample_count = 0;
    int burst_count = 0;
-@@ -151,6 +173,9 @@
+@@ -151,6 +190,9 @@
    int expect_words [MAX_BURSTS];
    int expect_offset [MAX_BURSTS];
    bit expect_optional [MAX_BURSTS];
@@ -54,7 +71,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    int last_sample [MAX_BURSTS];
    int first_sample [MAX_BURSTS];
    int burst_state [MAX_BURSTS];
-@@ -215,6 +240,17 @@
+@@ -215,6 +257,29 @@
    logic [31:0] collision_lo = '0;
    logic [31:0] collision_hi = '0;
  
@@ -69,10 +86,22 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
 +  bit mask_acknowledged = 1'b0;
 +  real three_channel_lowest = 1000.0;
 +
++  // return step timing
++  real cfg_edge_time = 0.0;
++  real request_edge_time = 0.0;
++  real load_time = 0.0;
++  logic [15:0] load_tag = '0;
++  event word_loaded;
++  bit port_valid = 1'b0;
++  bit port_taken = 1'b0;
++  real word_cycle = 0.0;
++  real cut_phases [$];
++  real measure_offsets [$];
++
    function automatic string time_text();
      return $sformatf("%0.1f ns", $realtime);
    endfunction
-@@ -307,6 +343,7 @@
+@@ -307,6 +372,7 @@
        test_name = "workload";
      case (test_name)
        "registers", "scan_mode": case_name = "mixed";
@@ -80,7 +109,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
        default: case_name = test_name;
      endcase
      folder = {"tests/cases/", case_name, "/"};
-@@ -337,6 +374,14 @@
+@@ -337,6 +403,14 @@
        $readmemh({folder, "records.hex"}, record_entry, 0, record_count - 1);
      if (event_count > 0)
        $readmemh({folder, "events.hex"}, event_entry, 0, event_count - 1);
@@ -95,7 +124,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      for (int k = 0; k < event_count; k++) begin
        int index = int'(event_entry[k][23:0]);
        case (event_entry[k][31:24])
-@@ -356,12 +401,15 @@
+@@ -356,12 +430,15 @@
        expect_tag[b] = burst_entry[b][15:0];
        expect_words[b] = int'(burst_entry[b][23:16]);
        expect_optional[b] = burst_entry[b][24];
@@ -112,7 +141,16 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
          required_count++;
        tag_listed[int'(expect_tag[b])] = 1'b1;
      end
-@@ -526,7 +574,9 @@
+@@ -507,6 +584,8 @@
+     do begin
+       @(posedge clk_cfg);
+       cycles++;
++      if (cycles == 1)
++        request_edge_time = $realtime;
+     end while (!cfg_ack && cycles < DRAIN_LIMIT);
+     if (!cfg_ack) begin
+       fail($sformatf("no cfg_ack for %s of %04h after %0d clk_cfg cycles", write ? "write" : "read", address, cycles));
+@@ -526,7 +605,9 @@
      return is_cfg_domain(address) ? CFG_LIMIT : CORE_LIMIT;
    endfunction
  
@@ -123,7 +161,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      if (is_config_register(address))
        return enabled ? CFG_LIMIT : DRAIN_LIMIT;
      return is_cfg_domain(address) ? CFG_LIMIT : CORE_LIMIT;
-@@ -536,9 +586,11 @@
+@@ -536,9 +617,11 @@
      logic [31:0] unused;
      if (address == ADDR_CONTROL && data[0])
        block_enable = 1'b0;
@@ -136,7 +174,17 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      else if (!enabled && address >= ADDR_FORMAT && address < ADDR_FORMAT + 16'd32)
        format_value[address[4:0]] = data & FORMAT_BITS;
      else if (!enabled && address >= ADDR_TRAIN && address < ADDR_TRAIN + 16'd8)
-@@ -633,10 +685,16 @@
+@@ -598,6 +681,9 @@
+     if (case_ready && cfg_ack && !cfg_req)
+       fail("cfg_ack without a request");
+ 
++  always @(posedge clk_cfg)
++    cfg_edge_time = $realtime;
++
+   // sample driver
+ 
+   task automatic offer(input int n);
+@@ -633,10 +719,16 @@
          wait_gap(n);
        if ((n > 0 && n == event_index) || event_domain.exists(n))
          run_event(n);
@@ -153,7 +201,21 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
        offer(n);
        do
          @(posedge clk_chn);
-@@ -680,8 +738,9 @@
+@@ -677,11 +769,23 @@
+       take_word(out_tag, out_soft);
+   end
+ 
++  // a word enters the port register when out_valid rises or follows a word that was taken
++  always @(posedge clk_core) begin
++    if (case_ready && out_valid && (!port_valid || port_taken)) begin
++      load_time = $realtime;
++      load_tag = out_tag;
++      -> word_loaded;
++    end
++    port_valid = out_valid;
++    port_taken = out_valid && out_ready;
++  end
++
    task automatic take_word(input logic [15:0] tag, input logic [63:0] word);
      int b;
      if (open_burst >= 0 && tag != expect_tag[open_burst]) begin
@@ -165,7 +227,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
        burst_state[open_burst] = CUT;
        open_burst = -1;
      end
-@@ -698,6 +757,11 @@
+@@ -698,6 +802,11 @@
          fail($sformatf("burst %04h left more often than it was sent", tag));
          return;
        end
@@ -177,7 +239,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
        if (taken_count <= last_sample[b])
          fail($sformatf("burst %04h left before its last sample was taken", tag));
        burst_state[b] = OPEN;
-@@ -711,12 +775,17 @@
+@@ -711,12 +820,17 @@
          stall_left = 3000;
      end
      b = open_burst;
@@ -195,7 +257,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
        open_burst = -1;
        done_count++;
        completed_since_reset++;
-@@ -785,6 +854,8 @@
+@@ -785,6 +899,8 @@
    endtask
  
    task automatic after_chn_reset();
@@ -204,7 +266,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      expect_record(spare_user, spare_lo, spare_hi, "first access after rst_chn_n");
      expect_register(ADDR_STATUS, STATUS_ENABLE | STATUS_CORE_READY, STATUS_ENABLE | STATUS_CORE_READY | STATUS_WRITE_IGNORED,
                      "STATUS after rst_chn_n");
-@@ -822,6 +893,8 @@
+@@ -822,6 +938,8 @@
  
    task automatic after_core_reset();
      int slot = int'(sample_entry[event_sample][36:32]);
@@ -213,7 +275,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      expect_record(spare_user, '0, '0, "first access after rst_core_n");
      expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after rst_core_n");
      expect_register(ADDR_FORMAT + 16'(slot), format_value[slot], '1, "FORMAT after rst_core_n");
-@@ -853,6 +926,7 @@
+@@ -853,6 +971,7 @@
      cfg_req = 1'b0;
      cfg_busy = 1'b0;
      enabled = 1'b0;
@@ -221,7 +283,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      block_enable = 1'b1;
      block_reset = 1'b1;
      core_window = 1'b1;
-@@ -877,6 +951,8 @@
+@@ -877,6 +996,8 @@
  
    task automatic after_cfg_reset();
      int slot = int'(sample_entry[event_sample][36:32]);
@@ -230,7 +292,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      expect_register(ADDR_CONTROL, '0, '1, "first access after rst_cfg_n");
      expect_register(ADDR_STATUS, '0, STATUS_ENABLE | STATUS_WRITE_IGNORED, "STATUS after rst_cfg_n");
      expect_register(ADDR_FORMAT + 16'(slot), '0, '1, "FORMAT after rst_cfg_n");
-@@ -1156,6 +1232,192 @@
+@@ -1156,6 +1277,454 @@
        fail($sformatf("in_ready still low %0d cycles %s", cycles, what));
    endtask
  
@@ -252,9 +314,11 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
 +  endtask
 +
 +  // a burst framed before sample n that has not left, leaving out those that a masked channel keeps
++  // and those already failed as cut
 +  function automatic bit bursts_inside(input int n);
 +    for (int b = 0; b < burst_count; b++)
-+      if (last_sample[b] < n && !expect_held[b] && !expect_cut[b] && !expect_optional[b] && burst_state[b] != DONE)
++      if (last_sample[b] < n && !expect_held[b] && !expect_cut[b] && !expect_optional[b] && burst_state[b] != DONE
++          && burst_state[b] != CUT)
 +        return 1'b1;
 +    return 1'b0;
 +  endfunction
@@ -293,7 +357,12 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
 +    case (step_kind[n])
 +      STEP_DRAINED: drained_step(n, mask);
 +      STEP_HELD: held_step(n, mask);
-+      default: cut_step(n, mask);
++      STEP_CUT: cut_step(n, mask);
++      STEP_CUT_RETURN, STEP_MEASURE_RETURN: begin
++        return_step(n, mask);
++        mask = mask_value;
++      end
++      default: fail($sformatf("case error: mask step of kind %0d before sample %0d", step_kind[n], n));
 +    endcase
 +    read_mask(mask, $sformatf("CHANNEL_MASK after the step before sample %0d", n));
 +    write_register(ADDR_CONTROL, 32'h1);
@@ -355,6 +424,261 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
 +    if (open_burst == b) begin
 +      burst_state[b] = CUT;
 +      open_burst = -1;
++    end
++  endtask
++
++  // return steps
++
++  function automatic int burst_starting(input int n);
++    for (int b = 0; b < burst_count; b++)
++      if (first_sample[b] == n)
++        return b;
++    return -1;
++  endfunction
++
++  // The step only clears the way, so that the burst after it is loaded alone into the lowest channel
++  // in service. A job of its own masks and returns that channel once the burst is there.
++  task automatic return_step(input int n, input logic [3:0] mask);
++    int b = burst_starting(n);
++    if (b < 0 || expect_held[b] || expect_cut[b] || expect_optional[b]) begin
++      fail($sformatf("case error: no required burst starts at sample %0d for a return step", n));
++      return;
++    end
++    wait_bursts_out(n);
++    host_jobs++;
++    if (step_kind[n] == STEP_CUT_RETURN) begin
++      fork
++        cut_and_return(b, mask, mask_value);
++      join_none
++    end else begin
++      ready_hold = 1'b1;
++      fork
++        measure_and_return(b, mask, mask_value);
++      join_none
++    end
++  endtask
++
++  // the enable bit is cleared once the burst is in the core, before its words leave
++  task automatic enable_off_after(input int b);
++    while (taken_count <= last_sample[b])
++      @(posedge clk_chn);
++    repeat (DRAIN_PAUSE)
++      @(posedge clk_chn);
++    write_register(ADDR_CONTROL, '0);
++    if (burst_state[b] != NOT_SEEN || (out_valid && out_tag == expect_tag[b]))
++      fail($sformatf("burst %04h reached the port before the enable bit was cleared", expect_tag[b]));
++  endtask
++
++  task automatic wait_first_word(input int b, output bit loaded);
++    real start = $realtime;
++    loaded = 1'b0;
++    while (!loaded && $realtime - start < 400000.0) begin
++      @(posedge clk_core);
++      loaded = load_tag == expect_tag[b] && load_time > start;
++    end
++    if (!loaded)
++      fail($sformatf("burst %04h did not reach the port for its return step", expect_tag[b]));
++  endtask
++
++  // A burst that does not leave whole after the return is given up, so that the steps after it
++  // still run.
++  task automatic wait_returned(input int b, input string what);
++    real start = $realtime;
++    while (burst_state[b] != DONE && $realtime - start < RETURN_LIMIT_NS)
++      @(posedge clk_core);
++    if (burst_state[b] != DONE) begin
++      fail($sformatf("burst %04h left %0d of %0d words after its channel returned (%s)", expect_tag[b],
++                     burst_state[b] == NOT_SEEN ? 0 : open_position, expect_words[b], what));
++      burst_state[b] = CUT;
++      if (open_burst == b)
++        open_burst = -1;
++    end
++  endtask
++
++  function automatic real folded(input real value, input real cycle);
++    return value - cycle * $floor(value / cycle);
++  endfunction
++
++  // the clk_cfg edge that sees a request started now, or after a number of clk_cfg edges
++  function automatic real request_edge(input int waits);
++    real next_edge = cfg_edge_time + CFG_PERIOD;
++    if (waits == 0 && next_edge - $realtime <= DRIVE_DELAY)
++      next_edge += CFG_PERIOD;
++    return next_edge + CFG_PERIOD * real'(waits);
++  endfunction
++
++  // A new request time splits the gap between the earlier ones that it falls into, and the product
++  // of the two parts is largest in the middle of the widest gap.
++  function automatic real split(input real value, input real times [$], input real low, input real high);
++    real below = low;
++    real above = high;
++    foreach (times[k]) begin
++      if (times[k] <= value && times[k] > below)
++        below = times[k];
++      if (times[k] >= value && times[k] < above)
++        above = times[k];
++    end
++    return (value - below) * (above - value);
++  endfunction
++
++  // the number of clk_cfg edges to wait before the request, over the choices that fall in the window
++  function automatic int best_waits(input real word_time, input bit around);
++    int best = 0;
++    real best_split = -1.0;
++    real times [$];
++    if (around)
++      foreach (cut_phases[k]) begin
++        times.push_back(cut_phases[k] - word_cycle);
++        times.push_back(cut_phases[k]);
++        times.push_back(cut_phases[k] + word_cycle);
++      end
++    for (int waits = 0; waits < REQUEST_CHOICES; waits++) begin
++      real offset = request_edge(waits) - word_time;
++      real parts;
++      if (around)
++        parts = split(folded(offset, word_cycle), times, -word_cycle, 2.0 * word_cycle);
++      else if (offset >= MEASURE_FIRST_NS && offset <= MEASURE_LAST_NS)
++        parts = split(offset, measure_offsets, MEASURE_FIRST_NS, MEASURE_LAST_NS);
++      else
++        parts = -1.0;
++      if (parts > best_split + 0.001) begin
++        best = waits;
++        best_split = parts;
++      end
++    end
++    return best;
++  endfunction
++
++  // the widest stretch from low to high with no request time, closed around for the word cycle
++  function automatic real widest_gap(input real times [$], input real low, input real high, input bit around);
++    real sorted [$] = times;
++    real widest;
++    if (sorted.size() == 0)
++      return high - low;
++    sorted.sort();
++    widest = around ? sorted[0] - low + high - sorted[$] : sorted[0] - low;
++    if (!around && high - sorted[$] > widest)
++      widest = high - sorted[$];
++    for (int k = 1; k < sorted.size(); k++)
++      if (sorted[k] - sorted[k - 1] > widest)
++        widest = sorted[k] - sorted[k - 1];
++    return widest;
++  endfunction
++
++  // The burst's words leave with out_ready at 1, one every word cycle after the first, and the
++  // third word to enter the port register fixes the phase of the cut.
++  task automatic cut_and_return(input int b, input logic [3:0] mask, input logic [3:0] base);
++    real second_load;
++    real word_time;
++    int seen;
++    bit loaded;
++    enable_off_after(b);
++    wait_first_word(b, loaded);
++    if (!loaded) begin
++      host_jobs--;
++      return;
++    end
++    @(word_loaded);
++    second_load = load_time;
++    @(word_loaded);
++    word_time = load_time;
++    if (word_cycle == 0.0)
++      word_cycle = word_time - second_load;
++    if (load_tag != expect_tag[b] || word_time - second_load > word_cycle + 0.01 || word_time - second_load < word_cycle - 0.01)
++      fail($sformatf("burst %04h: third word %0.3f ns after the second, expected %0.3f ns", expect_tag[b],
++                     word_time - second_load, word_cycle));
++
++    repeat (best_waits(word_time, 1'b1))
++      @(posedge clk_cfg);
++    write_register(ADDR_CHANNEL_MASK, 32'(mask));
++    cut_phases.push_back(folded(request_edge_time - word_time, word_cycle));
++
++    // nothing of the burst may leave while its channel is out of service
++    seen = open_position;
++    #(MASKED_HOLD_NS);
++    if (open_burst != b || open_position != seen)
++      fail($sformatf("burst %04h left words while its channel was masked", expect_tag[b]));
++    write_register(ADDR_CHANNEL_MASK, 32'(base));
++    wait_returned(b, $sformatf("masked %0.3f ns into the word cycle", cut_phases[$]));
++    host_jobs--;
++  endtask
++
++  // out_ready is held at 0, so the first two words of the burst wait in the port and skid registers
++  // and no word is handed over when the channel is masked. The measurement follows the first word
++  // into the port by a fixed number of clk_core cycles.
++  task automatic measure_and_return(input int b, input logic [3:0] mask, input logic [3:0] base);
++    real word_time;
++    int user = user_of(expect_tag[b]);
++    bit loaded;
++    bit found = 1'b0;
++    string what;
++    enable_off_after(b);
++    wait_first_word(b, loaded);
++    if (!loaded) begin
++      ready_hold = 1'b0;
++      host_jobs--;
++      return;
++    end
++    word_time = load_time;
++
++    repeat (best_waits(word_time, 1'b0))
++      @(posedge clk_cfg);
++    mask_acknowledged = 1'b0;
++    fork
++      begin
++        write_register(ADDR_CHANNEL_MASK, 32'(mask));
++        mask_acknowledged = 1'b1;
++      end
++    join_none
++    #(MEASURE_SETTLE_NS);
++    measure_offsets.push_back(request_edge_time - word_time);
++    what = $sformatf("channel masked %0.1f ns after the first word and returned", measure_offsets[$]);
++    if (mask_acknowledged)
++      fail("mask write acknowledged while the output held words");
++    ready_hold = 1'b0;
++    wait (mask_acknowledged);
++    write_register(ADDR_CHANNEL_MASK, 32'(base));
++    wait_returned(b, what);
++
++    // the record must hold the update of the measurement that the channel kept
++    wait_drained($sformatf("after burst %04h returned", expect_tag[b]));
++    for (int r = 0; r < record_count; r++)
++      if (int'(record_entry[r][74:64]) == user) begin
++        expect_record(user, record_entry[r][31:0], record_entry[r][63:32], what);
++        found = 1'b1;
++      end
++    if (!found)
++      fail($sformatf("case error: records.hex holds no record for user %0d", user));
++    host_jobs--;
++  endtask
++
++  // The hand-over takes one clk_core edge, so a gap of a clk_core period between request times could
++  // miss it.
++  task automatic check_return_sweeps();
++    real widest;
++    bit cuts_planned = 1'b0;
++    bit measures_planned = 1'b0;
++    foreach (step_kind[n]) begin
++      if (step_kind[n] == STEP_CUT_RETURN)
++        cuts_planned = 1'b1;
++      if (step_kind[n] == STEP_MEASURE_RETURN)
++        measures_planned = 1'b1;
++    end
++
++    if (cuts_planned) begin
++      widest = widest_gap(cut_phases, 0.0, word_cycle, 1'b1);
++      $display("%0d cuts and returns over a word cycle of %0.3f ns, widest gap %0.3f ns", cut_phases.size(), word_cycle,
++               widest);
++      if (word_cycle == 0.0 || widest >= core_period)
++        fail($sformatf("the cuts left a gap of %0.3f ns in the word cycle, a clk_core period or more", widest));
++    end
++
++    if (measures_planned) begin
++      widest = widest_gap(measure_offsets, MEASURE_FIRST_NS, MEASURE_LAST_NS, 1'b0);
++      $display("%0d measurements masked and returned from %0.1f to %0.1f ns after the first word, widest gap %0.3f ns",
++               measure_offsets.size(), MEASURE_FIRST_NS, MEASURE_LAST_NS, widest);
++      if (widest >= core_period)
++        fail($sformatf("the measurement masks left a gap of %0.3f ns, a clk_core period or more", widest));
 +    end
 +  endtask
 +
@@ -423,7 +747,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    // end of case
  
    task automatic end_of_case();
-@@ -1167,8 +1429,12 @@
+@@ -1167,12 +1736,17 @@
        @(posedge clk_core);
      if (required_done < required_count)
        for (int b = 0; b < burst_count; b++)
@@ -437,7 +761,12 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      while (host_jobs > 0 && $realtime - stopped < 500000.0)
        @(posedge clk_cfg);
      if (host_jobs > 0)
-@@ -1185,6 +1451,7 @@
+       fail("register accesses of the test did not finish");
++    check_return_sweeps();
+     repeat (1000) @(posedge clk_core);
+ 
+     write_register(ADDR_CONTROL, '0);
+@@ -1185,6 +1759,7 @@
  
      expect_register(ADDR_ABORT_COUNT, 32'(expected_aborts), '1, "ABORT_COUNT");
      expect_register(ADDR_BURST_COUNT, 32'(completed_since_reset), '1, "BURST_COUNT");
@@ -445,7 +774,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      for (int r = 0; r < record_count; r++) begin
        int user = int'(record_entry[r][74:64]);
        if (user != collision_user)
-@@ -1246,6 +1513,28 @@
+@@ -1246,6 +1821,28 @@
      $display("FIGURE msym_per_s %0.3f", 1000.0 * (samples / 2.0) / (end_ns - start_ns + CHN_PERIOD));
    endtask
  
@@ -474,7 +803,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
    // sequence
  
    initial begin : sequencer
-@@ -1274,6 +1563,9 @@
+@@ -1274,6 +1871,9 @@
      end
      if (test_name == "reset_chn")
        choose_collision_burst();
@@ -484,7 +813,7 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
      if (test_name == "backpressure") begin
        ready_random = 1'b1;
        stall_burst = burst_count > 2 ? 2 : 0;
-@@ -1315,6 +1607,13 @@
+@@ -1315,6 +1915,13 @@
        wait_core_ready();
        write_record(spare_user, spare_lo, spare_hi);
      end
