@@ -159,7 +159,8 @@ Channel mask
 The channel mask of release 1.2, made as an ECO on the routed top of release 1.1, was reviewed in
 the same way against the requirements, the plan of the change and the block as released. Findings
 ECO-1 to ECO-3 come from that review. Findings ECO-4 to ECO-8 were found while the specification of
-the mask was written, and the plan was corrected where a row says so.
+the mask was written, and the plan was corrected where a row says so. ECO-9 was found on the patched
+RTL after the first ECO top (run M9) had been built.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +247,8 @@ the mask was written, and the plan was corrected where a row says so.
      - None in the RTL, because a stuck channel must not hold drained. The specification states
        the outcome, and the host waits for drained before it masks a working channel.
      - Bench run ``reset_core +mask``, in which a core reset drops the work held by a masked
-       channel. No run returns a channel that holds work to service.
+       channel. The return steps of ``mask_writes`` and ``mask_stuck`` return a channel that holds
+       work to service, with no configuration or record write while it is masked.
    * - ECO-8
      - The plan says that with the mask at 0 the block behaves as release 1.1, but 0x0005 held no
        register in release 1.1. The ``registers`` run of release 1.1 writes all ones there and
@@ -257,3 +259,16 @@ the mask was written, and the plan was corrected where a row says so.
        mask, although it now sets ``write_ignored``. The specification excepts the address itself
        from the claim.
      - The bench runs of release 1.1, ``registers`` among them, on the patched RTL.
+   * - ECO-9
+     - The mask gates every valid that leaves a channel, but not the readies that go back into it
+       (``soft_ready`` from the output merge, ``meas_ready`` from tracking). The gate enable is
+       registered, so a channel is clocked once more after its mask takes effect, and a ready of 1
+       in that cycle completes a hand-over that the top does not see. A soft-value word of a cut
+       burst, or a measurement, is then lost, and the user's record misses the burst's update.
+     - serious
+     - Both readies into each channel are gated by its mask bit. The other inputs of a channel are
+       the burst transfer, which the dispatcher completes by design (ECO-6), the reset and the scan
+       ports. Assertions in ``brx`` check that a channel completes a hand-over exactly when the
+       top takes it.
+     - Bench runs ``mask_writes`` (16 cuts and returns, kind 4) and ``mask_stuck`` (24
+       measurements masked and returned, kind 5), which fail on the RTL without the gating.

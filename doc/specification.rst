@@ -411,7 +411,10 @@ A masked channel is never offered a burst, because the dispatcher chooses only a
 in service. Its ``status_busy``, ``status_free``, ``soft_valid`` and ``meas_valid`` are ignored
 everywhere in the top: in its gate request, in the idle and drained terms, at the output merge, at
 the tracking unit and at the dispatcher. A stuck output can therefore neither hold its gate open
-nor stall the block.
+nor stall the block. The readies into a masked channel (``soft_ready`` from the output merge and
+``meas_ready`` from the tracking unit) are held at 0. The gate enable is registered, so the
+channel is clocked once more in the cycle after its mask takes effect, and with the readies at 0
+it completes no hand-over in that cycle that the top would not see.
 
 The gate request of a masked channel is only a burst transfer offered to it. A burst that the
 dispatcher is loading into a channel when the mask takes effect is loaded to its last symbol or
@@ -480,9 +483,9 @@ shorter than the 10.9 ms between two bursts of one carrier.
 User-record clear. The four SRAMs of 512 words are cleared in parallel in 512 cycles (4.3 us) after
 a core reset.
 
-Channel-mask ECO. The ECO of release 1.2 is estimated at about 100 added standard cells, made up
-as below. Its own sign-off goals are at most twice the estimate, 200 cells added, and no start
-cell moved (``cells_moved`` = 0).
+Channel-mask ECO. The ECO of release 1.2 is estimated at about 108 added standard cells, made up
+as below. Its own sign-off goals are at most 200 cells added, which is below twice the estimate,
+and no start cell moved (``cells_moved`` = 0).
 
 ==================== ========= =====================================================================
 part                 cells     contents
@@ -494,10 +497,12 @@ core side            about 8   decode and the held acknowledge
 core read data       32        28 gates that clear bits 31 to 4, and 4 multiplexers
 channel terms        16        ``status_busy``, ``status_free``, ``soft_valid`` and ``meas_valid``
                                of the four channels, each gated by its mask bit
+channel readies      8         ``soft_ready`` and ``meas_ready`` into the four channels, each gated
+                               by its mask bit
 output merge         about 7   the grant drop
 clock                1         one clock buffer for the new flops
 repair               about 10  timing and hold repair
-total                about 100
+total                about 108
 ==================== ========= =====================================================================
 
 The floorplan, the power grid, the clocking and the derivation of their sizes are given in the

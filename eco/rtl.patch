@@ -1,6 +1,6 @@
 diff -ruN a/rtl/brx.sv b/rtl/brx.sv
---- a/rtl/brx.sv	2026-12-23 09:35:06.753483660 +0000
-+++ b/rtl/brx.sv	2026-12-23 09:35:43.664661304 +0000
+--- a/rtl/brx.sv	2026-12-24 18:21:53.313976185 +0000
++++ b/rtl/brx.sv	2026-12-24 18:22:05.150820618 +0000
 @@ -37,6 +37,7 @@
    logic                 core_reset_n;
    logic                 chn_reset_n;
@@ -9,7 +9,7 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
    logic                 sample_clear;
    logic                 dispatch_clear;
    logic                 sample_accept;
-@@ -94,6 +95,12 @@
+@@ -94,6 +95,13 @@
    logic [3:0]           status_free;
    logic [3:0]           status_busy;
  
@@ -18,11 +18,12 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
 +  logic [3:0]           busy_in_service;
 +  logic [3:0]           soft_in_service;
 +  logic [3:0]           meas_in_service;
++  logic [3:0]           soft_ready_in_service;
 +
    logic                 track_read_request;
    logic                 track_write_request;
    logic [10:0]          track_user;
-@@ -134,6 +141,7 @@
+@@ -134,6 +142,7 @@
      .core_reset_n(core_reset_n),
      .chn_reset_n(chn_reset_n),
      .cfg_reset_n(cfg_reset_n),
@@ -30,7 +31,7 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
      .sample_clear(sample_clear),
      .dispatch_clear(dispatch_clear),
      .sample_accept(sample_accept),
-@@ -146,19 +154,26 @@
+@@ -146,20 +155,32 @@
      .dispatch_clock(dispatch_clock)
    );
  
@@ -40,6 +41,11 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
 +  assign busy_in_service = status_busy & ~channel_mask;
 +  assign soft_in_service = soft_valid & ~channel_mask;
 +  assign meas_in_service = meas_valid & ~channel_mask;
++
++  // The readies into a masked channel are held at 0 as well. Its gate enable is registered, so
++  // the channel is clocked once more after its mask takes effect, and an open ready would then
++  // complete a hand-over that the top no longer sees.
++  assign soft_ready_in_service = soft_ready & ~channel_mask;
 +
    // a region's clock runs while it holds work or is offered a transfer, and for register
    // accesses to the user records.
@@ -56,12 +62,14 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
    assign burst_ready_seen = burst_ready & channel_enable;
 -  assign soft_valid_seen = soft_valid & channel_enable;
 -  assign meas_valid_seen = meas_valid & channel_enable;
+-  assign meas_ready_seen = meas_ready & {4{dispatch_enable}};
 +  assign soft_valid_seen = soft_in_service & channel_enable;
 +  assign meas_valid_seen = meas_in_service & channel_enable;
-   assign meas_ready_seen = meas_ready & {4{dispatch_enable}};
++  assign meas_ready_seen = meas_ready & {4{dispatch_enable}} & ~channel_mask;
    assign abort_strobe_seen = abort_strobe & dispatch_enable;
    assign host_record_ack_seen = host_record_ack & dispatch_enable;
-@@ -199,7 +214,7 @@
+ 
+@@ -199,7 +220,7 @@
      .record_user(dispatch_record_user),
      .record_valid(dispatch_record_valid),
      .record_data(record_data),
@@ -70,7 +78,43 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
      .burst_valid(burst_valid),
      .burst_ready(burst_ready_seen),
      .burst_data(burst_data),
-@@ -373,6 +388,7 @@
+@@ -266,7 +287,7 @@
+     .burst_header(burst_header),
+     .burst_abort(burst_abort),
+     .soft_valid(soft_valid[0]),
+-    .soft_ready(soft_ready[0]),
++    .soft_ready(soft_ready_in_service[0]),
+     .soft_data(soft_data[0]),
+     .soft_tag(soft_tag[0]),
+     .soft_last(soft_last[0]),
+@@ -292,7 +313,7 @@
+     .burst_header(burst_header),
+     .burst_abort(burst_abort),
+     .soft_valid(soft_valid[1]),
+-    .soft_ready(soft_ready[1]),
++    .soft_ready(soft_ready_in_service[1]),
+     .soft_data(soft_data[1]),
+     .soft_tag(soft_tag[1]),
+     .soft_last(soft_last[1]),
+@@ -318,7 +339,7 @@
+     .burst_header(burst_header),
+     .burst_abort(burst_abort),
+     .soft_valid(soft_valid[2]),
+-    .soft_ready(soft_ready[2]),
++    .soft_ready(soft_ready_in_service[2]),
+     .soft_data(soft_data[2]),
+     .soft_tag(soft_tag[2]),
+     .soft_last(soft_last[2]),
+@@ -344,7 +365,7 @@
+     .burst_header(burst_header),
+     .burst_abort(burst_abort),
+     .soft_valid(soft_valid[3]),
+-    .soft_ready(soft_ready[3]),
++    .soft_ready(soft_ready_in_service[3]),
+     .soft_data(soft_data[3]),
+     .soft_tag(soft_tag[3]),
+     .soft_last(soft_last[3]),
+@@ -373,6 +394,7 @@
      .soft_data(soft_data),
      .soft_tag(soft_tag),
      .soft_last(soft_last),
@@ -78,7 +122,7 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
      .out_valid(out_valid),
      .out_ready(out_ready),
      .out_soft(out_soft),
-@@ -381,7 +397,7 @@
+@@ -381,7 +403,7 @@
      .busy(merge_busy)
    );
  
@@ -87,7 +131,7 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
                     & ~tracking_busy & ~merge_busy;
  
    register_file u_register_file (
-@@ -395,6 +411,7 @@
+@@ -395,6 +417,7 @@
      .cfg_rdata(cfg_rdata),
      .clk_core(core_clock),
      .core_rst_n(core_reset_n),
@@ -95,7 +139,7 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
      .enable_core(enable_core),
      .sample_accept(sample_accept),
      .formats(formats),
-@@ -403,6 +420,7 @@
+@@ -403,6 +426,7 @@
      .gain_doppler(gain_doppler),
      .gain_rate(gain_rate),
      .gain_power(gain_power),
@@ -103,10 +147,18 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
      .core_ready(core_ready),
      .core_idle(core_idle),
      .abort_strobe(abort_strobe_seen),
-@@ -435,6 +453,10 @@
+@@ -435,6 +459,18 @@
  
      meas_clocked : assert property (@(posedge core_clock) disable iff (!core_reset_n)
        !(meas_valid_seen[k] && meas_ready_seen[k]) || (channel_enable[k] && dispatch_enable));
++
++    // a channel completes a hand-over exactly when the top takes it
++    soft_taken_both : assert property (@(posedge core_clock) disable iff (!core_reset_n)
++      (soft_valid[k] && soft_ready_in_service[k] && channel_enable[k]) == (soft_valid_seen[k] && soft_ready[k]));
++
++    meas_taken_both : assert property (@(posedge core_clock) disable iff (!core_reset_n)
++      (meas_valid[k] && meas_ready_seen[k] && channel_enable[k])
++        == (meas_valid_seen[k] && meas_ready[k] && dispatch_enable));
 +
 +    // a masked channel's gate opens only for a burst transfer that is offered to it
 +    masked_gate_closed : assert property (@(posedge core_clock) disable iff (!core_reset_n)
@@ -115,8 +167,8 @@ diff -ruN a/rtl/brx.sv b/rtl/brx.sv
  
  endmodule
 diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
---- a/rtl/clock_reset.sv	2026-12-23 09:35:06.753684647 +0000
-+++ b/rtl/clock_reset.sv	2026-12-23 09:35:09.334915176 +0000
+--- a/rtl/clock_reset.sv	2026-12-24 18:21:53.315057460 +0000
++++ b/rtl/clock_reset.sv	2026-12-24 18:21:53.328781029 +0000
 @@ -15,6 +15,7 @@
    output logic       core_reset_n,
    output logic       chn_reset_n,
@@ -134,8 +186,8 @@ diff -ruN a/rtl/clock_reset.sv b/rtl/clock_reset.sv
    logic core_reset_source_n;
    logic accept_chn;
 diff -ruN a/rtl/output_merge.sv b/rtl/output_merge.sv
---- a/rtl/output_merge.sv	2026-12-23 09:35:06.754072144 +0000
-+++ b/rtl/output_merge.sv	2026-12-23 09:35:09.336134163 +0000
+--- a/rtl/output_merge.sv	2026-12-24 18:21:53.316989548 +0000
++++ b/rtl/output_merge.sv	2026-12-24 18:21:53.328998587 +0000
 @@ -7,6 +7,7 @@
    input  logic [3:0][63:0] soft_data,
    input  logic [3:0][15:0] soft_tag,
@@ -155,8 +207,8 @@ diff -ruN a/rtl/output_merge.sv b/rtl/output_merge.sv
    // skid buffer and port register
    assign stall = out_valid & ~out_ready;
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
---- a/rtl/register_file.sv	2026-12-23 09:35:06.754098443 +0000
-+++ b/rtl/register_file.sv	2026-12-23 09:45:48.719700909 +0000
+--- a/rtl/register_file.sv	2026-12-24 18:21:53.317159476 +0000
++++ b/rtl/register_file.sv	2026-12-24 18:21:53.329239418 +0000
 @@ -10,6 +10,7 @@
  
    input  logic             clk_core,

@@ -293,6 +293,25 @@ foreach index {0 1 2 3} {
   }
 }
 
+# The readies into a masked channel are held at 0 too, since its gate enable is registered and
+# the channel is clocked once more after its mask takes effect. Each gate stands at the
+# partition's pin, so that the top's driver still drives the long wire.
+foreach index {0 1 2 3} {
+  set channel [$block findInst u_channel$index]
+  foreach port {soft_ready meas_ready} {
+    set pin [$channel findITerm $port]
+    set net [$pin getNet]
+    set seen [cell mask_${port}_$index sg13g2_nor2b_1 [list A [lindex $mask $index] B_N $net] mask_${port}_$index]
+    $pin disconnect
+    $pin connect $seen
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      error "u_channel$index/$port has no pin shape"
+    }
+    dict set placed mask_${port}_$index [list $x $y]
+  }
+}
+
 # each register, its hold multiplexer and its two buffers start at the mean of its four gates
 foreach index {0 1 2 3} {
   set xs {}
