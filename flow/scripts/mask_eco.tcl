@@ -294,22 +294,68 @@ foreach index {0 1 2 3} {
 }
 
 # The readies into a masked channel are held at 0 too, since its gate enable is registered and
-# the channel is clocked once more after its mask takes effect. Each gate stands at the
-# partition's pin, so that the top's driver still drives the long wire.
+# the channel is clocked once more after its mask takes effect. The measurement's ready is gated
+# at the partition's pin, so that the top's driver still drives the long wire. The soft-value
+# ready is gated where the merge's grant enters its ready gate instead: at channel 0's pin the
+# gate added 0.4 ns to the path from skid_valid, which then missed setup by 0.123 ns in flat
+# timing (run M10), while the grant's side of that gate had 1.4 ns to spare.
+proc driver_through_buffers {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# The ready gate's input that carries the grant, with the gate that holds it off while masked:
+# on a nor2b's B_N the grant itself, ANDed with the mask's inverse; on a nor2's input the grant's
+# inverse, ORed with the mask.
+proc grant_input {gate grant} {
+  set master [[$gate getMaster] getName]
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$net eq $grant && [[$iterm getMTerm] getName] eq "B_N" && [string match {sg13g2_nor2b_*} $master]} {
+      return [list $iterm sg13g2_nor2b_1 B_N]
+    }
+    set inverter [driver_through_buffers $net]
+    if {$inverter ne "" && [string match {sg13g2_inv_*} [[$inverter getMaster] getName]] &&
+        [[$inverter findITerm A] getNet] eq $grant && [string match {sg13g2_nor2_*} $master]} {
+      return [list $iterm sg13g2_or2_1 B]
+    }
+  }
+  error "ready gate [plain [$gate getName]]: no input that carries the grant alone"
+}
+
 foreach index {0 1 2 3} {
   set channel [$block findInst u_channel$index]
-  foreach port {soft_ready meas_ready} {
-    set pin [$channel findITerm $port]
-    set net [$pin getNet]
-    set seen [cell mask_${port}_$index sg13g2_nor2b_1 [list A [lindex $mask $index] B_N $net] mask_${port}_$index]
-    $pin disconnect
-    $pin connect $seen
-    lassign [$pin getAvgXY] found x y
-    if {!$found} {
-      error "u_channel$index/$port has no pin shape"
-    }
-    dict set placed mask_${port}_$index [list $x $y]
+  set pin [$channel findITerm meas_ready]
+  set net [$pin getNet]
+  set seen [cell mask_meas_ready_$index sg13g2_nor2b_1 [list A [lindex $mask $index] B_N $net] mask_meas_ready_$index]
+  $pin disconnect
+  $pin connect $seen
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    error "u_channel$index/meas_ready has no pin shape"
   }
+  dict set placed mask_meas_ready_$index [list $x $y]
+
+  set ready_gate [driver_through_buffers [[$channel findITerm soft_ready] getNet]]
+  lassign [grant_input $ready_gate [q_net "u_output_merge/grant\[$index\]"]] load master grant_pin
+  set held [cell mask_soft_ready_$index $master [list A [lindex $mask $index] $grant_pin [$load getNet]] mask_soft_ready_$index]
+  $load disconnect
+  $load connect $held
+  dict set placed mask_soft_ready_$index [$ready_gate getLocation]
+  puts "mask ECO: soft_ready of u_channel$index held at [plain [$ready_gate getName]]/[[$load getMTerm] getName] by $master"
 }
 
 # each register, its hold multiplexer and its two buffers start at the mean of its four gates
