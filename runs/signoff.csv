@@ -22,20 +22,20 @@ brx_mask,bench_msym_per_s,48.003
 brx_mask,bench_steady_end_ns,240720
 brx_mask,bench_steady_start_ns,64741.9
 brx_mask,bench_three_channel_msym_per_s,44.283
-brx_mask,cell_area_um2,832517
+brx_mask,cell_area_um2,832541
 brx_mask,core_area_um2,1.16928e+07
 brx_mask,die_area_um2,1.18518e+07
 brx_mask,excepted_endpoints,876
 brx_mask,exceptions,16
-brx_mask,hold_slack_ns,0.0399
+brx_mask,hold_slack_ns,0.039899
 brx_mask,max_delays_ns,8.333
 brx_mask,multicycles,7
 brx_mask,period_ns,8.333
-brx_mask,power_mw,218.789
-brx_mask,setup_slack_ns,0.207887
-brx_mask,synth_cells,47958
+brx_mask,power_mw,218.793
+brx_mask,setup_slack_ns,0.300285
+brx_mask,synth_cells,47269
 brx_mask,timed_endpoints,24198
-brx_mask,wire_length_um,4.12912e+06
+brx_mask,wire_length_um,4.13293e+06
 eq_channel,bench_idle_end_ns,71508.3
 eq_channel,bench_idle_start_ns,51508.3
 eq_channel,bench_msym_per_s,48.003
