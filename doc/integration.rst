@@ -420,8 +420,8 @@ Release 1.2 (in progress, not yet signed off) delivers the ECO top ``brx_mask``:
 routed top with the channel mask added by an ECO (the GIENAH-BRX specification, Channel mask). The
 cell in its views is still ``brx``, and its outline, pins and pin order, supply grid, partitions and
 SRAMs are release 1.1's, so everything above this section holds for it, with the figures below in
-place of S24's where they differ. Its figures are those of run M9 (commit ``8fc971f``,
-``runs/m8_m9_mask_signoff.rst``).
+place of S24's where they differ. Its figures are those of run M11 (commit ``5ebd92a``,
+``runs/m10_m11_mask_readies.rst``).
 
 Views. ``make handoff-brx_mask`` writes them into ``build/views/brx_mask/`` with their manifest:
 ``brx_mask.gds``, ``brx_mask.lef``, ``brx_mask_CORNER.lib``, ``clock_latency_CORNER.txt``,
@@ -434,10 +434,10 @@ channel out of service. It is reset to 0 by ``rst_cfg_n`` only and survives ``rs
 ``rst_chn_n``. The host writes it with the enable bit at 0: a write while enabled, or of 0xF, is
 acknowledged without effect and sets ``write_ignored``; any other value takes effect in the core
 and is acknowledged once STATUS.drained is 1 over the channels still in service (the GIENAH-BRX
-interface, Channel mask). A masked channel is offered no burst, its outputs are ignored, and its
-regional clock gate stays closed in ``func``; in ``shift`` its gate is open, so its chains shift.
-With one channel masked the block carries 44.283 Msym/s of the sustained workload (run M9's
-bench), against 48.003 Msym/s with all four.
+interface, Channel mask). A masked channel is offered no burst, its outputs are ignored, the
+readies into it are held at 0, and its regional clock gate stays closed in ``func``; in ``shift``
+its gate is open, so its chains shift. With one channel masked the block carries 44.283 Msym/s of
+the sustained workload (run M11's bench), against 48.003 Msym/s with all four.
 
 Scan. Each of the four mask registers is a scan flop in the clk_core chain of its nearest
 register: chain 19 is 604 flops long (603 in release 1.1) and chain 20 is 604 (601); every other
@@ -445,23 +445,25 @@ chain keeps the length given under Scan. ``make mask-check-scan-shift`` shifts e
 ECO top at these lengths.
 
 Clocks. The mask registers hang on clock buffers of their own on the ungated clk_core tree. From
-the clock report on M9 (``make mask-check-clock-report``), at the slow corner with the derates:
-clk_core latency 3.919 ns and skew 0.482 ns (0.253 ns without the derates), partition gates 1.692
-to 1.716 ns with a spread of 0.054 ns, ``u_gate_dispatch`` 1.601 ns, least gate enable setup slack
-+3.255 ns (``u_gate_dispatch``; +4.331 ns at the partition gates), clk_chn 1.764 ns and 0.220 ns,
-clk_cfg 1.384 ns and 0.111 ns, all within the limits above. Sign-off's mean arrivals of the ECO top
-have not yet been read from a full sign-off run.
+the clock report on M11 (``make mask-check-clock-report``), at the slow corner with the derates:
+clk_core latency 3.910 ns and skew 0.474 ns (0.246 ns without the derates), partition gates 1.691
+to 1.713 ns with a spread of 0.053 ns, ``u_gate_dispatch`` 1.599 ns, least gate enable setup slack
++3.214 ns (``u_gate_dispatch``; +4.329 ns at the partition gates), clk_chn 1.764 ns and 0.220 ns,
+clk_cfg 1.384 ns and 0.110 ns, all within the limits above. Sign-off's mean arrivals at the ECO top's
+registers (slow, typ and fast, from its sign-off with ``--release``) are clk_core 3.592, 2.281 and
+1.551 ns, clk_chn 1.610, 1.013 and 0.666 ns, clk_cfg 1.289, 0.812 and 0.535 ns, and scan_clk 3.962,
+2.500 and 1.693 ns.
 
-Timing and power. Flat timing on M9 gives setup +0.208 ns (slow, ``func``) and hold +0.040 ns (fast,
-``func`` and ``shift``). Sign-off's power at the typical corner under the sustained workload is
-218.789 mW (M9's record). ``make mask-power`` on M9 runs the same workload on the ECO's netlist with
+Timing and power. Flat timing on M11 gives setup +0.300 ns (slow, ``func``) and hold +0.040 ns
+(fast, ``func`` and ``shift``). Sign-off's power at the typical corner under the sustained workload
+is 218.793 mW (M11's record). ``make mask-power`` on M11 runs the same workload on the ECO's netlist with
 channel 3 masked and without a mask, at the typical corner on the final parasitics:
 
 =============================== ================ ==================
 standard-cell power, typ        no mask          channel 3 masked
 =============================== ================ ==================
-whole block                     264.797 mW       219.375 mW
-top's own cells                 54.809 mW        52.883 mW
+whole block                     264.801 mW       219.379 mW
+top's own cells                 54.813 mW        52.888 mW
 ``u_channel0`` to ``2``         54.099 to        55.228 to
                                 54.425 mW        55.585 mW
 ``u_channel3``                  47.042 mW        0.156 mW (leakage
@@ -473,8 +475,8 @@ throughput over the window      48.003 Msym/s    43.080 Msym/s
 The masked partition's share falls from 17.8 % of the block's standard-cell power to 0.07 %; the
 other three carry the traffic at a little more power each. The masked run's window is longer and
 counts the bursts' start and end, so its throughput reads lower than the bench's 44.283 Msym/s in
-steady state. Idle power on the ECO top (``make mask-check-idle-power``) is 11.235 mW against
-264.797 mW at full load, 4.2 % against the limit of 15 %. These are gate-level figures without cell
+steady state. Idle power on the ECO top (``make mask-check-idle-power``) is 11.236 mW against
+264.801 mW at full load, 4.2 % against the limit of 15 %. These are gate-level figures without cell
 delays, so glitch power is left out, and they are not to be added to sign-off's figure.
 
 Known limits and open items

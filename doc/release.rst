@@ -14,44 +14,44 @@ Release 1.2 adds the register ``CHANNEL_MASK`` (0x0005) as an ECO on release 1.1
 (the GIENAH-BRX specification, Channel mask). The partition, the floorplan, the pins and the clock
 trunk are release 1.1's; the ECO top is built by ``make gds-brx_mask`` from release 1.1's
 ``build/brx/final.odb`` and delivered under the name ``brx_mask`` (the cell in its views is
-``brx``), with its text views committed under ``views/brx_mask``. It is not released yet. The ECO
-top of run M9 (commit ``8fc971f``, ``runs/m8_m9_mask_signoff.rst``) gives SIGNOFF PASS with
-``signoff run --release`` (33 checks), and every own check passes on it, but the first pass of the
-release run (S25 to S27, on ``41408a1``) failed the ECO top's ``record`` check and release 1.1's
-bench step, both fixed in ``08a6544``, so the release run is to be made again in one pass. The
-figures below are those of M9, whose database the release run's build repeats byte for byte.
+``brx``), with its text views committed under ``views/brx_mask``. It is not released yet: the ECO
+top of run M11 (commit ``5ebd92a``, ``runs/m10_m11_mask_readies.rst``) gives SIGNOFF PASS with ``signoff run --release`` (33 checks), and every
+own check passes on it, but the one-pass release run of release 1.2 has not been made on it.
 
 ============================================ ========================== ==========================
-item                                         release 1.1 (S24)          ECO top (M9)
+item                                         release 1.1 (S24)          ECO top (M11)
 ============================================ ========================== ==========================
-cells added to release 1.1's top             none                       124: 102 of logic and
+cells added to release 1.1's top             none                       123: 110 of logic and
                                                                         buffers, 4 clock buffers,
-                                                                        18 antenna diodes
+                                                                        9 antenna diodes (sign-off's
+                                                                        ``cells_added`` 114)
 start cells moved or resized                 none                       none (``frozen`` passed its
-                                                                        5 items on M8)
-nets touched by the edit and routed again    none                       211, and 1 by the repair
-setup slack, slow, ``func`` (sign-off)       +0.240 ns                  +0.208 ns
+                                                                        5 items)
+nets touched by the edit and routed again    none                       226, and 1 by the repair
+setup slack, slow, ``func`` (sign-off)       +0.240 ns                  +0.300 ns
 hold slack, fast (sign-off)                  +0.026 ns                  +0.040 ns
-flat timing, setup and hold                  +0.240 ns, +0.026 ns       +0.208 ns, +0.040 ns
-clk_core latency, skew                       3.900 ns, 0.471 ns         3.919 ns, 0.482 ns
-partition gate arrivals, spread              1.683 to 1.705, 0.052 ns   1.692 to 1.716, 0.054 ns
-least gate enable setup slack                +3.340 ns                  +3.255 ns
+flat timing, setup and hold                  +0.240 ns, +0.026 ns       +0.300 ns, +0.040 ns
+clk_core latency, skew                       3.900 ns, 0.471 ns         3.910 ns, 0.474 ns
+partition gate arrivals, spread              1.683 to 1.705, 0.052 ns   1.691 to 1.713, 0.053 ns
+least gate enable setup slack                +3.340 ns                  +3.214 ns
 clk_chn, clk_cfg latency                     1.763 ns, 1.383 ns         1.764 ns, 1.384 ns
-power, typ, sustained workload (sign-off)    218.648 mW                 218.789 mW
-cell area, wire length                       830,810 um2, 4.099 m       832,517 um2, 4.129 m
+power, typ, sustained workload (sign-off)    218.648 mW                 218.793 mW
+cell area, wire length                       830,810 um2, 4.099 m       832,541 um2, 4.133 m
 clk_core scan chains 19 and 20               603 and 601 flops          604 and 604 flops
 sustained throughput, four channels          48.003 Msym/s              48.003 Msym/s
 throughput with one channel masked           not applicable             44.283 Msym/s
-standard-cell power, channel 3 masked        not applicable             219.375 mW against 264.797
+standard-cell power, channel 3 masked        not applicable             219.379 mW against 264.801
 (``make mask-power``)                                                   mW unmasked; ``u_channel3``
                                                                         0.156 mW against 47.042
-idle against full-load cell power            4.2 %                      4.2 % (11.235 mW)
+idle against full-load cell power            4.2 %                      4.2 % (11.236 mW)
 strict antenna deck                          no marker                  no marker
+summed IR drop, VDD and VSS                  0.0563 %, 0.0594 %         0.0571 %, 0.0595 %
 ============================================ ========================== ==========================
 
-The figures of S24 are those of its release run; those of M9 come from its record run
-(``signoff run --record --only bench,size,placement,routing,power,slack,exceptions``) and the
-project's own checks on its database. The summed IR drop on M9 is not yet read.
+The figures of S24 are those of its release run. Those of M11 come from its sign-off run with
+``--release``, its record run (``signoff run --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained``) and the project's own checks on
+its database, all in one build folder that was laid from empty in the same session.
 
 Contents
 --------

@@ -608,37 +608,36 @@ acknowledged, which is the hang of release 1.1.
 Results
 ~~~~~~~
 
-The runs below are from ``signoff run CONFIG --only design,bench,coverage,mutants -j 4`` with the
-patches applied to a copy of the tree under ``build/verif``, which differs from
-``build/brx_mask/src`` only in its folder, and with ``designs/brx_mask.json`` and
-``designs/brx_mask_release11.json`` pointed at that copy. The CPU time is the one that Verilator
-reports for each run, and the twelve runs of the main bench took 7.9 s of it together.
+The runs below are from the ECO top's sign-off of run M11 (``signoff run signoff/brx_mask.toml
+--release``), on the patched copy under ``build/brx_mask/src``. The CPU time is the one that
+Verilator reports for each run, and the twelve runs of the main bench took 8.8 s of it together.
 
 ================== ============== ======== ======
 main bench run     simulated time CPU time result
 ================== ============== ======== ======
-workload           344 us         1.74 s   pass
-mask_each          476 us         1.73 s   pass
-mask_stuck         133 us         0.35 s   pass
-mask_writes        179 us         0.41 s   pass
-reset_chn +mask=2  87 us          0.26 s   pass
-reset_core +mask=4 75 us          0.20 s   pass
-reset_cfg +mask=8  92 us          0.25 s   pass
-gmsk               186 us         0.75 s   pass
-mixed              193 us         0.77 s   pass
-backpressure       232 us         0.87 s   pass
-registers          205 us         0.79 s   pass
-scan_mode          25 us          0.05 s   pass
+workload           344 us         1.27 s   pass
+mask_each          476 us         1.98 s   pass
+mask_stuck         348 us         0.80 s   pass
+mask_writes        352 us         0.76 s   pass
+reset_chn +mask=2  87 us          0.23 s   pass
+reset_core +mask=4 75 us          0.28 s   pass
+reset_cfg +mask=8  92 us          0.22 s   pass
+gmsk               186 us         0.71 s   pass
+mixed              193 us         0.71 s   pass
+backpressure       232 us         0.96 s   pass
+registers          205 us         0.86 s   pass
+scan_mode          25 us          0.04 s   pass
 ================== ============== ======== ======
 
 The twelve runs of ``designs/brx_mask_release11.json`` pass on the patched RTL with the committed
 testbench, and the workload run measures 48.003 Msym/s as in release 1.1. In ``mask_each`` each of
 the four segments measured 44.283 Msym/s, against 44.3 Msym/s from the count of the specification
 (Main sizes and margins). In ``mask_writes`` the cut burst left 3 of its 32 words, 2 of them after
-``out_ready`` was released.
+``out_ready`` was released. The 16 cuts and returns of ``mask_writes`` left no gap wider than 6.700
+ns in the word cycle of 66.672 ns, and the 24 returns of ``mask_stuck`` none wider than 5.998 ns
+between 50 and 110 ns after the first word.
 
-The main bench covers 99.4% of the patched RTL's lines (2,130 of 2,143) and 99.0% of its branches
-(1,015 of 1,025). The mutant check catches 26 of 30 mutants over all modules and 20 of 20 in control
+The main bench covers 99.4% of the patched RTL's lines and 99.0% of its branches. The mutant check catches 26 of 30 mutants over all modules and 20 of 20 in control
 logic. With ``lone_carrier`` in place of ``scan_mode`` it caught 25 of 30, because mutant 2 (the
 clear of the cfg reset synchronizer inverted at its scan bypass multiplexer) then survived. Of the
 twelve runs of release 1.1 only ``scan_mode`` fails on it, because only there do the synchronizers

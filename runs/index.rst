@@ -51,6 +51,8 @@ M6    brx_mask     ``8f1405e`` (y)         routed    +0.20 (z)  0          +0.04
 M7    brx_mask     ``15cd96f`` (y)         final     +0.20 (z)  0          +0.04    not read not read    not read
 M8    brx_mask     ``ec1d7a8`` (aa)        stopped   +0.21 (ab) 0          +0.040   not read 1 short     not read
 M9    brx_mask     ``8fc971f`` (aa)        signed    +0.208     0          +0.040   not read clean (l)   not read
+M10   brx_mask     ``587a7b8`` (ac)        final     +0.114     0          +0.040   not read not read    not read
+M11   brx_mask     ``5ebd92a`` (ac)        signed    +0.300     0          +0.040   not read clean (l)   not read
 ===== ============ ======================= ========= ========== ========== ======== ======== =========== ===========
 
 From S1 on, timing is sign-off's on extracted wires with propagated clocks (setup at the slow
@@ -97,7 +99,9 @@ between ``c145890`` and ``8f1405e``. (z) OpenROAD's on the extracted wires of th
 over its slew and capacitance limits, M6 with three start nets at 9 loads. (aa) ``m8_m9_mask_signoff.rst``: the
 whole build from empty folders, then the ECO top's sign-off; M9's figures are those of its record run
 (``--record --only bench,size,placement,routing,power,slack,exceptions``). (ab) the setup and hold of
-flat timing on M8; sign-off failed ``routing`` and ``lvs`` on one short and was stopped after LVS.
+flat timing on M8; sign-off failed ``routing`` and ``lvs`` on one short and was stopped after LVS. (ac)
+``m10_m11_mask_readies.rst``: the readies into a masked channel held at 0, both built in a folder
+laid from empty; the figures are sign-off's (record run), and M10 missed flat timing by 0.123 ns.
 
 P4 has +3.321 ns on clk_chn and +8.291 ns on clk_cfg.
 
@@ -144,6 +148,9 @@ Records:
 - ``m8_m9_mask_signoff.rst``: M8 and M9, the build from empty folders, release 1.1 byte for byte,
   the short that M8's sign-off found, the new cells moved clear of held wires, and M9's record and
   own checks
+- ``m10_m11_mask_readies.rst``: M10 and M11, the readies into a masked channel held at 0, the
+  soft-value ready's gate moved from the partition's pin to the merge's grant after M10 missed flat
+  timing, and M11's sign-off and own checks
 - ``c1_wire_calibration.rst``: C1, the flow's wire estimates against extraction on S10's top, and
   the fitted wire values that the top's estimates now use
 - ``signoff.csv``: the figures of runs made with ``signoff run --record`` (written by ``signoff``).

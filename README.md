@@ -14,33 +14,32 @@ along the north edge and the top's own logic and the four user-state SRAMs in th
 
 ## Status
 
-**Release 1.2, the channel mask: the ECO top signs off; its one-pass release run is still open.**
-It adds the register `CHANNEL_MASK` (0x0005), with which the host takes equalizer channels out of
-service, as an ECO on release 1.1's routed top (`doc/specification.rst`, Channel mask; review rows
-ECO-1 to ECO-8 in `doc/design_review.rst`). The committed `rtl/`, `model/` and `tb/` stay release
-1.1's; the change is in `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch`, which `make
-mask-sources` applies to a copy, and `make gds-brx_mask` builds the ECO top from
-`build/brx/final.odb` (`flow/scripts/mask_eco.tcl`, then repair, antenna, hold patch and final).
-The ECO top of run M9 (design commit `8fc971f`, `runs/m8_m9_mask_signoff.rst`, picture
-`runs/images/brx_mask_m9.png`) gives **SIGNOFF PASS** with `signoff run signoff/brx_mask.toml
---release` (33 checks, `frozen` and the goals among them: 106 cells added against 200, 0 start
-cells moved; setup +0.208 ns, hold +0.040 ns, 218.79 mW), run on the database that the build from
-an empty folder wrote, in the working checkout at commit `08a6544`. Release 1.1's bench passes on
-the patched RTL and through gate simulation on the ECO netlist. Every own check passes on M9:
-scan shift (chains 19 and 20 at 604), four-state reset, floorplan and scan targets, Liberty
-budgets, view SDC, clock report (clk_core latency 3.919 ns, skew 0.482 ns, gates 1.692 to 1.716 ns),
-flat timing (+0.208 ns, +0.040 ns), idle power (4.2 %), summed IR drop (VDD 0.0572 %, VSS
-0.0594 %), the strict antenna deck, and the forced bench on the ECO netlist. With channel 3 masked
-the block's standard-cell power falls from 264.797 mW to 219.375 mW and the partition's from
-47.042 mW to 0.156 mW (`make mask-power`). The ECO's first build, M8, failed sign-off's `routing`
-and `lvs` on a short between a new gate's pin and a held clk_cfg wire, which `8fc971f` removes.
-Open: the release run. `make signoff RELEASE=1` on a clean checkout of `41408a1` continued a build
-folder filled from empty by the same build commands at `ec1d7a8` (the ECO's stages again at
-`8fc971f`); it rebuilt nothing, and eq_channel (S25) and release 1.1's top (S26) passed, with every
-own check of release 1.1 that had ended, but the ECO top's sign-off failed `record` (its timed
-endpoints were not yet recorded) and release 1.1's bench step was refused (`--release` with
-`--only`); both are fixed in `08a6544`, and the release run is to be made again, in one pass, on
-the release commit. Until then the figures below are release 1.1's.
+**Release 1.2, the channel mask: the ECO top of run M11 signs off; the one-pass release run of
+release 1.2 has not been made.** It adds the register `CHANNEL_MASK` (0x0005), with which the host
+takes equalizer channels out of service, as an ECO on release 1.1's routed top
+(`doc/specification.rst`, Channel mask; review rows ECO-1 to ECO-9 in `doc/design_review.rst`). The
+committed `rtl/`, `model/` and `tb/` stay release 1.1's; the change is in `eco/rtl.patch`,
+`eco/model.patch` and `eco/tb.patch`, which `make mask-sources` applies to a copy, and `make
+gds-brx_mask` builds the ECO top from `build/brx/final.odb` (`flow/scripts/mask_eco.tcl`, then
+repair, antenna, hold patch and final). A masked channel's readies (`soft_ready`, `meas_ready`)
+are held at 0 as well as its outputs, so that it completes no hand-over in the cycle in which it
+is still clocked after its mask takes effect (ECO-9); the bench's return steps in `mask_writes` and
+`mask_stuck` fail without that and pass with it.
+
+The ECO top of run M11 (design commit `5ebd92a`, `runs/m10_m11_mask_readies.rst`, picture
+`runs/images/brx_mask_m11.png`) was built in one session from an empty build folder, in which
+release 1.1's partition and top came out byte-identical to S23 and S24. It gives **SIGNOFF PASS** with `signoff run signoff/brx_mask.toml --release` (33 checks, `frozen` and the goals among them: 114 cells added against 200, no start cell moved or resized; setup +0.300 ns, hold +0.040 ns, 218.79 mW), run after M11's record run, in the working checkout at `fa44927`. Release
+1.1's bench passes on the patched RTL and through gate simulation on the ECO netlist. Every own
+check passes on M11: scan shift (chains 19 and 20 at 604), four-state reset, floorplan and scan
+targets, Liberty budgets, view SDC, clock report (clk_core latency 3.910 ns, skew 0.474 ns, gates
+1.691 to 1.713 ns), flat timing (+0.300 ns, +0.040 ns), idle power (4.2 %), summed IR drop (VDD 0.0571 %, VSS 0.0595 %), the strict antenna deck and the forced bench on the
+ECO netlist. With channel 3 masked the block's standard-cell power falls from 264.801 mW to 219.379 mW and the partition's from 47.042 mW to 0.156 mW (`make mask-power`). Open: a
+write that returns a channel holding work is not always acknowledged at once when drained was 1 as
+the core took it, as the specification says; at about 58 % of the clock phases tried the register
+port waits until that channel's work has left (`doc/verification.rst`, mask runs), and no run checks
+when that acknowledge comes. Also open: the one-pass release run of release 1.2
+(`make signoff RELEASE=1` on a clean checkout with an empty build folder), which has not been made
+on this ECO; until it is made, the figures below are release 1.1's.
 
 **Release 1.1** is the design of commit `cb973e9` as built by the release run `make signoff
 RELEASE=1` from an empty build folder: run S23 (`eq_channel`) and run S24 (`brx`), each `signoff
@@ -60,15 +59,17 @@ place the block.
 **Release 1.0** is commit `12004dc`, which signs off the design of commit `8ebabbb` (runs S19 and
 S20, `runs/s15_s20_release.rst`); its figures are kept in `doc/release.rst`.
 
-`signoff/pending` holds two rows, both marked as faults of the sign-off command (`tool:`) and both
-notes to `signoff`: its antenna check credits a driver that only a higher metal joins and leaves out
-the wiring inside an SRAM that the SRAM's LEF states, so it passes nets that the kit's antenna rule
-fails. The antenna stage puts a diode on every pin within 10 % of the kit's limit, as the router's
-ratio plus an SRAM pin's own reads it, and `make antenna-strict-eq_channel antenna-strict-brx` (the
-kit's deck made strict to the rule) stands in for the check; it finds no violation on either
-release layout. Tried again with `signoff` 1.6d on each level's database from before its diodes,
-the command's antenna check still finds no net; on the partition's, the strict deck finds the two
-SRAM address nets at ratios of 275.3 and 264.0 against 200.
+`signoff/pending` holds three rows, all marked as faults of the sign-off command (`tool:`) and
+all notes to `signoff`: its antenna check credits a driver that only a higher metal joins and
+leaves out the wiring inside an SRAM that the SRAM's LEF states, so it passes nets that the kit's
+antenna rule fails. The rows are `eq_channel:antenna`, `brx:antenna` and `brx_mask:antenna`. The
+antenna stage puts a diode on every pin within 10 % of the kit's limit, as the router's ratio plus
+an SRAM pin's own reads it, and `make antenna-strict-eq_channel antenna-strict-brx` and `make
+mask-check-antenna-strict` (the kit's deck made strict to the rule) stand in for the check; they
+find no violation on the release 1.1 layouts or on M11's. Tried again with `signoff` 1.6d in the
+session that built M11, on each level's database from before its diodes, the command's antenna
+check still finds no net; on the partition's, the strict deck finds the two SRAM address nets at
+ratios of 275.3 and 264.0 against 200.
 
 Known deviations, each written in the documents named: the clock trunk runs on Metal2 and Metal3
 where the plan puts it on Metal5 and TopMetal1 (`doc/physical.rst`, `runs/t3_trunk_upper_layers.rst`);
@@ -99,7 +100,7 @@ zero-delay simulation cannot show).
 | routing, GDS, views | both levels routed; an ECO on extracted wires at both levels, the trunk held out of its reach; antenna diodes at every pin within 10 % of the kit's limit by the router's ratio plus an SRAM pin's own, and a hold patch at every top endpoint left under 0.03 ns of hold in shift (none in S24); views per corner, each in a session of its own, committed under `views/` and identical to those that the release run built |
 | sign-off, `eq_channel` | release run S23: SIGNOFF PASS (31 checks) |
 | sign-off, `brx` | release run S24: SIGNOFF PASS (32 checks, DRC and LVS among them) |
-| sign-off, `brx_mask` (release 1.2's ECO top) | run M9: SIGNOFF PASS with `--release` (33 checks), outside a one-pass release run |
+| sign-off, `brx_mask` (release 1.2's ECO top) | run M11: SIGNOFF PASS with `--release` (33 checks), outside a one-pass release run |
 | own checks | scan shift, four-state reset, clock report, flat timing, idle power, utilization, floorplan and scan targets, Liberty budgets, summed IR drop, the strict antenna deck and the view SDC check pass on S23 and S24, each with its test on a spoiled input |
 | release | 1.1: the design of `cb973e9`, release run S23 and S24; 1.0: commit `12004dc`, signing off the design of `8ebabbb` |
 
