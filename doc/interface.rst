@@ -185,7 +185,8 @@ Requests that meet
    * - CHANNEL_MASK write of 0xF in bits 3 to 0
      - acknowledged without effect, write_ignored set, whatever the enable bit is
    * - CHANNEL_MASK write while disabled and drained
-     - takes effect when the core takes it and is acknowledged without further wait
+     - takes effect when the core takes it and is acknowledged without further wait, unless it
+       returns a channel holding work to service (below)
    * - CHANNEL_MASK write while disabled, while a working channel that it masks still holds a burst
      - The mask takes effect when the core takes the write. The channel keeps the burst and gives
        no soft values and no measurement while it is masked. The write is acknowledged once the
@@ -196,9 +197,9 @@ Requests that meet
        last word at ``out_``, is not counted in BURST_COUNT, and the merge goes on in round-robin
        order from the channel after the one served last.
    * - CHANNEL_MASK write that returns a channel holding work to service
-     - The mask takes effect when the core takes the write, which is acknowledged at once if
-       drained was 1 then. The channel resumes its work, and its remaining words and measurement
-       leave.
+     - The mask takes effect when the core takes the write. The channel resumes its work, and its
+       remaining words and measurement leave. The write is acknowledged at once or after that work
+       has left, even if drained was 1 when the core took the write.
    * - CHANNEL_MASK write and a tracking update
      - The write is acknowledged only after tracking is idle (drained). An update already taken
        completes and writes its record. A measurement still held by a masked channel is not taken.

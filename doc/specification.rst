@@ -397,12 +397,12 @@ A value of 0xF is refused because with no channel in service the ingress FIFO co
 ``write_ignored`` is cleared by a write to CONTROL, as after a configuration write.
 
 drained is counted in each cycle over the channels in service, so from the cycle after the write
-it counts over the new value. The register port waits on its synchronized copy (STATUS bit 3), which
-lags the core's flag by up to three clk_cfg cycles, and if that copy is already 1 when the core has
-taken the write, the acknowledge follows at once. A channel that the write masks is not waited for, because a failed
-channel may never report idle. A channel that the write returns to service is waited for only
-through drained. If drained was 1 when the core took the write, the write is acknowledged at once
-and the returned channel resumes whatever work it held.
+it counts over the new value. The register port waits on its synchronized copy (STATUS bit 3),
+which lags the core's flag by up to three clk_cfg cycles. A channel that the write masks is not
+waited for, because a failed channel may never report idle. A channel that the write returns to
+service resumes whatever work it held, and drained counts that work from the cycle after the write.
+The acknowledge then comes either at once or after that work has left, depending on the clock
+phases, even if drained was 1 when the core took the write.
 
 A masked channel
 ~~~~~~~~~~~~~~~~

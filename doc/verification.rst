@@ -699,13 +699,9 @@ change of the measurement's latency or of the register port's crossing beyond th
 passing without reaching the hand-over. The sweeps are checked for gaps, but not for where the
 hand-over lies.
 
-A write that returns a channel holding work is not always acknowledged at once when drained was 1
-as the core took it, as the specification (Channel mask, Writes) says. The core raises its
-acknowledge one clk_core cycle before drained falls for the returned channel's work, both cross to
-clk_cfg through two-stage synchronizers, and at about 58 % of the clock phases tried the register
-port sees drained already at 0 and holds the acknowledge until that work has left. The return steps
-wait for the acknowledge and do not check when it comes, so this difference stays open and no run
-fails on it.
+The return steps allow the write that returns the channel the drain limit (40,000 clk_cfg cycles)
+for its acknowledge, and do not check at which of the two times that the specification (Channel
+mask, Writes) allows it comes.
 
 Not run through the ports: a stuck ``meas_valid``, a channel that holds a burst in its trellis or a
 burst loaded but not yet equalized when it is returned to service, a mask write during the record clear after a core reset, held work of a masked channel

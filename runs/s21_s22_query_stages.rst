@@ -1,5 +1,5 @@
 S21, T2 and S22: antenna and hold stages by query, and the trunk on Metal5 and TopMetal1
-=======================================================================================
+========================================================================================
 
 Runs S21 (``eq_channel``) and S22 (``brx``) rebuilt both levels from synthesis in an empty build
 folder on 4 threads, with the flow of commit ``2e5a5cb``: the antenna stage and the top's hold

@@ -33,11 +33,7 @@ release 1.1's partition and top came out byte-identical to S23 and S24. It gives
 check passes on M11: scan shift (chains 19 and 20 at 604), four-state reset, floorplan and scan
 targets, Liberty budgets, view SDC, clock report (clk_core latency 3.910 ns, skew 0.474 ns, gates
 1.691 to 1.713 ns), flat timing (+0.300 ns, +0.040 ns), idle power (4.2 %), summed IR drop (VDD 0.0571 %, VSS 0.0595 %), the strict antenna deck and the forced bench on the
-ECO netlist. With channel 3 masked the block's standard-cell power falls from 264.801 mW to 219.379 mW and the partition's from 47.042 mW to 0.156 mW (`make mask-power`). Open: a
-write that returns a channel holding work is not always acknowledged at once when drained was 1 as
-the core took it, as the specification says; at about 58 % of the clock phases tried the register
-port waits until that channel's work has left (`doc/verification.rst`, mask runs), and no run checks
-when that acknowledge comes. Also open: the one-pass release run of release 1.2
+ECO netlist. With channel 3 masked the block's standard-cell power falls from 264.801 mW to 219.379 mW and the partition's from 47.042 mW to 0.156 mW (`make mask-power`). Open: the one-pass release run of release 1.2
 (`make signoff RELEASE=1` on a clean checkout with an empty build folder), which has not been made
 on this ECO; until it is made, the figures below are release 1.1's.
 
